@@ -38,11 +38,11 @@ Clocks and resets
    * - ``s_axi_aresetn``
      - in
      - Debug port reset, active low, synchronous to ``axi_clk``.
-   * - ``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``
+   * - ``scan_en``, ``scan_in[30:0]``, ``scan_out[30:0]``
      - in, in, out
-     - Scan. ``scan_en`` is low in functional operation. Chains 0 to 15
-       belong to the partitions (chain ``4P + k`` is chain k of partition P),
-       16 to 21 to the top's ``clk`` logic, 22 to its ``axi_clk`` logic.
+     - Scan. ``scan_en`` is low in functional operation. Chains 0 to 23
+       belong to the partitions (chain ``6P + k`` is chain k of partition P),
+       24 to 29 to the top's ``clk`` logic, 30 to its ``axi_clk`` logic.
 
 Each reset acts on its own domain only. Reset behaviour is given in
 `Reset`_.
@@ -533,6 +533,8 @@ the state holds in the ``clk`` cycle that ends at the sampling edge.
      - SLVERR (2)
      - 0
 
+An unaligned address, or a read sampled while the core is in reset, is
+answered SLVERR even where the address is also unmapped.
 ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low.
 
 A write address and write data transfer independently, each with its own

@@ -20,8 +20,8 @@ package milo_prf_pkg;
   localparam int RD_PORTS = 8;
   localparam int DATA_BITS = 64;
 
-  // scan chains: four per partition, then the spine's clk chains, then its axi_clk chain
-  localparam int PART_CHAINS = 4;
+  // scan chains: six per partition, at most about 500 flops each, then the spine's clk chains, then its axi_clk chain
+  localparam int PART_CHAINS = 6;
   localparam int SPINE_CLK_CHAINS = 6;
   localparam int SCAN_CHAINS = 4 * PART_CHAINS + SPINE_CLK_CHAINS + 1;
 

@@ -8,8 +8,8 @@ module prf_part
 
   // scan
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [PART_CHAINS-1:0] scan_in,
+  output logic [PART_CHAINS-1:0] scan_out,
 
   // write-back port 0, from W1
   input  logic         wb0_valid,
@@ -77,7 +77,7 @@ module prf_part
   logic [WB_PORTS-1:0][DATA_BITS-1:0]  ram_read_data_b;
 
   // Tie the scan outputs low. The chains are stitched in the layout.
-  logic [3:0] unused_scan_in;
+  logic [PART_CHAINS-1:0] unused_scan_in;
 
   assign unused_scan_in = scan_in;
   assign scan_out       = '0;
