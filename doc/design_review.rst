@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan, and each finding below
+was shown by working a concrete case through it. Later reviews and the
+findings of the Murphi models are added in the tables that follow.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A flush with checkpointed branches in flight left the checkpoint
+       pointers unchanged. The squashed branches never retire, so each later
+       retired branch freed the wrong checkpoint, and once all 128 were lost
+       every group with a branch stalled. A flush one cycle after a restore
+       was also overwritten by the restore's SRAM data.
+     - high
+     - A flush frees all checkpoints, cancels a restore in progress and a
+       pending checkpoint write, and holds ``rn_in_ready`` low as a restore
+       does. The later of two requests wins, and a restore that names a
+       checkpoint not in use is ignored.
+     - Bench runs of repeated flushes with branches in flight and of a
+       flush one cycle after a restore. Rename Murphi model with flush.
+   * - 2
+     - In a group with branches in slots 0, 1 and 2, only the first two got
+       checkpoints (40 and 41). The retire port marked all three slots as
+       branches and freed 40, 41 and 42, although 42 belonged to a younger
+       branch still in flight. The in-use count went negative and rename
+       stopped.
+     - high
+     - The retire bit is ``rt_ckpt``. The back end returns
+       ``rn_out_ckpt_valid`` on it, and only a slot with it set frees the
+       oldest checkpoint.
+     - Bench run with three and four branches in a group. Rename Murphi
+       model with a branch that has no checkpoint.
+   * - 3
+     - Retire had no destination-valid bit. A store or branch retiring with
+       ``rt_valid`` pushed whatever stood on ``rt_old_pdst`` and wrote the
+       committed map, which left one register both free and mapped.
+     - high
+     - ``rt_dst_valid[3:0]`` is added. The push and the committed-map write
+       need ``rt_valid`` and ``rt_dst_valid``, and ``rt_ckpt`` needs only
+       ``rt_valid``.
+     - Bench run retiring slots without destinations. The reference model
+       checks that no register is both free and mapped.
+   * - 4
+     - With ``NUM_PREGS`` at 96, after 62 allocations the prefetch registers
+       mirrored list slots 62, 63, 0 and 1, and slots 0 and 1 still held
+       p32 and p33, which were mapped. Retire pushed p1 and p2 into slots 0
+       and 1, the free count reached four, and the next group took p32 and
+       p33 from the stale prefetch registers. Two architectural registers
+       then shared one physical register.
+     - high
+     - A retire push into a slot that a prefetch register mirrors also
+       writes that prefetch register at the same edge.
+     - Bench run with zero to three free entries while retires push, at
+       ``NUM_PREGS`` 96 and 128. Rename Murphi model with the prefetch
+       registers.
+   * - 5
+     - A partition of 104 x 106 um left 5.2 um below the 100.8 um macro
+       stack. The two middle macro columns block M1 to M4 and M5 is
+       vertical, so 432 write nets and 384 W3 bypass bits (816 nets) had to
+       cross between the channels in at most 252 tracks, beside 1,200 flops
+       that needed 437 of the 541 um2 there.
+     - high
+     - A band of about 25 um between the macros and the inner edge, with
+       W2, W3 and the LVT duplicated at the foot of each channel, so that
+       only the 432 pin nets cross. The partition becomes about 85 x 130 um
+       and the block about 182 x 333 um.
+     - First placement and global route of ``prf_part``, with the band's
+       congestion map and overflow in the run record.
+   * - 6
+     - The left half of the spine (about 104 x 55 um) held rename, the debug
+       port and both checkpoint SRAMs. After the SRAMs and their halos about
+       1,940 um2 of rows were left for about 1,850 um2 of cells, 95% dense
+       where R1 must close in one cycle. The second SRAM also had its pins
+       against the back of the first.
+     - high
+     - The SRAMs face a shared channel that holds the checkpoint write-data
+       registers. The spine is about 65 um high, and rename is kept near
+       50% local density.
+     - Top placement, with the local density map and the R1 slack in the
+       run record.
+   * - 7
+     - Reset was loosely stated. ``rn_in_ready`` and ``rn_out_valid`` are
+       registers, so they are still high in the first cycle of reset and a
+       group can transfer then. Reads issued just before reset return data
+       for three more cycles, RD gated by its valid bit would keep its last
+       data through reset, and the debug port sees the core reset only at
+       ``axi_clk`` edges.
+     - medium
+     - The specification gives each reset cycle. Outputs are idle from
+       cycle 1, a transfer in cycle 0 is discarded, read data is zero from
+       cycle 3 with the RD clock gate open during reset, and debug reads in
+       that window are answered SLVERR.
+     - Bench runs of each reset alone in mid-traffic, checking those cycles,
+       and of an access in the first cycle after each reset.
+   * - 8
+     - Sign-off holds registers on port paths within 5% of the period
+       (55.6 ps) of their level's mean arrival. A partition tree inside the
+       plan's 100 ps skew, with the RA and RD registers in the channels
+       80 ps later than the band flops, missed that check by about 20 ps.
+     - medium
+     - A budget row is added. Port registers stay within 50 ps of their
+       level's mean arrival at SS and FF.
+     - Clock-tree stage report of both levels, and the project's skew
+       script.
+   * - 9
+     - Each partition has about 960 macro inputs with a 50 ps hold check at
+       every corner. At about five buffers an input, hold buffers could take
+       11% to 17% of cell area against the 10% limit (a second estimate put
+       them below 10%).
+     - medium
+     - Hold repair uses the HB delay cells, taken off the platform's
+       dont-use list. The remedy first planned for a near miss, a later
+       macro clock, raised the hold need instead and was replaced (second
+       review, case 5).
+     - The project's hold-buffer script at the first routed partition.
+   * - 10
+     - Rows in the 12 um vertical channels are about 8 um long after the
+       macro halos and get no well taps, so a trunk or hold buffer placed
+       there breaks the tap rule.
+     - medium
+     - The vertical channels hold no cells. The clock trunks run unbuffered
+       on M7 from the port buffers in the bottom strip to the root.
+     - Tap rule of ``signoff run --early`` on the placed top.
+   * - 11
+     - ``NUM_PREGS`` was a parameter of both levels. A hardened block takes
+       no parameter override, and with 128 at the top and 96 in the
+       partition, registers 96 to 127 had no LVT entry.
+     - medium
+     - ``NUM_PREGS`` is one constant in ``milo_prf_pkg``, which both levels
+       read.
+     - ``signoff run --only design`` on both levels.
+   * - 12
+     - The sizes table called 38,000 cells a ceiling, but sign-off holds the
+       synthesized cells within 1.5 times the ``cells`` setting, and
+       ``NUM_PREGS`` moves the count by only about 5%.
+     - low
+     - The table was reworded. If the count is still off once ``NUM_PREGS``
+       is set, the planned size in the documents is corrected.
+     - Cell count of the first synthesis in the run record.
+   * - 13
+     - The IR analysis was to use a chip-level strap pitch that the plan
+       did not give.
+     - low
+     - Feed points are where the block's M7 straps cross a chip-level M8
+       grid of 20 um pitch.
+     - IR run of both levels.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A restore named a branch that an older restore had squashed one
+       cycle before. The checkpoint head moved only when the SRAM data was
+       applied, so the younger checkpoint still looked in use, and the
+       second restore overrode the first.
+     - high
+     - The in-use test and the head move happen when the restore is
+       accepted, in the cycle after the pin. A rejected restore cancels
+       nothing.
+     - Bench run of back-to-back restores. Rename Murphi model.
+   * - 2
+     - The plan did not say which rename transfers around a restore or a
+       flush are discarded.
+     - high
+     - The specification gives them relative to the pin cycle t. Transfers
+       at ``rn_out`` up to t+1 are delivered, and the back end squashes
+       them by age. Transfers at ``rn_in`` up to t+1 that have not left are
+       discarded, and ``rn_in_ready`` is low in t+2 and t+3.
+     - Bench run with transfers in each of those cycles.
+   * - 3
+     - The free list had a single wrap bit, saved in each checkpoint.
+       Restored after the tail had wrapped, that bit made a full list look
+       empty, and rename hung.
+     - high
+     - The head and the tail have separate wrap bits, and a checkpoint
+       holds the head's.
+     - Bench run restoring after the tail wraps. Rename Murphi model.
+   * - 4
+     - The top-level IR analysis stated no load for the four partitions.
+     - medium
+     - Each ``prf_part`` is loaded with the power of its own sign-off run,
+       which is the sign-off command's default for a hardened block.
+     - Top-level IR run (not run yet).
+   * - 5
+     - Hanging the macro clock pins later on the tree to save hold buffers
+       raises the hold need on every macro input.
+     - medium
+     - The macro clock pins hang earlier, within the skew budget, and setup
+       from W2 and RA to the macro inputs is checked with that offset.
+     - Clock-tree stage and hold-buffer script at the first routed
+       partition (not run yet).
+
+Models
+------
+
+The findings of the Murphi models are listed here in the same form.
