@@ -1,0 +1,138 @@
+# milo-prf build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+STAMP := python3 scripts/stamp.py
+FIELD := python3 scripts/design_field.py
+SIGNOFF := signoff
+SIGNOFF_CORES := 4
+
+include tools/tools.mk
+
+# Levels
+PART := prf_part
+TOP := milo_prf
+PART_DESIGN := designs/$(PART).json
+TOP_DESIGN := design.json
+PART_RTL := $(shell $(FIELD) $(PART_DESIGN) files)
+TOP_RTL := $(shell $(FIELD) $(TOP_DESIGN) files)
+
+# Layout products, which flow/layout.mk names and builds
+PART_PLACED_DEF ?= $(BUILD)/$(PART)/placed.def
+PART_PLACED_NETLIST ?= $(BUILD)/$(PART)/placed.v
+PART_LAYOUT ?=
+TOP_LAYOUT ?=
+CI_LAYOUT ?=
+-include flow/layout.mk
+
+.PHONY: help all synth-part synth-top lec-part lec-part-placed signoff-early signoff-early-part signoff-early-top bench bench-part bench-top ci signoff signoff-part signoff-top clean FORCE
+
+help:
+	@echo "make synth-part synth-top    synthesize each level"
+	@echo "make lec-part                prove the partition netlist equal to its RTL"
+	@echo "make lec-part-placed         the same for the placed partition"
+	@echo "make bench                   signoff lock, design and bench on both levels"
+	@echo "make signoff-early           signoff's early checks on both levels"
+	@echo "make ci                      the checks that CI runs"
+	@echo "make signoff                 every level from the sources to a whole signoff run"
+
+all: synth-part synth-top lec-part
+
+# Partition synthesis
+synth-part: $(BUILD)/$(PART)/synth.v
+
+$(BUILD)/$(PART)/synth.stamp: FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION)" --text "$(SYNTH_RUN)" --text "reset=rst_n" \
+	    $(PART_RTL) constraints/$(PART).func.sdc /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk $(PART_DESIGN)
+
+$(BUILD)/$(PART)/synth.v: $(BUILD)/$(PART)/synth.stamp
+	rm -f $@
+	$(SYNTH_RUN) top=$(PART) out=$(@D) sdc=constraints/$(PART).func.sdc reset=rst_n \
+	    $(PART_RTL) 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/synth_cells.txt
+	@grep -F '$(SYNTH_ESTIMATE_NOTE)' $(@D)/synth.log
+
+# Top synthesis, with the partition as a black box
+# The partition is timed by its slow view once its layout has written one, and has no timing before.
+synth-top: $(BUILD)/$(TOP)/synth.v
+
+PART_SLOW_VIEW := $(wildcard $(BUILD)/$(PART)/$(PART)_slow.lib)
+TOP_SYNTH_SETTINGS := reset=rst_n reset=s_axi_aresetn blackbox=$(PART) $(addprefix lib=,$(PART_SLOW_VIEW))
+
+$(BUILD)/$(TOP)/synth.stamp: FORCE
+	@$(STAMP) $@ --text "$(SYNTH_VERSION)" --text "$(SYNTH_RUN)" --text "$(TOP_SYNTH_SETTINGS)" \
+	    $(TOP_RTL) constraints/$(TOP).func.sdc /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk $(TOP_DESIGN) $(PART_SLOW_VIEW)
+
+$(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.stamp
+	rm -f $@
+	$(SYNTH_RUN) top=$(TOP) out=$(@D) sdc=constraints/$(TOP).func.sdc $(TOP_SYNTH_SETTINGS) \
+	    $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/synth_cells.txt
+	@grep -F '$(SYNTH_ESTIMATE_NOTE)' $(@D)/synth.log
+
+# Partition equivalence
+lec-part: $(BUILD)/$(PART)/lec/pass
+
+$(BUILD)/$(PART)/lec.stamp: $(BUILD)/$(PART)/synth.v FORCE
+	@$(STAMP) $@ --text "$(LEC_VERSION)" --text "$(LEC_RUN)" --text "$(SYNTH_VERSION)" \
+	    $(PART_RTL) $(BUILD)/$(PART)/synth.v tools/lec.py tools/lec_job.yaml.in tools/tools.mk
+
+$(BUILD)/$(PART)/lec/pass: $(BUILD)/$(PART)/lec.stamp
+	$(LEC_RUN) top=$(PART) out=$(@D) netlist=$(BUILD)/$(PART)/synth.v stages=$(BUILD)/$(PART)/stages \
+	    clock=clk $(PART_RTL) 2>&1 | tee $(BUILD)/$(PART)/lec.log
+
+# Partition equivalence after placement, in functional mode without the scan outputs
+lec-part-placed: $(BUILD)/$(PART)/lec_placed/pass
+
+$(BUILD)/$(PART)/lec_placed.stamp: $(PART_PLACED_NETLIST) FORCE
+	@$(STAMP) $@ --text "$(LEC_VERSION)" --text "$(LEC_RUN)" --text "$(SYNTH_VERSION)" \
+	    $(PART_RTL) $(PART_PLACED_NETLIST) tools/lec.py tools/lec_job.yaml.in tools/tools.mk
+
+$(BUILD)/$(PART)/lec_placed/pass: $(BUILD)/$(PART)/lec_placed.stamp
+	$(LEC_RUN) top=$(PART) out=$(@D) netlist=$(PART_PLACED_NETLIST) stages=$(BUILD)/$(PART)/stages \
+	    clock=clk hold=scan_en:0 remove=scan_out $(PART_RTL) 2>&1 | tee $(BUILD)/$(PART)/lec_placed.log
+
+# Early signoff: the partition on its placed DEF once the layout has one, the top on its netlist
+signoff-early: signoff-early-part signoff-early-top
+
+signoff-early-part: synth-part
+	database=$(PART_PLACED_DEF); [ -f $$database ] || database=$(BUILD)/$(PART)/synth.v; \
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --early $$database --out $(BUILD)/signoff/$(PART).early
+
+signoff-early-top: synth-top
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/signoff/$(TOP).early
+
+# Design and bench on both levels
+bench: bench-part bench-top
+
+bench-part:
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(PART).bench
+
+bench-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench
+
+# CI
+# The layout steps run ahead of the early checks, so that these find the placed partition.
+ci:
+	$(MAKE) bench
+	$(MAKE) synth-part synth-top lec-part
+	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) lec-part-placed)
+	$(MAKE) signoff-early
+
+# Whole signoff, the partition first since the top needs its passing run
+signoff: signoff-part signoff-top
+
+signoff-part: synth-part lec-part $(PART_LAYOUT)
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-part synth-top $(TOP_LAYOUT)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/signoff
+
+FORCE:
