@@ -32,8 +32,10 @@ LEC_VERSION := $(shell $(LEC) --version 2>/dev/null)
 LEC_RUN = python3 tools/lec.py threads=$(LEC_THREADS) wall=$(LEC_WALL_S) $(addprefix lib=,$(SLOW_LIBS) $(MACRO_LIBS))
 
 # Router
+# Without -exit a script that fails returns 0, so every stage runs with it.
 ROUTER := laypnr
 ROUTER_THREADS := 4
+PNR := $(ROUTER) -exit
 
 # Simulator
 SIM := poppy
