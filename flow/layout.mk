@@ -1,0 +1,101 @@
+# Layout of both levels, from the floorplan to detailed placement
+
+# The router runs each stage script and stops on its first error
+
+LAYOUT_THREADS ?= $(ROUTER_THREADS)
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+# Pixels across each picture: the viewer leaves out cells drawn smaller than a pixel or so
+PICTURE_WIDTH_$(PART) ?= 450
+PICTURE_WIDTH_$(TOP) ?= 800
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
+KIT_CELL_LEFS := $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+PART_SDC ?= constraints/$(PART).func.sdc
+TOP_SDC ?= constraints/$(TOP).func.sdc
+PART_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef
+PART_MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_64x256.lef $(BUILD)/$(PART)/$(PART).lef
+TOP_MACRO_VIEWS := $(KIT_LIB_DIR)/fakeram7_64x256.lib
+
+PART_PLACED_DEF := $(BUILD)/$(PART)/place.def
+PART_PLACED_NETLIST := $(BUILD)/$(PART)/place.v
+CI_LAYOUT := part-place part-check part-check-case
+
+LAYOUT_COMMON := flow/platform.tcl
+
+.PHONY: part-place part-congestion part-abstract part-check part-check-case part-image top-place top-congestion top-check top-image layout-images
+
+# One stage of a level: LEVEL, stage, script, product, inputs. The product is
+# made again only when the content of an input changes.
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(5) FORCE
+	@$$(STAMP) $$@ $(5) flow/$(3).tcl $(LAYOUT_COMMON)
+
+$(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_ENV) $$(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# Stages of one level: LEVEL, SDC, macro LEFs, macro Liberty, extra inputs
+define layout_level
+$(1)_ENV := FLOW_DIR=flow BUILD=$(BUILD)/$(1) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) \
+    NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) MACRO_LEFS="$(3)" MACRO_LIBS="$(4)"
+
+$(BUILD)/$(1)/facts.stamp: $(BUILD)/$(1)/synth.v $(5) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/synth.v flow/query.tcl $(LAYOUT_COMMON) $(3)
+
+$(BUILD)/$(1)/facts.json: $(BUILD)/$(1)/facts.stamp
+	@mkdir -p $$(@D)/logs
+	$$($(1)_ENV) $$(PNR) flow/query.tcl 2>&1 | tee $$(@D)/logs/query.log
+
+$(BUILD)/$(1)/floorplan_plan.stamp: $(BUILD)/$(1)/facts.json FORCE
+	@$$(STAMP) $$@ $$< flow/$(1).toml flow/floorplan.py $(KIT_TRACKS)
+
+$(BUILD)/$(1)/floorplan_plan.tcl: $(BUILD)/$(1)/floorplan_plan.stamp
+	python3 flow/floorplan.py --facts $(BUILD)/$(1)/facts.json --settings flow/$(1).toml \
+	    --tracks $(KIT_TRACKS) --tcl $$@ --json $(BUILD)/$(1)/floorplan_plan.json | tee $$(@D)/logs/plan.log
+
+$(call layout_stage,$(1),floorplan,floorplan,floorplan.odb,$(BUILD)/$(1)/floorplan_plan.tcl $(BUILD)/$(1)/synth.v $(2) flow/grid_$(1).tcl $(3) $(4))
+$(call layout_stage,$(1),scan_swap,scan_swap,scan_swap.odb,$(BUILD)/$(1)/floorplan.odb)
+$(call layout_stage,$(1),global_place,global_place,global_place.odb,$(BUILD)/$(1)/scan_swap.odb $(2))
+$(call layout_stage,$(1),scan_stitch,scan_stitch,scan_stitch.odb,$(BUILD)/$(1)/global_place.odb)
+$(call layout_stage,$(1),place,detail_place,place.odb,$(BUILD)/$(1)/scan_stitch.odb $(2))
+$(call layout_stage,$(1),congestion,congestion,reports/congestion.rpt,$(BUILD)/$(1)/place.odb $(2))
+
+$(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+
+$(1)_CHECK_ARGS := --settings flow/$(1).toml --limits signoff/$(1).limits.toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(3))
+
+$(BUILD)/$(1)/check_floorplan.txt: $(BUILD)/$(1)/place.def flow/$(1).toml signoff/$(1).limits.toml scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(1)/place.def $$($(1)_CHECK_ARGS) | tee $$@.partial
+	mv $$@.partial $$@
+
+doc/images/$(1).png: $(BUILD)/$(1)/place.def flow/image.tcl
+	MACRO_LEFS="$(3)" DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ WIDTH=$$(PICTURE_WIDTH_$(1)) $$(PICTURE) flow/image.tcl
+endef
+
+$(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
+$(eval $(call layout_level,$(TOP),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_VIEWS),$(BUILD)/$(PART)/$(PART).lef))
+
+# Partition abstract for the top, from its placed database
+$(BUILD)/$(PART)/abstract.stamp: $(BUILD)/$(PART)/place.odb FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl $(LAYOUT_COMMON)
+
+$(BUILD)/$(PART)/$(PART).lef: $(BUILD)/$(PART)/abstract.stamp
+	$($(PART)_ENV) $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(PART)/logs/abstract.log
+
+# The check must fail on a placed partition with one macro turned R180
+part-check-case: $(BUILD)/$(PART)/place.def
+	python3 tests/cases/floorplan_r180.py --def $< --out $(BUILD)/$(PART)/cases -- $($(PART)_CHECK_ARGS)
+
+part-place: $(BUILD)/$(PART)/place.odb
+part-congestion: $(BUILD)/$(PART)/reports/congestion.rpt
+part-abstract: $(BUILD)/$(PART)/$(PART).lef
+part-check: $(BUILD)/$(PART)/check_floorplan.txt
+part-image: doc/images/$(PART).png
+top-place: $(BUILD)/$(TOP)/place.odb
+top-congestion: $(BUILD)/$(TOP)/reports/congestion.rpt
+top-check: $(BUILD)/$(TOP)/check_floorplan.txt
+top-image: doc/images/$(TOP).png
+layout-images: part-image top-image

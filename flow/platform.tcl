@@ -1,0 +1,45 @@
+# Kit views for every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build $::env(BUILD)
+file mkdir $build/reports
+
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# Read the slow corner, cells first since the first file sets the units
+if {![info exists skip_liberty]} {
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  puts "saved $::build/$name.odb"
+}
