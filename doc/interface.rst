@@ -474,8 +474,8 @@ port sees every write-back port.
 The read returns the value of the latest write-back seen. Of two write-back
 ports writing one register in the same cycle, the higher-numbered port's
 data is the value. A register never written since reset reads an undefined
-value. Reads of one register on several ports in one cycle all return the
-same value. The read latency is exactly three cycles; the limit of the
+value. Reads of a register written since reset on several ports in one cycle
+all return the same value. The read latency is exactly three cycles; the limit of the
 requirements is four.
 
 Debug port

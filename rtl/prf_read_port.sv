@@ -112,14 +112,15 @@ module prf_read_port
 
   assign rd_data = rd_q;
 
-  // Check the bypass selects in the cycles in which RD loads. The bank
-  // select is left out, since it is unknown for a register never written.
+  // Check the bypass selects in the cycles in which RD loads, once out of
+  // reset. The bank select is left out, since it is unknown for a register
+  // never written.
   property one_bypass;
-    @(posedge clk) rd_load |-> (bypass_sel & (bypass_sel - 1'b1)) == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) rd_load |-> (bypass_sel & (bypass_sel - 1'b1)) == '0;
   endproperty
 
   property hit_matches_select;
-    @(posedge clk) rd_load |-> bypass_hit == (bypass_sel != '0);
+    @(posedge clk) disable iff (rst_n !== 1'b1) rd_load |-> bypass_hit == (bypass_sel != '0);
   endproperty
 
   assert property (one_bypass);
