@@ -25,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "s_axi_aresetn", "active": "low", "sync": true}
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "milo_prf_tb",
-    "files": ["tb/prf_rf_checker.sv", "tb/milo_prf_tb.sv"],
+    "files": [
+      "tb/prf_rf_checker.sv",
+      "tb/milo_prf_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=restore",
+      "+test=flush",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=rf_directed",
+      "+test=rf_random",
+      "+test=rf_rate"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/milo_prf_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "prf_part"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "prf_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/milo_prf.func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/milo_prf.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

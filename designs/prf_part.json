@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "milo_prf_tb",
     "files": [
@@ -36,13 +44,39 @@
     ],
     "inc": [],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=restore",
+      "+test=flush",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=rf_directed",
+      "+test=rf_random",
+      "+test=rf_rate"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/milo_prf_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/prf_part.func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/prf_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -485,8 +485,9 @@ The port answers reads of the rename state and refuses writes. A read
 address transfers in an ``axi_clk`` cycle a with ``s_axi_arvalid`` and
 ``s_axi_arready`` high. The state is sampled at the ``axi_clk`` edge that
 ends cycle a+1, and ``s_axi_rvalid`` is high from cycle a+2 until the cycle
-in which ``s_axi_rready`` is high. ``s_axi_arready`` is low from a+1 until
-the cycle after the read data transfers. The value sampled is the one that
+in which ``s_axi_rready`` is high. ``s_axi_arready`` is low from a+1 through
+the cycle in which the read data transfers, and can be high again in the
+next cycle. The value sampled is the one that
 the state holds in the ``clk`` cycle that ends at the sampling edge.
 
 .. list-table:: Address map (byte addresses; bits not listed read 0)
@@ -506,7 +507,8 @@ the state holds in the ``clk`` cycle that ends at the sampling edge.
        checkpoints in use [31:24]
    * - ``0x108``
      - Status: [0] the core is in reset, [1] rename is held by a restore or
-       flush, [2] ``rn_in_ready``, [3] ``rn_out_valid``
+       flush (high in the two cycles t+2 and t+3 in which it holds
+       ``rn_in_ready`` low), [2] ``rn_in_ready``, [3] ``rn_out_valid``
    * - ``0x10C``
      - The next four free-list entries: head [6:0], head + 1 [14:8],
        head + 2 [22:16], head + 3 [30:24] (meaningful only as far as the
