@@ -815,5 +815,50 @@ the tree. SLVT cells must stay at most 28% of all cells.
 Sizes at first synthesis
 ------------------------
 
-The cell and register counts of the first synthesis of each level, and the
-value of ``NUM_PREGS`` chosen from them, are entered here.
+The first synthesis of each level, at 1.111 ns with every register kept,
+gave the counts below (run record "First synthesis and the register
+count"). Buffers and ties are left out, as the sign-off size check counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - ``NUM_PREGS`` 128
+     - ``NUM_PREGS`` 96
+     - Registers at 128
+   * - ``prf_part``
+     - 19,000
+     - 9,346
+     - 8,283
+     - 2,586
+   * - ``milo_prf`` (own cells)
+     - 18,000
+     - 19,566
+     - 17,528
+     - 2,745
+   * - Whole block (four partitions and the top)
+     - 94,000
+     - 56,950
+     - 50,660
+     -
+
+``NUM_PREGS`` stays at 128. It is one constant for both levels, so it is
+chosen for the whole block, and 128 comes nearest the planned size (the top
+alone would come nearer at 96, by 1,100 cells, while every partition would
+move a further 1,060 cells away). The partition is half its planned size at
+either value, so the planned size in this document is corrected: a
+partition is about 9,400 cells and 1,380 um2 of cells, and the block about
+57,000 cells, of which the partitions hold 37,400. The design is neither
+padded nor cut to reach the first estimate.
+
+With 1,380 um2 of cells, 54% utilization would make the partition about
+70 um wide, with 18 um channels. A global route of that floorplan left
+29.5% of the die over its routing capacity, because the 432 write-back nets
+and the channel logic crowd the channel mouths. The floorplan therefore
+keeps channels of 28 um, the narrowest that routed (2.6% of the die over
+capacity, record "Partition channel width"), and the partition comes out at
+90.342 x 126.9 um and 45% utilization. The top follows at 193.158 x
+328.05 um, with a spine of 65.07 um, strips of 4.05 um and vertical
+channels of 11.61 um. The utilization target of 54% is not met and stands
+as an open item.

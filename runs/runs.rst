@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack at SS in ps; hold with
+ideal clocks before the clock tree. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - first synthesis
+     - ``prf_part``
+     - synthesis
+     - +170
+     - 0
+     -
+     -
+     -
+     - 1,380
+     - r01_first_synthesis
+   * - first synthesis
+     - ``milo_prf``
+     - synthesis
+     - -88
+     -
+     -
+     -
+     -
+     -
+     - r01_first_synthesis
+   * - channels 18 um
+     - ``prf_part``
+     - global route
+     - -705
+     -
+     -
+     - 29.5% of the die
+     -
+     -
+     - r02_partition_channels
+   * - channels 28 um, W2 fenced
+     - ``prf_part``
+     - global route
+     - +88.6
+     - 0
+     - -8.4
+     - 28 tracks
+     -
+     -
+     - r02_partition_channels
+   * - first placement
+     - ``milo_prf``
+     - global route
+     - -124.5
+     - -1,919
+     - +27.4
+     - 688 tracks
+     -
+     -
+     - r03_first_placement
