@@ -35,7 +35,7 @@ help:
 	@echo "make synth-part synth-top    synthesize each level"
 	@echo "make lec-part                prove the partition netlist equal to its RTL"
 	@echo "make lec-part-placed         the same for the placed partition"
-	@echo "make bench                   signoff lock, design and bench on both levels"
+	@echo "make bench                   signoff lock, design, bench, coverage and mutants on both levels"
 	@echo "make signoff-early           signoff's early checks on both levels"
 	@echo "make ci                      the checks that CI runs"
 	@echo "make signoff                 every level from the sources to a whole signoff run"
@@ -110,18 +110,45 @@ signoff-early-top: synth-top
 bench: bench-part bench-top
 
 bench-part:
-	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(PART).bench
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(PART).bench
 
 bench-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
+
+# Checks of the partition after global placement and scan stitch, one mode a session: every SDC name
+# matches, every endpoint is timed in some mode, macros are legal and every
+# supply pin is connected
+PLACE_CHECK_MODES := func shift
+.PHONY: part-place-checks
+part-place-checks: $(BUILD)/$(PART)/scan_stitch.odb
+	@mkdir -p $(BUILD)/$(PART)/place_checks
+	for mode in $(PLACE_CHECK_MODES); do \
+	  $($(PART)_ENV) STAGE=scan_stitch MODE_SDC=constraints/$(PART).$$mode.sdc \
+	    ENDPOINTS=$(BUILD)/$(PART)/place_checks/$$mode.txt $(PNR) flow/place_checks.tcl \
+	    2>&1 | tee $(BUILD)/$(PART)/place_checks/$$mode.log; \
+	done
+	python3 scripts/common_endpoints.py $(foreach mode,$(PLACE_CHECK_MODES),$(BUILD)/$(PART)/place_checks/$(mode).txt)
+
+# The faults that the placement checks must catch
+.PHONY: part-place-check-faults
+part-place-check-faults: $(BUILD)/$(PART)/scan_stitch.odb
+	@mkdir -p $(BUILD)/$(PART)/place_checks
+	$($(PART)_ENV) STAGE=scan_stitch $(PNR) tests/cases/place_check_faults.tcl \
+	    2>&1 | tee $(BUILD)/$(PART)/place_checks/faults.log
 
 # CI
 # The layout steps run ahead of the early checks, so that these find the placed partition.
 ci:
+	$(MAKE) test-scripts
 	$(MAKE) bench
 	$(MAKE) synth-part synth-top lec-part
-	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) lec-part-placed)
+	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) part-place-checks part-place-check-faults lec-part-placed)
 	$(MAKE) signoff-early
+
+# The reference model's and the scripts' own tests
+.PHONY: test-scripts
+test-scripts:
+	python3 -m pytest -q tests
 
 # Whole signoff, the partition first since the top needs its passing run
 signoff: signoff-part signoff-top
