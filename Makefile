@@ -28,6 +28,7 @@ PART_LAYOUT ?=
 TOP_LAYOUT ?=
 CI_LAYOUT ?=
 -include flow/layout.mk
+include scripts/checks.mk
 
 .PHONY: help all synth-part synth-top lec-part lec-part-placed signoff-early signoff-early-part signoff-early-top bench bench-part bench-top ci signoff signoff-part signoff-top clean FORCE
 
@@ -143,6 +144,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) synth-part synth-top lec-part
 	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) part-place-checks part-place-check-faults lec-part-placed)
+	$(MAKE) scan-shift-part fourstate checks-cases
 	$(MAKE) signoff-early
 
 # The reference model's and the scripts' own tests

@@ -1,0 +1,139 @@
+# Project checks beside sign-off
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR := $(CHECK_KIT)/lib/NLDM
+CHECK_TECH_LEF := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS := $(foreach flavour,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_PART_MACRO_LEFS := $(CHECK_KIT)/lef/fakeregfile_128x64.lef
+CHECK_TOP_MACRO_LEFS := $(CHECK_KIT)/lef/fakeram7_64x256.lef
+CHECK_CELL_MODELS := $(sort $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v)) $(CHECK_KIT)/verilog/stdcell/empty.v
+CHECK_CLOCK_GATE_MODEL := $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_THREADS := 4
+
+# Liberty files of one corner (SS or FF), each flavour's cells first, then the macros
+check_libs = $(foreach flavour,RVT LVT SLVT, \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+# Netlists and layouts that the checks read, the placed ones until the final ones exist
+PART_CHECK_NETLIST ?= $(BUILD)/$(PART)/place.v
+TOP_CHECK_NETLIST ?= $(BUILD)/$(TOP)/place.v
+PART_CHECK_DEF ?= $(BUILD)/$(PART)/place.def
+TOP_CHECK_DEF ?= $(BUILD)/$(TOP)/place.def
+
+# Flat timing reads each level's final netlist and each corner's parasitics from its whole sign-off run
+FLAT_PART_NETLIST ?= $(BUILD)/signoff/$(PART)/layout/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(TOP)/layout/final.v
+FLAT_CORNERS := SS FF
+flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
+
+.PHONY: checks checks-cases checks-test check-sim-command check-timer-command scan-shift-part scan-shift-top scan-shift-case \
+    fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry
+
+checks: scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing
+checks-cases: scan-shift-case fourstate-case
+
+# Fast tests of the checks, each on a good and a bad input
+checks-test:
+	CHECK_SIM='$(CHECK_SIM)' FLAT_TIMER='$(FLAT_TIMER)' python3 -m pytest -q tests
+
+check-sim-command:
+	@echo '$(CHECK_SIM)'
+
+check-timer-command:
+	@echo '$(FLAT_TIMER)'
+
+# Scan shift through every chain
+SCAN_SHIFT = python3 scripts/scan_shift.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) \
+    --template tb/scan_shift_tb.sv.in --simulator '$(CHECK_SIM)'
+SCAN_PART_ARGS = --top $(PART) $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS)) --macro-model macros/fakeregfile_128x64.sv
+
+scan-shift-part:
+	@mkdir -p $(CHECKS)
+	$(SCAN_SHIFT) $(SCAN_PART_ARGS) --netlist $(PART_CHECK_NETLIST) --out $(CHECKS)/scan_shift_$(PART) | tee $(CHECKS)/scan_shift_$(PART).txt
+
+# The top runs with the partition's netlist in each instance
+scan-shift-top:
+	@mkdir -p $(CHECKS)
+	$(SCAN_SHIFT) --top $(TOP) --netlist $(TOP_CHECK_NETLIST) --netlist $(PART_CHECK_NETLIST) \
+	    $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS) $(CHECK_TOP_MACRO_LEFS)) \
+	    --macro-model macros/fakeregfile_128x64.sv --macro-model macros/fakeram7_64x256.sv \
+	    --out $(CHECKS)/scan_shift_$(TOP) | tee $(CHECKS)/scan_shift_$(TOP).txt
+
+# The check must fail on a copy of the partition netlist with one chain link cut
+scan-shift-case:
+	@mkdir -p $(CHECKS)
+	python3 tests/cases/scan_cut.py --netlist $(PART_CHECK_NETLIST) --out $(CHECKS)/scan_cut_$(PART) -- \
+	    $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) \
+	    --template tb/scan_shift_tb.sv.in --simulator '$(CHECK_SIM)' $(SCAN_PART_ARGS) | tee $(CHECKS)/scan_cut_$(PART).txt
+
+# Four-state run of the RTL
+FOURSTATE = python3 scripts/fourstate.py --design $(TOP_DESIGN) --bench tb/fourstate_tb.sv --cell-model $(CHECK_CLOCK_GATE_MODEL) \
+    --macro-model macros/fakeregfile_128x64.sv --macro-model macros/fakeram7_64x256.sv --simulator '$(CHECK_SIM)'
+
+fourstate:
+	@mkdir -p $(CHECKS)
+	$(FOURSTATE) --out $(CHECKS)/fourstate | tee $(CHECKS)/fourstate.txt
+
+# The check must fail on a copy of the RTL whose s_axi_rvalid has no reset
+fourstate-case:
+	@mkdir -p $(CHECKS)
+	status=0; $(FOURSTATE) --out $(CHECKS)/fourstate_case --patch tests/cases/fourstate_rvalid_no_reset.patch \
+	    > $(CHECKS)/fourstate_case.txt || status=$$?; cat $(CHECKS)/fourstate_case.txt; test $$status -eq 1
+	grep -q "failure: s_axi_rvalid was unknown" $(CHECKS)/fourstate_case.txt
+	@echo "fourstate-case: PASS, the check failed on the RTL without the s_axi_rvalid reset"
+
+# Hold buffers, SLVT, utilization and the IR split
+DESIGN_TARGETS = python3 scripts/design_targets.py $(addprefix --lef ,$(CHECK_CELL_LEFS))
+
+design-targets-part:
+	@mkdir -p $(CHECKS)
+	$(DESIGN_TARGETS) --def $(PART_CHECK_DEF) --netlist $(PART_CHECK_NETLIST) $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS)) \
+	    --settings flow/$(PART).toml --floorplan $(BUILD)/$(PART)/floorplan_plan.json \
+	    --ir $(PART)=$(BUILD)/signoff/$(PART)/report.json | tee $(CHECKS)/design_targets_$(PART).txt
+
+# The top counts each partition instance too, and adds the levels' IR drops
+design-targets-top:
+	@mkdir -p $(CHECKS)
+	$(DESIGN_TARGETS) --def $(TOP_CHECK_DEF) --netlist $(TOP_CHECK_NETLIST) --partition-def $(PART_CHECK_DEF) \
+	    $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS) $(CHECK_TOP_MACRO_LEFS) $(BUILD)/$(PART)/$(PART).lef) \
+	    --ir $(PART)=$(BUILD)/signoff/$(PART)/report.json --ir $(TOP)=$(BUILD)/signoff/$(TOP)/report.json \
+	    | tee $(CHECKS)/design_targets_$(TOP).txt
+
+# Flat timing in func and shift at SS and FF
+FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
+    --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
+    $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
+    --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
+
+flat-timing:
+	@mkdir -p $(CHECKS)
+	$(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
+	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+	    --propagated --out $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.txt
+
+# Dry run before routing, on the placed netlists with parasitics estimated from placement and ideal clocks
+FLAT_DRY := $(CHECKS)/flat_timing_dry
+ESTIMATE = THREADS=$(CHECK_THREADS) RC_SCRIPT=$(CHECK_KIT)/setRC.tcl LIBS="$(call check_libs,SS)" $(PNR) scripts/estimate_parasitics.tcl
+
+$(FLAT_DRY)/$(PART).spef: $(PART_CHECK_DEF) scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_PART_MACRO_LEFS)" DEF=$< SPEF=$@ $(ESTIMATE) > $(@D)/$(PART).log 2>&1 \
+	    || { tail -20 $(@D)/$(PART).log; exit 1; }
+	@tail -1 $(@D)/$(PART).log
+
+$(FLAT_DRY)/$(TOP).spef: $(TOP_CHECK_DEF) $(BUILD)/$(PART)/$(PART).lef scripts/estimate_parasitics.tcl
+	@mkdir -p $(@D)
+	LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_TOP_MACRO_LEFS) $(BUILD)/$(PART)/$(PART).lef" DEF=$< SPEF=$@ $(ESTIMATE) \
+	    > $(@D)/$(TOP).log 2>&1 || { tail -20 $(@D)/$(TOP).log; exit 1; }
+	@tail -1 $(@D)/$(TOP).log
+
+flat-timing-dry: $(FLAT_DRY)/$(PART).spef $(FLAT_DRY)/$(TOP).spef
+	$(FLAT_TIMING) --netlist $(PART_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --top-spef $(FLAT_DRY)/$(TOP).spef \
+	    --partition-spef $(FLAT_DRY)/$(PART).spef --estimated --out $(FLAT_DRY) | tee $(FLAT_DRY).txt

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy in every mode and corner
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+FIGURES = {
+    "setup_wns": r"^worst slack max (\S+)",
+    "setup_tns": r"^tns max (\S+)",
+    "hold_wns": r"^worst slack min (\S+)",
+    "hold_tns": r"^tns min (\S+)",
+}
+
+
+def say(text):
+    print(f"flat_timing: {text}", flush=True)
+
+
+def pairs(entries, what):
+    found = defaultdict(list)
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        if not value:
+            sys.exit(f"flat_timing: {what} takes NAME=VALUE, not {entry}")
+        found[name].append(value)
+    return found
+
+
+# SPEF files by corner: CORNER=FILE for one corner, or FILE for every corner
+def spef_by_corner(entries, corners, what):
+    found = {}
+    for entry in entries:
+        corner, _, path = entry.partition("=")
+        if path and corner in corners:
+            found[corner] = path
+        else:
+            found.update({corner: entry for corner in corners if corner not in found})
+    missing = [corner for corner in corners if corner not in found]
+    if missing:
+        sys.exit(f"flat_timing: no {what} for the corners {', '.join(missing)}")
+    return found
+
+
+def session(arguments, mode, sdc, corner, libs, out):
+    name = f"{mode}_{corner}"
+    environment = dict(os.environ, LIBS=" ".join(libs), NETLISTS=" ".join(arguments.netlist), TOP=arguments.top,
+                       PARTITION=arguments.partition, TOP_SPEF=arguments.top_spefs[corner],
+                       PARTITION_SPEF=arguments.partition_spefs[corner],
+                       PROPAGATED="1" if arguments.propagated else "0", SDC=sdc, PATHS=str(out / name))
+    words = [word.replace("{script}", arguments.script) for word in shlex.split(arguments.timer)]
+    start = time.monotonic()
+    try:
+        run = subprocess.run(words, env=environment, stdin=subprocess.DEVNULL, stdout=subprocess.PIPE,
+                             stderr=subprocess.STDOUT, text=True, timeout=arguments.timeout)
+    except FileNotFoundError:
+        return name, {"error": f"no timer {words[0]}"}
+    except subprocess.TimeoutExpired:
+        return name, {"error": f"ran past {arguments.timeout} s"}
+    (out / f"{name}.log").write_text(run.stdout)
+    result = {"seconds": time.monotonic() - start, "code": run.returncode, "log": out / f"{name}.log"}
+    for key, pattern in FIGURES.items():
+        found = re.search(pattern, run.stdout, re.M)
+        result[key] = float(found.group(1)) if found else None
+    result["instances"] = len(re.findall(r"^flat_timing: read .* at ", run.stdout, re.M))
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", run.stdout, re.M)
+    result["unannotated"] = int(unannotated.group(1)) if unannotated else None
+    result["done"] = "flat_timing: done" in run.stdout
+    return name, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time the top with each partition's netlist and parasitics in place, in every mode at every corner.")
+    parser.add_argument("--netlist", action="append", required=True, help="each level's netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", required=True, help="module of the hardened partition")
+    parser.add_argument("--top-spef", action="append", required=True, help="FILE, or CORNER=FILE for each corner")
+    parser.add_argument("--partition-spef", action="append", required=True,
+                        help="read at every instance of the partition: FILE, or CORNER=FILE for each corner")
+    parser.add_argument("--mode", action="append", required=True, help="MODE=SDC of the top")
+    parser.add_argument("--lib", action="append", required=True, help="CORNER=Liberty file, cells first")
+    parser.add_argument("--timer", required=True, help="timer command with {script}")
+    parser.add_argument("--script", default=str(Path(__file__).with_name("flat_timing.tcl")))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--propagated", action="store_true", help="the clock trees are built")
+    parser.add_argument("--estimated", action="store_true", help="the parasitics are placement estimates: a dry run")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=float, default=1800)
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    modes = pairs(arguments.mode, "--mode")
+    corners = pairs(arguments.lib, "--lib")
+    failures = []
+    arguments.top_spefs = spef_by_corner(arguments.top_spef, corners, "top SPEF")
+    arguments.partition_spefs = spef_by_corner(arguments.partition_spef, corners, "partition SPEF")
+
+    # Every input must be there
+    spefs = sorted(set(arguments.top_spefs.values()) | set(arguments.partition_spefs.values()))
+    inputs = arguments.netlist + spefs + [arguments.script]
+    inputs += [sdc for files in modes.values() for sdc in files] + [lib for libs in corners.values() for lib in libs]
+    missing = [name for name in inputs if not Path(name).is_file()]
+    for name in arguments.netlist:
+        say(f"netlist {name}")
+    for corner in corners:
+        say(f"corner {corner} parasitics: {arguments.top_spefs[corner]} at the top, {arguments.partition_spefs[corner]} "
+            f"at each {arguments.partition}" + (" (placement estimates)" if arguments.estimated else ""))
+    for mode, files in modes.items():
+        say(f"mode {mode}: {', '.join(files)}")
+    for corner, libs in corners.items():
+        say(f"corner {corner}: {len(libs)} Liberty files")
+    say(f"clocks {'propagated through the built trees' if arguments.propagated else 'ideal, since no tree is built'}")
+    if missing:
+        for name in missing:
+            say(f"failure: no file {name}")
+        say(f"FAIL: {len(missing)} inputs are missing, so flat timing could not run")
+        sys.exit(1)
+    if any(len(files) != 1 for files in modes.values()):
+        sys.exit("flat_timing: give each mode one SDC")
+
+    # One session for each mode and corner
+    jobs = [(mode, files[0], corner, libs) for mode, files in modes.items() for corner, libs in corners.items()]
+    say(f"running {len(jobs)} sessions, {arguments.jobs} at a time: {shlex.split(arguments.timer)[0]}")
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = dict(pool.map(lambda job: session(arguments, *job, out), jobs))
+
+    # Report
+    say(f"{'session':<12} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}   (ps)")
+    worst = {}
+    for mode, _, corner, _ in jobs:
+        name = f"{mode}_{corner}"
+        result = results[name]
+        if "error" in result:
+            failures.append(f"{name}: {result['error']}")
+            continue
+        if result["code"] != 0 or not result["done"]:
+            failures.append(f"{name}: the timer exited with {result['code']} before the end, log {result['log']}")
+            continue
+        unread = [key for key in FIGURES if result[key] is None]
+        if unread:
+            failures.append(f"{name}: no {', '.join(unread)} in {result['log']}")
+            continue
+        if result["instances"] == 0:
+            failures.append(f"{name}: no partition parasitics were read")
+        say(f"{name:<12} {result['setup_wns']:>10.2f} {result['setup_tns']:>10.2f} {result['hold_wns']:>10.2f} "
+            f"{result['hold_tns']:>10.2f}   {result['seconds']:.0f} s, {result['instances']} partitions, "
+            f"{result['unannotated']} drivers without parasitics")
+        worst[name] = min(result["setup_wns"], result["hold_wns"])
+    negative = [name for name, slack in worst.items() if slack < 0]
+
+    if arguments.estimated:
+        for failure in failures:
+            say(f"failure: {failure}")
+        if failures:
+            say(f"FAIL: the dry run did not finish, {len(failures)} failures")
+            sys.exit(1)
+        say(f"DRY RUN: every session ran on placement estimates with ideal clocks; "
+            f"{len(negative)} of {len(worst)} have negative slack. This is no flat timing result.")
+        return
+    failures.extend(f"{name}: negative slack {worst[name]:.2f} ps" for name in negative)
+    if failures:
+        for failure in failures:
+            say(f"failure: {failure}")
+        say(f"FAIL: {len(failures)} failures")
+        sys.exit(1)
+    say(f"PASS: setup and hold met in {len(worst)} sessions")
+
+
+if __name__ == "__main__":
+    main()

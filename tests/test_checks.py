@@ -1,0 +1,151 @@
+"""Checks of the project's own scripts, each on a good input and a bad one"""
+
+import os
+import subprocess
+import sys
+from functools import lru_cache
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+LIBS = KIT / "lib" / "NLDM"
+CELL_LEFS = [KIT / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+CELL_MODELS = sorted((KIT / "verilog" / "stdcell").glob("asap7sc7p5t_*.v")) + [KIT / "verilog" / "stdcell" / "empty.v"]
+
+
+@lru_cache
+def make_variable(name, target):
+    """The tool command that the make include gives, unless the environment gives it"""
+    if os.environ.get(name):
+        return os.environ[name]
+    run = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "scripts/checks.mk", target],
+                         cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True)
+    assert run.returncode == 0 and run.stdout.strip(), f"make {target} gives no command: {run.stderr}"
+    return run.stdout.strip()
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(ROOT / script), *map(str, arguments)], cwd=ROOT,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
+    print(result.stdout)
+    return result.returncode, result.stdout
+
+
+def kit_arguments():
+    return [word for lef in CELL_LEFS for word in ("--lef", lef)] + \
+           [word for model in CELL_MODELS for word in ("--cell-model", model)]
+
+
+# Scan shift
+
+def scan_arguments():
+    return ["--top", "scan_small", *kit_arguments(), "--template", ROOT / "tb" / "scan_shift_tb.sv.in",
+            "--simulator", make_variable("CHECK_SIM", "check-sim-command")]
+
+
+def test_scan_shift_passes_on_small_netlist(tmp_path):
+    code, output = run("scripts/scan_shift.py", "--netlist", CASES / "scan_small.v", "--out", tmp_path, *scan_arguments())
+    assert code == 0
+    assert "chain 0: 3 flops (3 in scan_small), 4 inversions" in output
+    assert "chain 1: 2 flops (2 in u_part), 2 inversions" in output
+    assert "scan_shift_tb: result PASS checked 128 wrong 0" in output
+    assert output.strip().splitlines()[-1].startswith("scan_shift: PASS")
+
+
+def test_scan_shift_fails_on_cut_chain(tmp_path):
+    code, output = run("tests/cases/scan_cut.py", "--netlist", CASES / "scan_small.v", "--out", tmp_path, "--", *scan_arguments())
+    assert code == 0
+    assert "scan_shift: FAIL scan_small" in output
+    assert "scan_shift_tb: chain 1: 2 flops, 64 bits wrong of 64" in output
+
+
+def test_scan_shift_fails_without_template(tmp_path):
+    arguments = scan_arguments()
+    arguments[arguments.index("--template") + 1] = tmp_path / "missing.sv.in"
+    code, output = run("scripts/scan_shift.py", "--netlist", CASES / "scan_small.v", "--out", tmp_path, *arguments)
+    assert code == 1
+    assert "no bench template" in output
+
+
+# Four-state simulation
+
+def fourstate_arguments(out):
+    return ["--design", ROOT / "design.json", "--bench", ROOT / "tb" / "fourstate_tb.sv",
+            "--cell-model", KIT / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+            "--macro-model", ROOT / "macros" / "fakeregfile_128x64.sv", "--macro-model", ROOT / "macros" / "fakeram7_64x256.sv",
+            "--simulator", make_variable("CHECK_SIM", "check-sim-command"), "--out", out, "--cycles", 1500]
+
+
+def test_fourstate_passes_on_rtl(tmp_path):
+    code, output = run("scripts/fourstate.py", *fourstate_arguments(tmp_path))
+    assert code == 0
+    assert "fourstate_tb: clock gate model: 32 checks, 0 wrong" in output
+    assert "fourstate: PASS" in output
+
+
+def test_fourstate_fails_without_rvalid_reset(tmp_path):
+    code, output = run("scripts/fourstate.py", *fourstate_arguments(tmp_path), "--patch", CASES / "fourstate_rvalid_no_reset.patch")
+    assert code == 1
+    assert "failure: s_axi_rvalid was unknown" in output
+    assert "rn_in_ready        unknown in 0 of" in output
+
+
+# Design targets
+
+def targets(*arguments):
+    lefs = [word for lef in CELL_LEFS for word in ("--lef", lef)]
+    return run("scripts/design_targets.py", *lefs, *arguments)
+
+
+def test_design_targets_pass_within_limits():
+    code, output = targets("--def", CASES / "targets_small.def", "--settings", CASES / "targets_small.toml",
+                           "--ir", f"a={CASES / 'targets_ir_low.json'}", "--ir", f"b={CASES / 'targets_ir_low.json'}")
+    assert code == 0
+    assert "PASS hold buffers (targets_small): 2 cells" in output
+    assert "PASS SLVT (targets_small): 2 of 10 cells, 20.00%" in output
+    assert "PASS utilization (targets_small)" in output
+    assert "PASS IR split: 1.200 + 1.200 = 2.400%" in output
+
+
+def test_design_targets_fail_over_limits(tmp_path):
+    code, output = targets("--def", CASES / "targets_over.def", "--settings", CASES / "targets_small.toml",
+                           "--ir", f"a={CASES / 'targets_ir_low.json'}", "--ir", f"b={CASES / 'targets_ir_high.json'}",
+                           "--ir", f"c={tmp_path / 'report.json'}")
+    assert code == 1
+    assert "FAIL hold buffers (targets_over): 3 cells" in output
+    assert "FAIL SLVT (targets_over): 4 of 11 cells" in output
+    assert "FAIL IR drop (b): 1.900%" in output
+    assert "FAIL IR drop (c): no sign-off report" in output
+    assert "FAIL IR split" in output
+
+
+# Flat timing
+
+def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef"):
+    libs = [f"{corner}={LIBS / name.format(corner=corner.upper())}" for corner in ("ss", "ff")
+            for name in ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib")]
+    return run("scripts/flat_timing.py", "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / "flat_small_top.v",
+               "--top", "flat_small_top", "--partition", "flat_small_part", "--top-spef", CASES / "flat_small_top.spef",
+               "--partition-spef", partition_spef, *[word for mode in modes for word in ("--mode", mode)],
+               *[word for lib in libs for word in ("--lib", lib)], "--timer", make_variable("FLAT_TIMER", "check-timer-command"),
+               "--out", out)
+
+
+def test_flat_timing_passes_on_small_hierarchy(tmp_path):
+    code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}")
+    assert code == 0
+    assert "2 partitions, 0 drivers without parasitics" in output
+    assert "flat_timing: PASS: setup and hold met in 2 sessions" in output
+
+
+def test_flat_timing_fails_on_negative_slack(tmp_path):
+    code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}", f"tight={CASES / 'flat_small_tight.sdc'}")
+    assert code == 1
+    assert "failure: tight_ss: negative slack" in output
+
+
+def test_flat_timing_fails_without_parasitics(tmp_path):
+    code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}", partition_spef=tmp_path / "missing.spef")
+    assert code == 1
+    assert "inputs are missing, so flat timing could not run" in output
