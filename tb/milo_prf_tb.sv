@@ -460,6 +460,9 @@ module milo_prf_tb;
   int          m_rq_kind;
   bit          m_apply_valid;
   logic [6:0]  m_apply_id;
+  longint      m_cancel_cycle;
+  logic [6:0]  m_cancel_map [32];
+  logic [7:0]  m_cancel_head;
   longint      m_last_request;
   longint      m_groups;
   longint      m_pushes;
@@ -517,6 +520,7 @@ module milo_prf_tb;
     m_rt_valid = 1'b0;
     m_rq_valid = 1'b0;
     m_apply_valid = 1'b0;
+    m_cancel_cycle = -100;
     m_last_request = -100;
   endfunction
 
@@ -965,7 +969,13 @@ module milo_prf_tb;
       if (m_tail[7] == 1'b0 || m_pushes >= LEN) n_restore_wrapped++;
     end
     if (m_rq_valid && !m_rq_flush && !restore_taken) n_restores_void++;
-    if (m_apply_valid && discard) n_restores_cancelled++;
+    if (m_apply_valid && discard) begin
+      n_restores_cancelled++;
+      // keep the cancelled checkpoint, which must never show at the debug port
+      m_cancel_cycle = cycle;
+      for (int a = 0; a < 32; a++) m_cancel_map[a] = m_ck_map[m_apply_id][a];
+      m_cancel_head = m_ck_list[m_apply_id];
+    end
     if (flush_acts) n_flushes++;
 
     entering.valid = 1'b1;
@@ -1059,6 +1069,9 @@ module milo_prf_tb;
   bit         snap_known [RING];
   bit         snap_reset [RING];
   bit         snap_held_free [RING];
+  bit         snap_cancel [RING];
+  logic [6:0] snap_cancel_map [RING][32];
+  logic [7:0] snap_cancel_head [RING];
   logic [3:0] snap_status [RING];
   logic [6:0] snap_smap [RING][32];
   logic [6:0] snap_cmap [RING][32];
@@ -1077,10 +1090,13 @@ module milo_prf_tb;
     snap_reset[s] = m_in_reset;
     snap_held_free[s] = (cycle - m_last_request) > 6 && !m_apply_valid && cycle > m_hold_until + 2;
     snap_status[s] = {valid, ready, 1'b0, m_in_reset};
+    snap_cancel[s] = (m_cancel_cycle == cycle - 1);
     for (int a = 0; a < 32; a++) begin
       snap_smap[s][a] = m_smap[a];
       snap_cmap[s][a] = m_cmap[a];
+      snap_cancel_map[s][a] = m_cancel_map[a];
     end
+    snap_cancel_head[s] = m_cancel_head;
     for (int j = 0; j < LEN; j++) snap_list[s][j] = m_list[j];
     snap_head[s] = m_head;
     snap_tail[s] = m_tail;
@@ -1089,17 +1105,24 @@ module milo_prf_tb;
     snap_ck_tail[s] = m_ck_tail;
   endfunction
 
-  // Expected answer to a debug read sampled at the edge that ends clk cycle c
-  function automatic bit debug_expect(logic [11:0] addr, longint c, output logic [1:0] resp, output logic [31:0] data,
+  // Expected answer to a debug read sampled at the edge that ends clk cycle c.
+  // With cancelled set, the answer that the state would give if the restore
+  // cancelled in cycle c-1 had been applied, for a cycle that has one.
+  function automatic bit debug_expect(logic [11:0] addr, longint c, bit cancelled, output logic [1:0] resp, output logic [31:0] data,
                                       output logic [31:0] care);
     int         s;
     int         fc;
     logic [7:0] p;
+    logic [7:0] head;
+    logic [6:0] entry;
     s = int'(c % RING);
     resp = 2'd0;
     data = 32'd0;
     care = 32'hffffffff;
     if (snap_cycle[s] != c || !snap_known[s]) return 1'b0;
+    if (cancelled && !snap_cancel[s]) return 1'b0;
+    head = cancelled ? snap_cancel_head[s] : snap_head[s];
+    entry = cancelled ? snap_cancel_map[s][addr[6:2]] : snap_smap[s][addr[6:2]];
     if (addr[1:0] != 2'b00) begin
       resp = 2'd2;
       return 1'b1;
@@ -1108,16 +1131,16 @@ module milo_prf_tb;
       resp = 2'd2;
       return 1'b1;
     end
-    fc = list_count(snap_head[s], snap_tail[s]);
-    if (addr < 12'h080) data = {25'd0, snap_smap[s][addr[6:2]]};
+    fc = list_count(head, snap_tail[s]);
+    if (addr < 12'h080) data = {25'd0, entry};
     else if (addr < 12'h100) data = {25'd0, snap_cmap[s][addr[6:2]]};
-    else if (addr == 12'h100) data = {8'd0, snap_chead[s], snap_tail[s], snap_head[s]};
+    else if (addr == 12'h100) data = {8'd0, snap_chead[s], snap_tail[s], head};
     else if (addr == 12'h104) data = {8'(snap_ck_head[s] - snap_ck_tail[s]), snap_ck_tail[s], snap_ck_head[s], 8'(fc)};
     else if (addr == 12'h108) begin
       data = {28'd0, snap_status[s]};
       if (!snap_held_free[s]) care[1] = 1'b0;
     end else if (addr == 12'h10c) begin
-      p = snap_head[s];
+      p = head;
       for (int k = 0; k < 4; k++) begin
         data[8*k +: 7] = snap_list[s][p[6:0]];
         if (k >= fc) care[8*k +: 7] = 7'd0;
@@ -1138,6 +1161,7 @@ module milo_prf_tb;
     logic [3:0]  strb;
     int          delay;
     int          skew;
+    longint      start;
   } axi_req_t;
 
   localparam int AX_IDLE = 0;
@@ -1176,6 +1200,8 @@ module milo_prf_tb;
   longint     n_axi_reset_slverr;
   longint     n_axi_dropped;
   longint     n_axi_first_access;
+  longint     n_axi_window;
+  longint     n_axi_window_telling;
 
   task automatic axi_drive();
     axi_cycle++;
@@ -1193,7 +1219,7 @@ module milo_prf_tb;
       return;
     end
     if (ax_state == AX_IDLE && axi_queue.size() == 0 && axi_background && below(axi_background_gap + 1) == 0) axi_queue.push_back(random_read());
-    if (ax_state == AX_IDLE && axi_queue.size() > 0) begin
+    if (ax_state == AX_IDLE && axi_queue.size() > 0 && cycle >= axi_queue[0].start) begin
       ax = axi_queue.pop_front();
       ax_start = axi_cycle;
       ax_expected = 1'b0;
@@ -1253,6 +1279,9 @@ module milo_prf_tb;
   endtask
 
   task automatic axi_step(bit core_was_reset);
+    logic [1:0]  alt_resp;
+    logic [31:0] alt_data;
+    logic [31:0] alt_care;
     case (ax_state)
       AX_IDLE: begin
         if (s_axi_rvalid !== 1'b0 || s_axi_bvalid !== 1'b0) fail("debug port: a response with no request outstanding");
@@ -1276,8 +1305,13 @@ module milo_prf_tb;
           if (s_axi_rvalid !== 1'b1) fail($sformatf("debug port: rvalid low %0d cycles after the read address", axi_cycle - ax_ar_cycle));
           if (!ax_checked) begin
             // the state is sampled at the edge that ends the cycle after the address
-            ax_expected = debug_expect(ax.addr, ax_ar_clk + 3, ax_resp, ax_data, ax_care);
+            ax_expected = debug_expect(ax.addr, ax_ar_clk + 3, 1'b0, ax_resp, ax_data, ax_care);
             ax_checked = 1'b1;
+            // count the reads that would see a cancelled restore applied
+            if (ax_expected && debug_expect(ax.addr, ax_ar_clk + 3, 1'b1, alt_resp, alt_data, alt_care)) begin
+              n_axi_window++;
+              if (((alt_data ^ ax_data) & ax_care) != 32'd0) n_axi_window_telling++;
+            end
             if (ax_expected) begin
               case (ax_resp)
                 2'd0: n_axi_okay++;
@@ -1337,6 +1371,15 @@ module milo_prf_tb;
     r.strb = 4'hf;
     r.delay = delay;
     r.skew = 0;
+    r.start = 0;
+    return r;
+  endfunction
+
+  // A read whose address goes no earlier than clk cycle start
+  function automatic axi_req_t pinned_read(logic [11:0] addr, longint start);
+    axi_req_t r;
+    r = read_request(addr, 0);
+    r.start = start;
     return r;
   endfunction
 
@@ -1348,6 +1391,7 @@ module milo_prf_tb;
     r.strb = 4'(random32());
     r.delay = delay;
     r.skew = skew;
+    r.start = 0;
     return r;
   endfunction
 
@@ -1579,6 +1623,31 @@ module milo_prf_tb;
     debug_spot_check(4);
   endtask
 
+  // Fill the checkpoint ring and hold the group that fills it in R2 for three
+  // cycles, since a bank write in any but its first cycle there must leave the
+  // ring's oldest entries alone. Then restore one of the two ids at the head:
+  // round 0 takes head + 1, which leaves two in use so that the ring fills to
+  // 128 again, and round 1 the head itself.
+  task automatic full_ring_restore(int round);
+    int         guard;
+    logic [6:0] id;
+    guard = 0;
+    while (ckpts_in_use() < 127 && guard < 400) begin
+      @(posedge clk);
+      guard++;
+    end
+    out_ready_pct = 0;
+    cycles(3);
+    out_ready_pct = 100;
+    cycles(2);
+    id = m_ck_head[6:0] + 7'(1 - round);
+    note($sformatf("restore of checkpoint %0d with %0d in use", id, ckpts_in_use()));
+    if (ckpts_in_use() != 128) fail($sformatf("stalls: the ring filled to %0d checkpoints, not 128", ckpts_in_use()));
+    cmd_kind = RQ_LIVE;
+    cmd_id = id;
+    cycles(20);
+  endtask
+
   task automatic run_stalls();
     int guard;
     note("back-pressure at rn_out");
@@ -1627,6 +1696,13 @@ module milo_prf_tb;
     cycles(150);
     rt_max = 4;
 
+    note("restores of the two oldest checkpoints of a full ring, after a wait in R2");
+    drain();
+    traffic(100, 100, SHAPE_MANY_BRANCHES, 0, 0, 0);
+    dst_pct = 20;
+    full_ring_restore(0);
+    full_ring_restore(1);
+
     note("groups with three and four branches");
     traffic(90, 80, SHAPE_MANY_BRANCHES, 70, 3, 0);
     dst_pct = 50;
@@ -1660,12 +1736,62 @@ module milo_prf_tb;
     cycles(2);
   endtask
 
+  // Pick a map entry that a checkpoint holds apart from the speculative or the committed map
+  function automatic logic [11:0] changed_entry(logic [6:0] id, bit committed);
+    int changed [$];
+    for (int a = 0; a < 32; a++)
+      if (m_ck_map[id][a] != (committed ? m_cmap[a] : m_smap[a])) changed.push_back(a);
+    if (changed.size() == 0) return 12'(4 * below(32));
+    return 12'(4 * changed[below(changed.size())]);
+  endfunction
+
+  // A restore in cycle x and a second request in x+1, under back-to-back
+  // debug reads. The read pinned to x samples the edge that ends x+3, the
+  // only cycle in which a restore that the second request cancels could show.
+  task automatic pair_under_reads(int k, int second_kind);
+    logic [6:0]  ids [$];
+    logic [6:0]  first;
+    logic [6:0]  second;
+    logic [11:0] words [3];
+    longint      x;
+    rt_pct = 0;
+    wait_branches(2, 300);
+    axi_wait();
+
+    // restore the youngest branch, then an older one, or the other way for a void second
+    be_branches(ids);
+    first = (second_kind == RQ_VOID) ? ids[0] : ids[ids.size() - 1];
+    second = (second_kind == RQ_VOID) ? ids[ids.size() - 1] : ids[0];
+    words[0] = changed_entry(first, second_kind == RQ_FLUSH);
+    words[1] = 12'h100;
+    words[2] = 12'h10c;
+
+    // queue four reads back to back, the first two pinned so that they sample the edges that end x-3 and x+3
+    x = cycle + 8;
+    if ((x - ax_first_clk) % 2 != 0) x++;
+    axi_queue.push_back(pinned_read(words[(k + 1) % 3], x - 6));
+    axi_queue.push_back(pinned_read(words[k % 3], x));
+    axi_queue.push_back(read_request(words[(k + 2) % 3], 0));
+    axi_queue.push_back(read_request(words[(k + 1) % 3], 0));
+
+    while (cycle < x) @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = first;
+    @(posedge clk);
+    cmd_kind = second_kind;
+    cmd_id = second;
+    rt_pct = 60;
+    axi_wait();
+  endtask
+
   task automatic run_restore();
     logic [6:0] older;
     logic [6:0] younger;
     logic [6:0] ids [$];
     longint cancelled;
     longint voids;
+    longint windows;
+    longint telling;
     int guard;
     note("restores in random traffic until the free list has wrapped");
     rf_mode_next = 1;
@@ -1683,43 +1809,22 @@ module milo_prf_tb;
     for (int k = 0; k < 12; k++) restore_around(k % 3, k[0], k[1]);
     if (n_restore_wrapped == 0) fail("restore: no restore after the free-list tail wrapped");
 
-    note("back-to-back restores, older then younger");
+    note("back-to-back restores, older then younger, under debug reads");
+    traffic(100, 100, SHAPE_RANDOM, 30, 0, 0);
+    branch_pct = 40;
     voids = n_restores_void;
-    for (int k = 0; k < 3; k++) begin
-      traffic(100, 100, SHAPE_RANDOM, 30, 0, 0);
-      branch_pct = 40;
-      rt_pct = 0;
-      wait_branches(2, 300);
-      be_branches(ids);
-      older = ids[0];
-      younger = ids[ids.size() - 1];
-      cmd_kind = RQ_LIVE;
-      cmd_id = older;
-      @(posedge clk);
-      cmd_kind = RQ_VOID;
-      cmd_id = younger;
-      rt_pct = 60;
-      cycles(8);
-    end
+    for (int k = 0; k < 3; k++) pair_under_reads(k, RQ_VOID);
     if (n_restores_void - voids < 3) fail("restore: the younger restore after an older one was not void");
 
-    note("back-to-back restores, younger then older");
+    note("back-to-back restores, younger then older, under debug reads");
     cancelled = n_restores_cancelled;
-    for (int k = 0; k < 3; k++) begin
-      rt_pct = 0;
-      wait_branches(2, 300);
-      be_branches(ids);
-      older = ids[0];
-      younger = ids[ids.size() - 1];
-      cmd_kind = RQ_LIVE;
-      cmd_id = younger;
-      @(posedge clk);
-      cmd_kind = RQ_LIVE;
-      cmd_id = older;
-      rt_pct = 60;
-      cycles(8);
-    end
-    if (n_restores_cancelled - cancelled < 3) fail("restore: the older restore did not cancel the younger one");
+    windows = n_axi_window;
+    telling = n_axi_window_telling;
+    for (int k = 0; k < 6; k++) pair_under_reads(k, RQ_LIVE);
+    note($sformatf("debug reads in the cycle after a cancelled restore: %0d, %0d of them where its checkpoint differs",
+                   n_axi_window - windows, n_axi_window_telling - telling));
+    if (n_restores_cancelled - cancelled < 6) fail("restore: the older restore did not cancel the younger one");
+    if (n_axi_window_telling - telling < 6) fail("restore: a debug read missed the cycle after a cancelled restore");
 
     note("restore of a squashed branch");
     voids = n_restores_void;
@@ -1749,6 +1854,8 @@ module milo_prf_tb;
   task automatic run_flush();
     longint flushes;
     longint voids;
+    longint windows;
+    longint telling;
     note("repeated flushes with branches in flight");
     rf_mode_next = 1;
     traffic(90, 85, SHAPE_RANDOM, 60, 0, 0);
@@ -1761,15 +1868,14 @@ module milo_prf_tb;
       cycles(between(4, 12));
     end
 
-    note("flush one cycle after a restore");
-    for (int k = 0; k < 3; k++) begin
-      wait_branches(1, 300);
-      cmd_kind = RQ_LIVE;
-      cmd_id = pick_branch(2);
-      @(posedge clk);
-      cmd_kind = RQ_FLUSH;
-      cycles(10);
-    end
+    note("flush one cycle after a restore, under debug reads");
+    windows = n_axi_window;
+    telling = n_axi_window_telling;
+    for (int k = 0; k < 3; k++) pair_under_reads(k, RQ_FLUSH);
+    note($sformatf("debug reads in the cycle after a cancelled restore: %0d, %0d of them where its checkpoint differs",
+                   n_axi_window - windows, n_axi_window_telling - telling));
+    if (n_axi_window - windows < 3) fail("flush: a debug read missed the cycle after a restore that the flush cancelled");
+    rt_pct = 60;
 
     note("restore one cycle after a flush");
     voids = n_restores_void;
@@ -1813,27 +1919,33 @@ module milo_prf_tb;
   endfunction
 
   // Core reset in mid-traffic, checked cycle by cycle
-  task automatic core_reset_case(int length, bit flush_at_k);
+  task automatic core_reset_case(int length, bit flush_at_k, bit r0_waits);
     longint start;
     int     rel;
     longint in_discards;
     longint out_delivers;
-    note($sformatf("core reset of %0d cycles%s", length, flush_at_k ? ", flush in its first cycle after" : ""));
+    string  text;
+    text = $sformatf("core reset of %0d cycles", length);
+    if (flush_at_k) text = {text, ", flush in its first cycle after"};
+    if (r0_waits) text = {text, ", a group waiting in R0 and one entering the skid buffer"};
+    note(text);
     in_discards = n_reset_in_discard;
     out_delivers = n_reset_out_deliver;
     // start where a group is on offer at rn_out and rn_in can take one
     for (int guard = 0; guard < 300; guard++) begin
       @(posedge clk);
-      if (m_known && !m_in_reset && m_r2.valid && !m_skid.valid && cycle > m_hold_until && !m_rq_valid) break;
+      if (m_known && !m_in_reset && m_r2.valid && !m_skid.valid && cycle > m_hold_until && !m_rq_valid && (m_r0.valid || !r0_waits))
+        break;
     end
     start = cycle;
     while (cycle <= start + length + 6) begin
       rel = int'(cycle - start);
-      // transfers at both ends in cycle 0
+      // transfers at both ends in cycle 0, or at rn_in alone, so that the R0 group waits and the new one goes to the skid buffer
       if (rel == 0) begin
+        if (r0_waits && !m_r0.valid) fail("core reset: no group in R0 in cycle 0");
         core_reset_left = length;
         cmd_in = 1;
-        cmd_out = 1;
+        cmd_out = !r0_waits;
       end
       // a group, a retire without destination and a restore or flush in cycle k
       if (rel == length) begin
@@ -1860,7 +1972,7 @@ module milo_prf_tb;
       @(posedge clk);
     end
     if (n_reset_in_discard == in_discards) fail("core reset: no group transferred at rn_in in cycle 0");
-    if (n_reset_out_deliver == out_delivers) fail("core reset: no group transferred at rn_out in cycle 0");
+    if (!r0_waits && n_reset_out_deliver == out_delivers) fail("core reset: no group transferred at rn_out in cycle 0");
   endtask
 
   // Debug read accepted as the core enters reset
@@ -1885,13 +1997,17 @@ module milo_prf_tb;
     axi_background_fast = 1'b1;
     traffic(100, 90, SHAPE_RANDOM, 70, 2, 0);
     cycles(150);
-    core_reset_case(1, 1'b0);
+    core_reset_case(1, 1'b0, 1'b0);
     cycles(60);
-    core_reset_case(4, 1'b1);
+    core_reset_case(1, 1'b0, 1'b1);
+    cycles(60);
+    core_reset_case(2, 1'b0, 1'b1);
+    cycles(60);
+    core_reset_case(4, 1'b1, 1'b0);
     cycles(60);
     traffic(100, 90, SHAPE_RANDOM, 70, 2, 1);
     cycles(40);
-    core_reset_case(9, 1'b0);
+    core_reset_case(9, 1'b0, 1'b0);
     traffic(100, 90, SHAPE_RANDOM, 70, 2, 0);
     cycles(100);
     axi_background = 1'b0;
@@ -2120,6 +2236,7 @@ module milo_prf_tb;
     m_rt_valid = 1'b0;
     m_rq_valid = 1'b0;
     m_apply_valid = 1'b0;
+    m_cancel_cycle = -100;
     m_last_request = -100;
     m_groups = 0;
     m_pushes = 0;
@@ -2177,6 +2294,8 @@ module milo_prf_tb;
     n_axi_reset_slverr = 0;
     n_axi_dropped = 0;
     n_axi_first_access = 0;
+    n_axi_window = 0;
+    n_axi_window_telling = 0;
 
     $display("[0] %s: NUM_PREGS %0d, free list %0d, clk %0.3f ns, seed %0d", test_name, NUM_PREGS, LEN, period_ns, seed);
     wait (cycle >= 12);
