@@ -272,11 +272,13 @@ def top_plan(facts, settings, tracks):
     first = (die[0] + die[2]) / 2 + ram["centre_room"]
     ram_x = [first, first + ram_width + ram["channel"]]
     banks = [(name, macro["master"]) for name, macro in macros.items() if macro["master"] == ram["master"]]
+    pin_x = bank_pin_x(ram_master)
     for entry, x in zip(ram["instances"], ram_x):
         hits = [name for name, _ in banks if fnmatch.fnmatchcase(name, entry["name"])]
         if len(hits) != 1:
             fail(f"{entry['name']} matches {hits}")
-        placed.append({"name": hits[0], "master": ram["master"], "x": round(snap(x, SITE_WIDTH), 4), "y": ram_y,
+        x = align_pin_edge(snap(x, SITE_WIDTH), ram_width, entry["orient"], pin_x, ram["router_gcell"])
+        placed.append({"name": hits[0], "master": ram["master"], "x": x, "y": ram_y,
                        "orient": entry["orient"], "width": ram_width, "height": ram_height})
     if len(banks) != len(ram["instances"]):
         fail(f"found {len(banks)} checkpoint banks")
@@ -321,10 +323,31 @@ def top_plan(facts, settings, tracks):
     for y in (low_y, high_y):
         blockages.append([round(left + part_width, 4), round(y, 4), right_x, round(y + part_height, 4)])
 
+    # Leave the rows above and below the first bank to the routes across it
+    halo = settings["macros"]["halo"]
+    first_bank = next(macro for macro in placed if fnmatch.fnmatchcase(macro["name"], ram["instances"][0]["name"]))
+    bank_box = [first_bank["x"] - halo, first_bank["y"] - halo,
+                first_bank["x"] + ram_width + halo, first_bank["y"] + ram_height + halo]
+    through_rows = [[bank_box[0], spine_y[0], bank_box[2], bank_box[1]],
+                    [bank_box[0], bank_box[3], bank_box[2], spine_y[1]]]
+
+    # Areas that fences take: a strip that grows west from the first bank's
+    # halo, and the channel beside the banks' write-data pins
+    second_bank = next(macro for macro in placed if fnmatch.fnmatchcase(macro["name"], ram["instances"][1]["name"]))
+    write_low, write_high = ram_pin_band(ram_master, "wd_in")
+    areas = {
+        "west_of_first_bank": [bank_box[0], spine_y[0], bank_box[0], spine_y[1]],
+        "channel_write_data": [bank_box[2], first_bank["y"] + write_low, second_bank["x"] - halo, first_bank["y"] + write_high],
+    }
+    fences = []
+    for fence in settings.get("fences", []):
+        fences.append(dict(fence, box=[round(value, 4) for value in areas[fence["area"]]]))
+
     used = cells + 4 * part_width * part_height + 2 * ram_width * ram_height
     return {
         "level": settings["level"], "die": die, "core": core, "macros": placed, "pins": pins,
         "blockages": blockages, "spine": spine_y, "regions": [],
+        "through_rows": [[round(value, 4) for value in box] for box in through_rows], "fences": fences,
         "figures": {
             "cell_area_um2": round(cells, 1), "core_width_um": core_width, "core_height_um": core_height,
             "die_width_um": die[2], "die_height_um": die[3], "spine_um": spine, "strip_um": strip,
@@ -333,6 +356,37 @@ def top_plan(facts, settings, tracks):
             "utilization": round(used / (core_width * core_height), 4),
         },
     }
+
+
+def bank_pin_x(master):
+    """Middle of the signal pins across the bank's pin edge, in the bank's own frame."""
+    spans = [(shape[1], shape[3]) for pin in master["pins"].values() if pin["use"] == "SIGNAL" for shape in pin["shapes"]]
+    if not spans:
+        fail("the checkpoint bank has no signal pins")
+    return (min(low for low, _ in spans) + max(high for _, high in spans)) / 2
+
+
+def ram_pin_band(master, prefix):
+    """Lowest and highest y of the pins whose names start with prefix."""
+    ys = [value for name, pin in master["pins"].items() if name.startswith(prefix) for shape in pin["shapes"]
+          for value in (shape[2], shape[4])]
+    if not ys:
+        fail(f"the checkpoint bank has no {prefix} pins")
+    return min(ys), max(ys)
+
+
+def align_pin_edge(x, width, orient, pin_x, gcell):
+    """Move a bank by whole sites until the router's gcell that holds its pins lies at least half off the bank."""
+    facing_right = orient in ("MY", "R180")
+    for steps in range(0, int(gcell / SITE_WIDTH) + 2):
+        for sign in (1, -1) if steps else (1,):
+            moved = round(x + sign * steps * SITE_WIDTH, 4)
+            centre = moved + (width - pin_x if facing_right else pin_x)
+            low = math.floor(centre / gcell) * gcell
+            outside = low + gcell - (moved + width) if facing_right else moved - low
+            if outside >= gcell / 2:
+                return moved
+    fail("no place within a gcell puts the bank pins off the bank")
 
 
 def scan_ports(facts, scan):
@@ -400,6 +454,21 @@ def write_tcl(plan, settings, facts, path):
         patterns = " ".join(region["instances"])
         lines.append(f"  {{{region['name']} {{{patterns}}} {{{' '.join(str(v) for v in region['box'])}}}}}")
     lines.append("}")
+    if "through_rows" in plan:
+        lines.append("")
+        lines.append("set through_rows {")
+        for box in plan["through_rows"]:
+            lines.append(f"  {{{' '.join(str(v) for v in box)}}}")
+        lines.append("}")
+        lines.append("")
+        lines.append("set fences {")
+        for fence in plan["fences"]:
+            words = [fence["name"], " ".join(fence.get("instances", [])), " ".join(fence.get("cone_to", [])),
+                     " ".join(fence.get("loads_of", [])), str(fence.get("cone_levels", 0)),
+                     str(fence.get("density", 0)), str(fence.get("size", 0)),
+                     " ".join(str(v) for v in fence["box"])]
+            lines.append("  {" + " ".join(f"{{{word}}}" for word in words) + "}")
+        lines.append("}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 

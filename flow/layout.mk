@@ -4,9 +4,13 @@
 
 LAYOUT_THREADS ?= $(ROUTER_THREADS)
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
-# Pixels across each picture: the viewer leaves out cells drawn smaller than a pixel or so
+RESIZE ?= convert
+# Pixels across each picture. The viewer leaves out cells drawn smaller than
+# a pixel or so, so the top is drawn three times as wide and then scaled down.
 PICTURE_WIDTH_$(PART) ?= 450
-PICTURE_WIDTH_$(TOP) ?= 800
+PICTURE_WIDTH_$(TOP) ?= 450
+PICTURE_DRAWN_$(PART) ?= 450
+PICTURE_DRAWN_$(TOP) ?= 1350
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
@@ -16,7 +20,7 @@ TOP_SDC ?= constraints/$(TOP).func.sdc
 PART_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef
 PART_MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_64x256.lef $(BUILD)/$(PART)/$(PART).lef
-TOP_MACRO_VIEWS := $(KIT_LIB_DIR)/fakeram7_64x256.lib
+TOP_MACRO_VIEWS := $(KIT_LIB_DIR)/fakeram7_64x256.lib $(BUILD)/$(PART)/$(PART)_slow.lib
 
 PART_PLACED_DEF := $(BUILD)/$(PART)/place.def
 PART_PLACED_NETLIST := $(BUILD)/$(PART)/place.v
@@ -24,7 +28,15 @@ CI_LAYOUT := part-place part-check part-check-case
 
 LAYOUT_COMMON := flow/platform.tcl
 
-.PHONY: part-place part-congestion part-abstract part-check part-check-case part-image top-place top-congestion top-check top-image layout-images
+# The top's floorplan adds its fences to the common one, and its placement
+# repairs setup as well
+$(PART)_FLOORPLAN := floorplan
+$(TOP)_FLOORPLAN := floorplan_fences
+$(TOP)_FLOORPLAN_INPUTS := flow/floorplan.tcl
+$(PART)_PLACE := detail_place
+$(TOP)_PLACE := detail_place_repair
+
+.PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-check top-image layout-images
 
 # One stage of a level: LEVEL, stage, script, product, inputs. The product is
 # made again only when the content of an input changes.
@@ -56,11 +68,11 @@ $(BUILD)/$(1)/floorplan_plan.tcl: $(BUILD)/$(1)/floorplan_plan.stamp
 	python3 flow/floorplan.py --facts $(BUILD)/$(1)/facts.json --settings flow/$(1).toml \
 	    --tracks $(KIT_TRACKS) --tcl $$@ --json $(BUILD)/$(1)/floorplan_plan.json | tee $$(@D)/logs/plan.log
 
-$(call layout_stage,$(1),floorplan,floorplan,floorplan.odb,$(BUILD)/$(1)/floorplan_plan.tcl $(BUILD)/$(1)/synth.v $(2) flow/grid_$(1).tcl $(3) $(4))
+$(call layout_stage,$(1),floorplan,$($(1)_FLOORPLAN),floorplan.odb,$(BUILD)/$(1)/floorplan_plan.tcl $(BUILD)/$(1)/synth.v $(2) flow/grid_$(1).tcl $(3) $(4) $($(1)_FLOORPLAN_INPUTS))
 $(call layout_stage,$(1),scan_swap,scan_swap,scan_swap.odb,$(BUILD)/$(1)/floorplan.odb)
 $(call layout_stage,$(1),global_place,global_place,global_place.odb,$(BUILD)/$(1)/scan_swap.odb $(2))
 $(call layout_stage,$(1),scan_stitch,scan_stitch,scan_stitch.odb,$(BUILD)/$(1)/global_place.odb)
-$(call layout_stage,$(1),place,detail_place,place.odb,$(BUILD)/$(1)/scan_stitch.odb $(2))
+$(call layout_stage,$(1),place,$($(1)_PLACE),place.odb,$(BUILD)/$(1)/scan_stitch.odb $(2) $($(1)_PLACE_INPUTS))
 $(call layout_stage,$(1),congestion,congestion,reports/congestion.rpt,$(BUILD)/$(1)/place.odb $(2))
 
 $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
@@ -72,7 +84,8 @@ $(BUILD)/$(1)/check_floorplan.txt: $(BUILD)/$(1)/place.def flow/$(1).toml signof
 	mv $$@.partial $$@
 
 doc/images/$(1).png: $(BUILD)/$(1)/place.def flow/image.tcl
-	MACRO_LEFS="$(3)" DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ WIDTH=$$(PICTURE_WIDTH_$(1)) $$(PICTURE) flow/image.tcl
+	MACRO_LEFS="$(3)" DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/picture.png WIDTH=$$(PICTURE_DRAWN_$(1)) $$(PICTURE) flow/image.tcl
+	$$(RESIZE) $(BUILD)/$(1)/picture.png -resize $$(PICTURE_WIDTH_$(1))x $$@
 endef
 
 $(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
@@ -85,6 +98,36 @@ $(BUILD)/$(PART)/abstract.stamp: $(BUILD)/$(PART)/place.odb FORCE
 $(BUILD)/$(PART)/$(PART).lef: $(BUILD)/$(PART)/abstract.stamp
 	$($(PART)_ENV) $(PNR) flow/abstract.tcl 2>&1 | tee $(BUILD)/$(PART)/logs/abstract.log
 
+# Partition timing views for the top, one corner a session. The source is a
+# variable, so that the views can follow the partition to routing.
+PART_VIEW_SOURCE ?= $(BUILD)/$(PART)/place.odb
+PART_VIEW_CLOCK_TREE ?= 0
+PART_VIEW_PARASITICS ?= placement
+PART_VIEW_SDC := $(BUILD)/$(PART)/views.sdc
+PART_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/$(PART)/$(PART)_$(corner).lib)
+
+# write_timing_model counts the driving cell of the clock port into every
+# arc, so the views are written from the SDC without set_driving_cell.
+$(PART_VIEW_SDC): $(PART_SDC)
+	@grep -q '^set_driving_cell' $< || { echo "views: no set_driving_cell line in $<"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+# One view: corner name, the kit's corner
+define part_view
+$(BUILD)/$(PART)/view_$(1).stamp: $(PART_VIEW_SOURCE) $(PART_VIEW_SDC) FORCE
+	@$$(STAMP) $$@ --text "$(2) tree=$(PART_VIEW_CLOCK_TREE) $(PART_VIEW_PARASITICS)" \
+	    $(PART_VIEW_SOURCE) $(PART_VIEW_SDC) $(PART_MACRO_VIEWS) flow/views.tcl $(LAYOUT_COMMON)
+
+$(BUILD)/$(PART)/$(PART)_$(1).lib: $(BUILD)/$(PART)/view_$(1).stamp
+	$$($(PART)_ENV) CORNER=$(2) VIEW_NAME=$(1) VIEW=$$@ VIEW_SOURCE=$(PART_VIEW_SOURCE) VIEW_SDC=$(PART_VIEW_SDC) \
+	    VIEW_CLOCK_TREE=$(PART_VIEW_CLOCK_TREE) VIEW_PARASITICS=$(PART_VIEW_PARASITICS) \
+	    $$(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/$(PART)/logs/view_$(1).log
+endef
+
+$(eval $(call part_view,slow,SS))
+$(eval $(call part_view,typical,TT))
+$(eval $(call part_view,fast,FF))
+
 # The check must fail on a placed partition with one macro turned R180
 part-check-case: $(BUILD)/$(PART)/place.def
 	python3 tests/cases/floorplan_r180.py --def $< --out $(BUILD)/$(PART)/cases -- $($(PART)_CHECK_ARGS)
@@ -92,6 +135,7 @@ part-check-case: $(BUILD)/$(PART)/place.def
 part-place: $(BUILD)/$(PART)/place.odb
 part-congestion: $(BUILD)/$(PART)/reports/congestion.rpt
 part-abstract: $(BUILD)/$(PART)/$(PART).lef
+part-views: $(PART_VIEWS)
 part-check: $(BUILD)/$(PART)/check_floorplan.txt
 part-image: doc/images/$(PART).png
 top-place: $(BUILD)/$(TOP)/place.odb

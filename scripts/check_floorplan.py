@@ -99,12 +99,31 @@ def read_def(path, masters):
     blockages = []
     for found in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", parts.get("BLOCKAGES", ""), re.S):
         blockages.append([int(value) / units for value in found.groups()])
+
+    # Fences: the boxes of each region, and the members of each group
+    regions = defaultdict(list)
+    region_text = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    for record in records(region_text.group(1) if region_text else ""):
+        name = record.split()[1]
+        for found in re.finditer(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record):
+            regions[name].append([int(value) / units for value in found.groups()])
+    groups = {}
+    group_text = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    for record in records(group_text.group(1) if group_text else ""):
+        words = record.split("+")[0].split()
+        region = re.search(r"\+ REGION (\S+)", record)
+        groups[words[1]] = {"members": words[2:], "region": region.group(1) if region else None}
     return {"die": die, "rows": rows, "cells": cells, "pins": pins, "nets": nets,
-            "supply_layers": supply_layers, "blockages": blockages}
+            "supply_layers": supply_layers, "blockages": blockages, "regions": regions, "groups": groups}
 
 
 def overlap(first, second):
     return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def inside(box, bound):
+    return (bound[0] - 1e-6 <= box[0] and box[2] <= bound[2] + 1e-6
+            and bound[1] - 1e-6 <= box[1] and box[3] <= bound[3] + 1e-6)
 
 
 def grow(box, margin):
@@ -165,6 +184,26 @@ def check_keepouts(check, design, masters, macros, halo, core):
                if cell["box"][0] < core[0] - 1e-6 or cell["box"][1] < core[1] - 1e-6
                or cell["box"][2] > core[2] + 1e-6 or cell["box"][3] > core[3] + 1e-6]
     check.item("macros in core", not outside, f"{len(outside)} macros leave the core")
+
+
+def check_fences(check, design):
+    # Every member of a group stands inside a box of its region
+    outside = []
+    count = 0
+    for name, group in design["groups"].items():
+        boxes = design["regions"].get(group["region"], [])
+        if not boxes:
+            outside.append(f"group {name} has no region")
+            continue
+        for member in group["members"]:
+            cell = design["cells"].get(member)
+            count += 1
+            if cell is None or not cell["placed"]:
+                outside.append(f"{member} of {name} is not placed")
+            elif not any(inside(cell["box"], box) for box in boxes):
+                outside.append(f"{member} of {name} stands outside its fence")
+    check.item("fences", not outside, "; ".join(outside[:3]) if outside else
+               f"{count} cells of {len(design['groups'])} groups inside their fences")
 
 
 def check_short_rows(check, design, min_width):
@@ -395,6 +434,7 @@ def partition_checks(check, design, masters, settings, limits):
     macros = macros_of(design, masters)
     check_keepouts(check, design, masters, macros, settings["macros"]["halo"], core)
     check_short_rows(check, design, settings["rows"]["min_row_width"])
+    check_fences(check, design)
     columns = check_partition_macros(check, macros, settings, core)
     width = settings_width(macros)
     ranges = {"middle": [(design["die"][0] + design["die"][2]) / 2] * 2,
@@ -413,6 +453,7 @@ def top_checks(check, design, masters, settings, limits):
     macros = macros_of(design, masters)
     check_keepouts(check, design, masters, macros, settings["macros"]["halo"], core)
     check_short_rows(check, design, settings["rows"]["min_row_width"])
+    check_fences(check, design)
 
     # Partitions two by two, the bottom ones mirrored, the banks facing one channel
     part = settings["partitions"]
@@ -426,6 +467,18 @@ def top_checks(check, design, masters, settings, limits):
     if [orient for _, _, orient in banks] != planned:
         wrong.append(f"checkpoint banks are {[orient for _, _, orient in banks]} from the left, planned {planned}")
     check.item("macro orientation", not wrong, "; ".join(wrong) if wrong else "partitions and checkpoint banks as planned")
+
+    # The checkpoint words stand in the channel between the banks
+    if len(banks) == 2:
+        low, high = macros[banks[0][1]]["box"][2], macros[banks[1][1]]["box"][0]
+        words = [name for name, cell in design["cells"].items() if cell["placed"] and FLOP.match(cell["master"])
+                 and any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in settings["checkpoint"]["words"])]
+        astray = [name for name in words if not low - 1e-6 <= design["cells"][name]["box"][0] <= design["cells"][name]["box"][2] <= high + 1e-6]
+        check.item("checkpoint words", bool(words) and not astray,
+                   f"{len(words) - len(astray)} of {len(words)} word registers between x {low:.2f} and {high:.2f}" +
+                   (f", not {astray[0]}" if astray else ""))
+    else:
+        check.item("checkpoint words", False, f"{len(banks)} checkpoint banks, planned 2")
 
     # Keep the vertical channels free of rows and cells
     parts = {entry["name"]: macros[entry["name"]]["box"] for entry in part["instances"] if entry["name"] in macros}
