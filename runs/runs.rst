@@ -67,3 +67,23 @@ ideal clocks before the clock tree. Area is standard-cell area.
      -
      -
      - r03_first_placement
+   * - round two, E0
+     - ``milo_prf``
+     - global route
+     - -153.1
+     - -1,144
+     - +27.1
+     - 700 tracks
+     -
+     -
+     - r05_top_placement
+   * - round two, R3b
+     - ``milo_prf``
+     - global route
+     - +64.8
+     - 0
+     - +27.4
+     - 144 tracks
+     -
+     -
+     - r05_top_placement
