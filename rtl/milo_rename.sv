@@ -407,9 +407,19 @@ module milo_rename
     .slots         (slots)
   );
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // no rename in the cycle in which a restore applies
   property no_rename_on_apply;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) restore_apply |-> !rename_fire;
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) restore_apply |-> !rename_fire;
   endproperty
 
   assert property (no_rename_on_apply);

@@ -112,15 +112,25 @@ module prf_read_port
 
   assign rd_data = rd_q;
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the bypass selects in the cycles in which RD loads, once out of
   // reset. The bank select is left out, since it is unknown for a register
   // never written.
   property one_bypass;
-    @(posedge clk) disable iff (rst_n !== 1'b1) rd_load |-> (bypass_sel & (bypass_sel - 1'b1)) == '0;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) rd_load |-> (bypass_sel & (bypass_sel - 1'b1)) == '0;
   endproperty
 
   property hit_matches_select;
-    @(posedge clk) disable iff (rst_n !== 1'b1) rd_load |-> bypass_hit == (bypass_sel != '0);
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) rd_load |-> bypass_hit == (bypass_sel != '0);
   endproperty
 
   assert property (one_bypass);

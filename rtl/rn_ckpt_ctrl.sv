@@ -68,8 +68,9 @@ module rn_ckpt_ctrl
   logic [5:0]             odd_word_addr;
   logic                   even_read;
   logic                   odd_read;
-  logic [255:0]           read_word;
-  logic [255-WORD_USED:0] unused_read_bits;
+  logic [WORD_USED-1:0]   read_word;
+  logic [255-WORD_USED:0] unused_even_bits;
+  logic [255-WORD_USED:0] unused_odd_bits;
 
   // Count the checkpoints in use in their own register, so that the stall test
   // and the restore test start at a register.
@@ -170,18 +171,52 @@ module rn_ckpt_ctrl
   assign even_write_data = {{(256 - WORD_USED){1'b0}}, even_word};
   assign odd_write_data  = {{(256 - WORD_USED){1'b0}}, odd_word};
 
+  // Select the bank that was read in a module of its own. Layout places it
+  // between the banks, so that only the selected word crosses the first bank.
+  rn_bank_select u_bank_select (
+    .select    (restore_bank),
+    .even_word (even_read_data[WORD_USED-1:0]),
+    .odd_word  (odd_read_data[WORD_USED-1:0]),
+    .word      (read_word)
+  );
+
   // saved state of the bank that was read
-  assign read_word     = restore_bank ? odd_read_data : even_read_data;
   assign restored_map  = read_word[NUM_AREGS*PREG_BITS-1:0];
   assign restored_head = read_word[WORD_USED-1:NUM_AREGS*PREG_BITS];
 
-  assign unused_read_bits = read_word[255:WORD_USED];
+  assign unused_even_bits = even_read_data[255:WORD_USED];
+  assign unused_odd_bits  = odd_read_data[255:WORD_USED];
+
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
 
   // the count matches the pointers, and at most 128 checkpoints are in use
   property in_use_in_range;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) (in_use_q == ckpt_head - ckpt_tail) && (in_use_q <= (CKPT_BITS + 1)'(NUM_CKPTS));
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) (in_use_q == ckpt_head - ckpt_tail) && (in_use_q <= (CKPT_BITS + 1)'(NUM_CKPTS));
   endproperty
 
   assert property (in_use_in_range);
+
+endmodule
+
+// Restore bank select
+
+module rn_bank_select
+  import milo_prf_pkg::*;
+(
+  input  logic                                  select,
+  input  logic [NUM_AREGS*PREG_BITS+PREG_BITS:0] even_word,
+  input  logic [NUM_AREGS*PREG_BITS+PREG_BITS:0] odd_word,
+  output logic [NUM_AREGS*PREG_BITS+PREG_BITS:0] word
+);
+
+  assign word = select ? odd_word : even_word;
 
 endmodule

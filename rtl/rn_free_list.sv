@@ -296,29 +296,39 @@ module rn_free_list
   // the free count matches the pointers and stays within the list
   assign count_check = distance(tail, head);
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   property count_matches_pointers;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) ({1'b0, count_q} == count_check) && (count_check <= LIST_END);
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) ({1'b0, count_q} == count_check) && (count_check <= LIST_END);
   endproperty
 
   assert property (count_matches_pointers);
 
   // the push slots follow the tail
   property push_index_follows_tail;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) push_index[0] == tail[PREG_BITS-1:0];
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) push_index[0] == tail[PREG_BITS-1:0];
   endproperty
 
   assert property (push_index_follows_tail);
 
   // no pops while the prefetch registers refill
   property no_pop_in_refill;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) reload |-> !rename_fire;
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) reload |-> !rename_fire;
   endproperty
 
   assert property (no_pop_in_refill);
 
   // no pop beyond the free count
   property pops_within_count;
-    @(posedge clk) disable iff (core_in_reset !== 1'b0) rename_fire |-> ({4'd0, pop_count} <= count_q);
+    @(posedge clk) disable iff (!checks_on || core_in_reset !== 1'b0) rename_fire |-> ({4'd0, pop_count} <= count_q);
   endproperty
 
   assert property (pops_within_count);

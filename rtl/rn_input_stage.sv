@@ -233,9 +233,19 @@ module rn_input_stage
     r0_second_pops <= second_pops;
   end
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the skid buffer fills only behind a waiting group, and never while ready
   property skid_behind_r0;
-    @(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> (r0_valid && !ready_q);
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) skid_valid |-> (r0_valid && !ready_q);
   endproperty
 
   assert property (skid_behind_r0);

@@ -71,9 +71,19 @@ module rn_output_stage
     end
   end
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // an open gate with rename allowed is a rename
   property take_is_rename;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (r2_load && take) |-> rename_fire;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) (r2_load && take) |-> rename_fire;
   endproperty
 
   assert property (take_is_rename);

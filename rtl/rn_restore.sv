@@ -83,9 +83,19 @@ module rn_restore
     hold_second <= rst_n && hold_first;
   end
 
+  // Check only once a reset has acted, since the state is undefined before.
+  // The flag is for the assertions alone and synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a flush and a restore never meet
   property one_request;
-    @(posedge clk) disable iff (rst_n !== 1'b1) request_valid |-> !flush_request;
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) request_valid |-> !flush_request;
   endproperty
 
   assert property (one_request);
