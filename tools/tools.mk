@@ -37,5 +37,8 @@ ROUTER := laypnr
 ROUTER_THREADS := 4
 PNR := $(ROUTER) -exit
 
+# The router's tree builder spends skew on timing unless it is bounded
+TREE_LIMITS := -max_skew 40
+
 # Simulator
 SIM := poppy
