@@ -28,6 +28,7 @@ PART_LAYOUT ?=
 TOP_LAYOUT ?=
 CI_LAYOUT ?=
 -include flow/layout.mk
+-include flow/part_backend.mk
 include scripts/checks.mk
 
 .PHONY: help all synth-part synth-top lec-part lec-part-placed signoff-early signoff-early-part signoff-early-top bench bench-part bench-top ci signoff signoff-part signoff-top clean FORCE

@@ -5,6 +5,7 @@ design = "designs/prf_part.json"
 [files]
 synth = "build/prf_part/synth.v"
 def = "build/prf_part/final.def"
+gds = "build/prf_part/final.gds"
 
 # Modes
 [[mode]]

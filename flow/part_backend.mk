@@ -1,0 +1,67 @@
+# Partition back end, from the placed database to the GDS and the views
+
+PART_BACKEND_THREADS ?= 8
+PART_DIR := $(BUILD)/$(PART)
+PART_BACKEND_ENV = $($(PART)_ENV) THREADS=$(PART_BACKEND_THREADS)
+PART_BACKEND_COMMON := $(LAYOUT_COMMON) flow/part_common.tcl $(PART_DIR)/floorplan_plan.tcl
+PART_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PART_CELL_GDS := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PART_VIEWS_SDC := $(PART_DIR)/$(PART).views.sdc
+PART_ROUTED_VIEWS := $(PART_DIR)/views.txt
+
+.PHONY: part-cts part-route part-final part-gds part-routed-views part-backend
+
+# One stage: name, script, product, inputs, settings. The product is made
+# again only when the content of an input or a setting changes.
+define part_backend_stage
+$(PART_DIR)/$(1).stamp: $(4) FORCE
+	@$$(STAMP) $$@ $(4) flow/$(2) $(PART_BACKEND_COMMON) --text "$(5)"
+
+$(PART_DIR)/$(3): $(PART_DIR)/$(1).stamp
+	@mkdir -p $(PART_DIR)/logs
+	$$(PART_BACKEND_ENV) $(5) $$(PNR) flow/$(2) 2>&1 | tee $(PART_DIR)/logs/$(1).log
+endef
+
+$(eval $(call part_backend_stage,cts,part_cts.tcl,cts.odb,$(PART_DIR)/place.odb $(PART_SDC),TREE_LIMITS="$(TREE_LIMITS)"))
+$(eval $(call part_backend_stage,groute,part_route.tcl,groute.odb,$(PART_DIR)/cts.odb,ROUTE_STEP=global))
+$(eval $(call part_backend_stage,droute,part_route.tcl,droute.odb,$(PART_DIR)/groute.odb,ROUTE_STEP=detail))
+$(eval $(call part_backend_stage,eco1,part_route.tcl,eco1.odb,$(PART_DIR)/droute.odb,ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
+$(eval $(call part_backend_stage,route,part_route.tcl,route.odb,$(PART_DIR)/eco1.odb,ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
+$(eval $(call part_backend_stage,final,part_finish.tcl,final.odb,$(PART_DIR)/route.odb))
+
+$(PART_DIR)/droute.spef: $(PART_DIR)/droute.odb
+$(PART_DIR)/eco1.spef: $(PART_DIR)/eco1.odb
+$(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb
+
+# Merge the kit's cell layouts into the routed DEF. The register files have
+# no layout in the kit and stay empty cells, which signoff takes as black boxes.
+$(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/part_gds.py $(PART_CELL_GDS)
+	$(PART_GDS_PYTHON) flow/part_gds.py --def $< --top $(PART) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(PART_MACRO_LEFS)) \
+	    $(addprefix --gds ,$(PART_CELL_GDS)) --allow-empty 'fake.*' --pin-layers M3,M5 \
+	    --out $@ 2>&1 | tee $(PART_DIR)/logs/gds.log
+
+# Views for the top, each corner in a session of its own, from the
+# constraints without the driving cells
+$(PART_VIEWS_SDC): $(PART_SDC)
+	@grep -q '^set_driving_cell' $< || { echo "views: no set_driving_cell line in $<"; exit 1; }
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART_ROUTED_VIEWS): $(PART_DIR)/final.odb $(PART_VIEWS_SDC) flow/part_views.tcl $(LAYOUT_COMMON)
+	for view in lef slow typical fast; do \
+	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) \
+	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_$$view.log; \
+	done
+	cp $(PART_SDC) $(PART_DIR)/$(PART).func.sdc
+	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART).$(corner).spef) \
+	    final.def final.v $(PART).func.sdc > $(notdir $@)
+
+# The partition's whole sign-off takes the routed layout
+PART_LAYOUT += part-backend
+
+part-cts: $(PART_DIR)/cts.odb
+part-route: $(PART_DIR)/route.odb
+part-final: $(PART_DIR)/final.odb
+part-gds: $(PART_DIR)/final.gds
+part-routed-views: $(PART_ROUTED_VIEWS)
+part-backend: part-gds part-routed-views

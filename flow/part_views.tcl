@@ -1,0 +1,48 @@
+# Partition views for the top, from the final layout
+
+set skip_liberty 1
+source $::env(FLOW_DIR)/platform.tcl
+set level $::env(LEVEL)
+set view $::env(VIEW)
+set views $::env(VIEW_DIR)
+file mkdir $views/reports
+
+if {$view == "lef"} {
+  # Write the abstract, blocking every layer the partition uses
+  read_stage final
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "wrote $views/$level.lef"
+} else {
+  # Read one corner alone. With several loaded, the fast view got the slow
+  # corner's clock to output, which hides hold misses at the top.
+  set kit_corner [dict get {slow SS typical TT fast FF} $view]
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+  read_stage final
+
+  # Time the built tree from the constraints without the driving cells, which
+  # write_timing_model would count into every arc
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  source $platform/setRC.tcl
+
+  # Extract the wires, write them and time with them. The kit has one set of
+  # extraction rules for every corner.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/$level.$view.spef
+  read_spef $views/$level.$view.spef
+
+  # Write the timing model
+  report_checks -path_delay max -digits 1 > $views/reports/views_${view}_setup.rpt
+  report_checks -path_delay min -digits 1 > $views/reports/views_${view}_hold.rpt
+  write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
+  puts "wrote $views/${level}_$view.lib and $views/$level.$view.spef at $kit_corner"
+}
