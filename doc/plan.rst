@@ -736,7 +736,9 @@ partition has six chains of about 430. The spine holds about 2,500
 ``clk``-domain flops (estimate) in six chains.
 
 Clock gates are ICGx1 cells behind the ``milo_clock_gate`` wrapper, with SE
-on ``scan_en``. The wide data registers (W1, W2, W3, RD and the checkpoint
+on ``scan_en``. The clock-tree stage may size them up (to ICGx5p33DC to
+ICGx8DC in the partition), which keeps the function and pins and takes a
+level of buffers off each gated branch. The wide data registers (W1, W2, W3, RD and the checkpoint
 write data) are gated by their valid bits. In ``func`` ``scan_en`` is held
 at 0, and in ``shift`` at 1, with both clocks at 10 ns (100 MHz).
 

@@ -37,13 +37,8 @@ partition is half its planned size at either value, so the plan's sizes
 were corrected (plan, "Sizes at first synthesis") rather than the design.
 
 The top's worst path at synthesis runs from the retire pins through the
-retire packing into the committed map's push valids::
-
-  Endpoint u_rename.u_commit_map.push_valid[0]$_SDFF_PP0_/D, slack -87.7023
-  Startpoint rt_valid[0], rising edge of clk
-    555.0000   555.0000   input delay and latency
-    163.7030   786.2155 v      4  ... (FAx1_ASAP7_75t_R)
-
+retire packing into the committed map's push valids, -87.7 ps (the report's
+lines are in tools/log_excerpts.rst).
 It starts 555 ps into the cycle at the pin and passes a full adder of the
 retire count. The layout's placed timing is the judge (record "First
 placement of both levels"); synthesis repaired nothing on it.

@@ -47,11 +47,8 @@ W3 and the LVT in the band as well overfilled the band: their 1,536 flops
 take more rows than the band has beside the W2 copies. The chosen floorplan
 holds W2 (432 flops a copy) in an exclusive region at the foot of each
 channel and leaves W3 and the LVT to the placer, with 28 um channels. The
-remaining overflow is horizontal, at the band's centre where the pins are::
-
-  violation type: Horizontal congestion
-    comment: capacity:12 usage:14 congestion:2
-    bbox = (53.0100, 18.8100) - (53.5800, 19.3800) on Layer -
+remaining overflow is horizontal, at the band's centre where the pins
+are: 14 wires where 12 tracks fit (tools/log_excerpts.rst).
 
 The partition outline is 90.342 x 126.9 um at 45.1% utilization, below the
 54% target (open item). Detailed routing was not run in this round.

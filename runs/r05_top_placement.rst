@@ -11,10 +11,10 @@ Cause
 -----
 
 On the rewritten rename RTL, with the partition's views loaded, every worst
-path after global route ended at the speculative map::
-
-  u_rename.u_spec_map.spec_map  start u_rename.u_input.r0_dst  slack -153.1
-    logic 620.1  wire 428.3  best_wire 17.2  distance 53.77 um  length 174.32 um
+path after global route ended at the speculative map. The worst, -153.1 ps
+from R0's destination registers, had 620 ps of logic and 428 ps of wire for
+a 54 um distance, routed 3.2 times longer than a straight line
+(tools/log_excerpts.rst).
 
 The path crossed the first checkpoint bank twice. Synthesis merges the
 restore bank select into the map's next-state mux, so those cells take read
@@ -133,9 +133,8 @@ Open
 
 The overflow is not zero. Of R3b's 144 tracks, 83 lie over the first bank's
 read-data band, where the 464 restore read nets leave the banks and cross
-the first bank on M6. Those paths have at least 545 ps of slack::
-
-  u_ckpt_odd.u_macro/rd_out[3] -> AO332x1 -> OR4x1 -> spec_map[3]/D  +635 ps
+the first bank on M6. Those paths have at least 545 ps of slack, for
+example +635 ps from the odd bank's read data through two gates to the map.
 
 Kept as its own mux in the channel, the bank select would halve the
 crossing nets to 232. W1 has 354 of 432 registers within 40 um of the

@@ -87,3 +87,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      -
      -
      - r05_top_placement
+   * - back end, final
+     - ``prf_part``
+     - GDS, whole sign-off
+     - +33.8
+     - 0
+     - +5.0 (FF)
+     - none short of tracks
+     - 0
+     - 1,786
+     - r06_partition_backend
