@@ -65,3 +65,12 @@ part-final: $(PART_DIR)/final.odb
 part-gds: $(PART_DIR)/final.gds
 part-routed-views: $(PART_ROUTED_VIEWS)
 part-backend: part-gds part-routed-views
+
+# Picture of the routed partition, drawn large and scaled down, since the
+# viewer leaves out shapes smaller than a pixel
+doc/images/$(PART)_routed.png: $(PART_DIR)/final.def flow/image.tcl
+	MACRO_LEFS="$(PART_MACRO_LEFS)" DEF=$< IMAGE=$(PART_DIR)/final_picture.png WIDTH=900 $(PICTURE) flow/image.tcl
+	$(RESIZE) $(PART_DIR)/final_picture.png -resize 450x $@
+
+.PHONY: part-routed-image
+part-routed-image: doc/images/$(PART)_routed.png
