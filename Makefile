@@ -153,8 +153,10 @@ ci:
 test-scripts:
 	python3 -m pytest -q tests
 
-# Whole signoff, the partition first since the top needs its passing run
-signoff: signoff-part signoff-top
+# Whole signoff, the partition first since the top needs its passing run,
+# then the project's own checks; each part runs, and any failure fails
+signoff:
+	status=0; for target in signoff-part signoff-top checks; do $(MAKE) $$target || status=1; done; exit $$status
 
 signoff-part: synth-part lec-part $(PART_LAYOUT)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)
