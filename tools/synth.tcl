@@ -48,6 +48,13 @@ if {[llength $resets]} {
     set_reset_inputs $resets
 }
 
+# Keep the restore bank select whole
+# Layout fences it between the checkpoint banks. Flattened, it merges into the speculative map's next-state logic,
+# and both banks' read data then cross the first bank.
+if {$top eq "milo_prf"} {
+    set_keep_hierarchy rn_bank_select
+}
+
 # Read the design
 set options [list -top $top]
 foreach box $boxes {
