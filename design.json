@@ -13,6 +13,7 @@
     "rtl/rn_resolve.sv",
     "rtl/rn_free_list.sv",
     "rtl/rn_commit_map.sv",
+    "rtl/rn_bank_select.sv",
     "rtl/rn_ckpt_ctrl.sv",
     "rtl/rn_restore.sv",
     "rtl/rn_output_stage.sv",
