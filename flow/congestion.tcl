@@ -6,6 +6,9 @@ read_stage place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+# M6 and M7 hold no cell pins, and over the first bank M6 alone carries the
+# nets across it. Reserve less of them.
+set_global_routing_layer_adjustment M6-M7 0.15
 
 # Route once and keep the overflow map
 global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose

@@ -12,6 +12,31 @@ if {$port_buffer != ""} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
 }
 
+# Pull the checkpoint words that global placement left outside the channel
+# back between the banks, at their own height. Since the restore bank select
+# stands in the channel, a few dozen of them drift west of the first bank or
+# past the second bank's pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $word_channel { expr {round($value * $dbu)} }] channel_low channel_high
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![tcl::mathop::+ {*}[lmap pattern $checkpoint_words { string match $pattern $name }]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$x < $channel_low} {
+    $inst setLocation $channel_low $y
+    incr moved
+  } elseif {$x + $width > $channel_high} {
+    $inst setLocation [expr {$channel_high - $width}] $y
+    incr moved
+  }
+}
+puts "moved $moved checkpoint words into the channel"
+
 # Legalize the stitched netlist
 detailed_placement
 

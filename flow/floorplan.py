@@ -332,22 +332,30 @@ def top_plan(facts, settings, tracks):
                     [bank_box[0], bank_box[3], bank_box[2], spine_y[1]]]
 
     # Areas that fences take: a strip that grows west from the first bank's
-    # halo, and the channel beside the banks' write-data pins
+    # halo, the channel beside the banks' write-data pins, and the channel from
+    # the spine's lower edge up to the write-data pins
     second_bank = next(macro for macro in placed if fnmatch.fnmatchcase(macro["name"], ram["instances"][1]["name"]))
     write_low, write_high = ram_pin_band(ram_master, "wd_in")
     areas = {
         "west_of_first_bank": [bank_box[0], spine_y[0], bank_box[0], spine_y[1]],
         "channel_write_data": [bank_box[2], first_bank["y"] + write_low, second_bank["x"] - halo, first_bank["y"] + write_high],
+        "channel_below_write_data": [bank_box[2], spine_y[0] + halo, second_bank["x"] - halo, first_bank["y"] + write_low],
     }
     fences = []
     for fence in settings.get("fences", []):
-        fences.append(dict(fence, box=[round(value, 4) for value in areas[fence["area"]]]))
+        box = areas[fence["area"]]
+        # Narrow a fence with a width to a column at the middle of its area
+        if "width" in fence:
+            centre = (box[0] + box[2]) / 2
+            box = [snap(centre - fence["width"] / 2, SITE_WIDTH), box[1], snap(centre + fence["width"] / 2, SITE_WIDTH), box[3]]
+        fences.append(dict(fence, box=[round(value, 4) for value in box]))
 
     used = cells + 4 * part_width * part_height + 2 * ram_width * ram_height
     return {
         "level": settings["level"], "die": die, "core": core, "macros": placed, "pins": pins,
         "blockages": blockages, "spine": spine_y, "regions": [],
         "through_rows": [[round(value, 4) for value in box] for box in through_rows], "fences": fences,
+        "words": ram["words"], "word_channel": [round(bank_box[2], 4), round(second_bank["x"] - halo, 4)],
         "figures": {
             "cell_area_um2": round(cells, 1), "core_width_um": core_width, "core_height_um": core_height,
             "die_width_um": die[2], "die_height_um": die[3], "spine_um": spine, "strip_um": strip,
@@ -460,6 +468,9 @@ def write_tcl(plan, settings, facts, path):
         for box in plan["through_rows"]:
             lines.append(f"  {{{' '.join(str(v) for v in box)}}}")
         lines.append("}")
+        lines.append("")
+        lines.append(f"set checkpoint_words {{{' '.join(plan['words'])}}}")
+        lines.append(f"set word_channel {{{' '.join(str(v) for v in plan['word_channel'])}}}")
         lines.append("")
         lines.append("set fences {")
         for fence in plan["fences"]:

@@ -1,4 +1,5 @@
-# Layout of both levels, from the floorplan to detailed placement
+# Layout of both levels, from the floorplan to detailed placement, and the
+# top's clock tree and global route
 
 # The router runs each stage script and stops on its first error
 
@@ -36,7 +37,7 @@ $(TOP)_FLOORPLAN_INPUTS := flow/floorplan.tcl
 $(PART)_PLACE := detail_place
 $(TOP)_PLACE := detail_place_repair
 
-.PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-check top-image layout-images
+.PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-cts top-groute top-check top-image layout-images
 
 # One stage of a level: LEVEL, stage, script, product, inputs. The product is
 # made again only when the content of an input changes.
@@ -91,6 +92,23 @@ endef
 $(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
 $(eval $(call layout_level,$(TOP),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_VIEWS),$(BUILD)/$(PART)/$(PART).lef))
 
+# Top clock tree and global route. The H-tree's commands come from the
+# floorplan, and the stages read the partition's fast view beside its slow one.
+TOP_FAST_VIEWS := $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$(TOP_MACRO_VIEWS)))
+TOP_BACKEND := flow/top_corners.tcl $(TOP_FAST_VIEWS)
+
+$(BUILD)/$(TOP)/htree.stamp: $(BUILD)/$(TOP)/floorplan_plan.json FORCE
+	@$(STAMP) $@ $< $(BUILD)/$(TOP)/facts.json flow/$(TOP).toml flow/htree.py $(KIT_CELL_LEFS)
+
+$(BUILD)/$(TOP)/htree.tcl: $(BUILD)/$(TOP)/htree.stamp
+	python3 flow/htree.py --plan $(BUILD)/$(TOP)/floorplan_plan.json --facts $(BUILD)/$(TOP)/facts.json \
+	    --settings flow/$(TOP).toml $(addprefix --lef ,$(KIT_CELL_LEFS)) --tcl $@ --json $(BUILD)/$(TOP)/htree.json \
+	    | tee $(BUILD)/$(TOP)/logs/htree.log
+
+$(TOP)_ENV += TREE_LIMITS="$(TREE_LIMITS)"
+$(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) tools/tools.mk))
+$(eval $(call layout_stage,$(TOP),groute,global_route,groute.odb,$(BUILD)/$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND)))
+
 # Partition abstract for the top, from its placed database
 $(BUILD)/$(PART)/abstract.stamp: $(BUILD)/$(PART)/place.odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(LAYOUT_COMMON)
@@ -140,6 +158,8 @@ part-check: $(BUILD)/$(PART)/check_floorplan.txt
 part-image: doc/images/$(PART).png
 top-place: $(BUILD)/$(TOP)/place.odb
 top-congestion: $(BUILD)/$(TOP)/reports/congestion.rpt
+top-cts: $(BUILD)/$(TOP)/cts.odb
+top-groute: $(BUILD)/$(TOP)/groute.odb
 top-check: $(BUILD)/$(TOP)/check_floorplan.txt
 top-image: doc/images/$(TOP).png
 layout-images: part-image top-image

@@ -1,0 +1,201 @@
+# Top clock tree: the H-tree, the spine's trees and repair
+
+source $::env(FLOW_DIR)/top_corners.tcl
+read_top place 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time the tree's estimates on M5, since the platform's clock wire is 2.7
+# times as resistive
+set_wire_rc -clock -layer M5
+
+# Build the H-tree and hold its buffers where it puts them
+source $build/htree.tcl
+detailed_placement
+foreach name $htree_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $htree_cells]
+puts "built the H-tree: [llength $htree_cells] buffers"
+
+# Take the checkpoint banks off the clock. The tree builder would give them a
+# macro tree of their own, clocked apart from the registers that feed them.
+set bank_pins [bank_clock_pins]
+foreach pin $bank_pins {
+  disconnect_pin $htree_spine_tap_net $pin
+}
+puts "took [llength $bank_pins] bank clock pins off $htree_spine_tap_net"
+
+# Build a tree behind each clock gate first, so that the spine's tree below
+# its tap hangs each gate early by the time behind it
+proc gated_nets {tap} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_nets $tap] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend found [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]]
+    }
+  }
+  return $found
+}
+set gated [gated_nets $htree_spine_tap_net]
+puts "[llength $gated] gated clock nets below the spine tap"
+set tree_limits $::env(TREE_LIMITS)
+estimate_parasitics -placement
+# Free the clock gates for sizing. Held at ICGx1, the checkpoint words' gates
+# put their registers 70 ps behind the rest of the spine.
+unset_dont_use [get_lib_cells ICG*]
+clock_tree_synthesis -clk_nets $gated {*}$tree_limits
+clock_tree_synthesis -clk_nets $htree_spine_tap_net {*}$tree_limits
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Delay the spine's tree below its tap until its registers come within 30 ps
+# of the middle of the partitions' own trees at SS, so that skew over both
+# levels stays near the partitions' own. The partitions' views give their
+# earliest and latest tree paths. Nearer, the latest spine registers passed
+# 250 ps from the tap on the global routes.
+set partition_tree [partition_tree_paths slow]
+set partition_middle [expr {[clock_arrival [get_pins [lindex $htree_partition_pins 0]] slow] + ([lindex $partition_tree 0] + [lindex $partition_tree 1]) / 2}]
+set tap_box [[$block findInst $htree_spine_tap_net] getBBox]
+set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
+for {set round 0} {$round < 6} {incr round} {
+  set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
+  set gap [expr {$partition_middle - $spine_mean}]
+  puts "spine registers lead the middle of the partitions' trees by [format %.1f $gap] ps at SS"
+  if {$gap < 30} {
+    break
+  }
+  unset_dont_touch [get_cells $htree_spine_tap_net]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $htree_spine_tap_net -location $tap_xy -buffer_name spine_clock_delay -net_name spine_clock_delay
+  set_dont_touch [get_cells $htree_spine_tap_net]
+  estimate_parasitics -placement
+}
+
+# Hang the banks on the register tree, earlier than the registers, below one
+# buffer between their clock pins. A later bank clock would add its offset to
+# the hold need of every bank input. Try the tap and each tree net ahead of
+# the gates that is early enough as the buffer's feed, and keep the one
+# nearest the lead.
+set bank_lead 45
+set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
+set bank_target [expr {$spine_mean - $bank_lead}]
+puts "mean spine register arrival at SS [format %.1f $spine_mean] ps, bank clock target [format %.1f $bank_target] ps"
+set bank_xy [list 0 0]
+foreach pin $bank_pins {
+  lassign [[[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] findITerm clk] getAvgXY] found x y
+  set bank_xy [list [expr {[lindex $bank_xy 0] + $x / double($dbu) / [llength $bank_pins]}] [expr {[lindex $bank_xy 1] + $y / double($dbu) / [llength $bank_pins]}]]
+}
+foreach pin $bank_pins {
+  connect_pin $htree_spine_tap_net $pin
+}
+set bank_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $bank_pins] -location $bank_xy \
+  -buffer_name bank_clock -net_name bank_clock]
+set bank_buffer [$block findInst [get_full_name $bank_buffer]]
+
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && [$iterm getInst] ne $::bank_buffer} {
+      lappend found {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set feeds {}
+foreach net [tree_nets [$block findNet $htree_spine_tap_net]] {
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y] slow]
+  if {$arrival < $bank_target} {
+    lappend feeds [list $net $arrival]
+  }
+}
+set feeds [lrange [lsort -real -decreasing -index 1 $feeds] 0 39]
+set best ""
+foreach feed $feeds {
+  set input [$bank_buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $feed 0]
+  estimate_parasitics -placement
+  set times [lmap pin $bank_pins { clock_arrival [get_pins $pin] slow }]
+  set lead [expr {$spine_mean - [lindex [spread $times] 0]}]
+  puts "banks fed from [[lindex $feed 0] getName]: lead [format %.1f $lead] ps"
+  if {$best == "" || abs($lead - $bank_lead) < abs([lindex $best 0] - $bank_lead)} {
+    set best [list $lead [lindex $feed 0]]
+  }
+}
+set input [$bank_buffer findITerm A]
+$input disconnect
+$input connect [lindex $best 1]
+puts "banks fed from [[lindex $best 1] getName], lead [format %.1f [lindex $best 0]] ps"
+
+# Buffer axi_clk at its port and build its tree at the left end of the spine
+set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set axi_xy [list [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}] [lindex $core_area 1]]
+set axi_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net axi_clk -location $axi_xy \
+  -buffer_name axi_clk_port_buffer -net_name axi_clk_trunk]
+set axi_trunk [get_full_name [get_nets -of_objects [get_pins [get_full_name $axi_buffer]/Y]]]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $axi_trunk {*}$tree_limits
+estimate_parasitics -placement
+
+# Delay axi_clk ahead of its port buffer until its registers meet the mean
+# clk arrival at the left end of the spine within axi_balance at SS. The
+# delay cells drive only the port buffer, so the trunk keeps its slew.
+set axi_balance 15
+unset_dont_use $hold_cells
+for {set round 0} {$round < 12} {incr round} {
+  set sinks [dict get [::clock_arrival::sinks clk] slow]
+  set gap [expr {[left_end_mean $sinks slow] - [lindex [spread [dict values [dict get [::clock_arrival::sinks axi_clk] slow]]] 0]}]
+  puts "axi_clk registers lead the clk registers at the left end by [format %.1f $gap] ps at SS"
+  if {$gap < $axi_balance} {
+    break
+  }
+  set cell [expr {$gap > 50 ? "HB4xp67_ASAP7_75t_R" : $gap > 30 ? "HB2xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  insert_buffer -buffer_cell $cell -net axi_clk -location $axi_xy -buffer_name axi_clk_delay -net_name axi_clk_delay
+  estimate_parasitics -placement
+}
+set_dont_use $hold_cells
+
+# Legalize the trees' cells
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that port budgets follow the tree
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -corner slow -digits 1
+report_clock_latency -corner fast -digits 1
+report_stage clock_tree_built
+
+# Repair slew, setup and then hold at both corners. The global routes read
+# hold up to 11 ps worse at FF than these estimates, hence the margin.
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose -report_file_name $build/reports/cts_placement.rpt
+
+# Report both corners, and the clock with the partitions' own trees
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $build/reports/cts_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $build/reports/cts_hold_$corner.rpt
+}
+with_output_to_variable flat {
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -include_internal_latency -digits 1
+    report_clock_skew -corner $corner -include_internal_latency -digits 1
+  }
+}
+set out [open $build/reports/cts_clock_flat.rpt w]
+puts $out $flat
+close $out
+report_stage cts
+
+save_stage cts
