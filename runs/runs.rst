@@ -97,3 +97,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 1,786
      - r06_partition_backend
+   * - clock trees, run F
+     - ``milo_prf``
+     - global route after the tree
+     - +11.9
+     - 0
+     - -5.3 (FF)
+     - 16 tracks
+     -
+     -
+     - r07_top_clock_tree
