@@ -29,8 +29,9 @@ Plan review
        pending checkpoint write, and holds ``rn_in_ready`` low as a restore
        does. The later of two requests wins, and a restore that names a
        checkpoint not in use is ignored.
-     - Bench runs of repeated flushes with branches in flight and of a
-       flush one cycle after a restore. Rename Murphi model with flush.
+     - Bench run ``+test=flush`` (repeated flushes with branches in
+       flight, a flush one cycle after a restore). Rename Murphi model with
+       flush.
    * - 2
      - In a group with branches in slots 0, 1 and 2, only the first two got
        checkpoints (40 and 41). The retire port marked all three slots as
@@ -41,8 +42,8 @@ Plan review
      - The retire bit is ``rt_ckpt``. The back end returns
        ``rn_out_ckpt_valid`` on it, and only a slot with it set frees the
        oldest checkpoint.
-     - Bench run with three and four branches in a group. Rename Murphi
-       model with a branch that has no checkpoint.
+     - Bench run ``+test=stalls`` (groups with three and four branches).
+       Rename Murphi model with a branch that has no checkpoint.
    * - 3
      - Retire had no destination-valid bit. A store or branch retiring with
        ``rt_valid`` pushed whatever stood on ``rt_old_pdst`` and wrote the
@@ -51,8 +52,9 @@ Plan review
      - ``rt_dst_valid[3:0]`` is added. The push and the committed-map write
        need ``rt_valid`` and ``rt_dst_valid``, and ``rt_ckpt`` needs only
        ``rt_valid``.
-     - Bench run retiring slots without destinations. The reference model
-       checks that no register is both free and mapped.
+     - Bench run ``+test=stalls`` (retires without destinations), and the
+       bench's ownership check after every edge in every run. The
+       reference model's tests check the same.
    * - 4
      - With ``NUM_PREGS`` at 96, after 62 allocations the prefetch registers
        mirrored list slots 62, 63, 0 and 1, and slots 0 and 1 still held
@@ -63,9 +65,10 @@ Plan review
      - high
      - A retire push into a slot that a prefetch register mirrors also
        writes that prefetch register at the same edge.
-     - Bench run with zero to three free entries while retires push, at
-       ``NUM_PREGS`` 96 and 128. Rename Murphi model with the prefetch
-       registers.
+     - Bench run ``+test=stalls`` (zero to three free entries while
+       retires push), run at ``NUM_PREGS`` 128 in the sign-off bench and at
+       96 by the package define outside it. Rename Murphi model with the
+       prefetch registers.
    * - 5
      - A partition of 104 x 106 um left 5.2 um below the 100.8 um macro
        stack. The two middle macro columns block M1 to M4 and M5 is
@@ -77,8 +80,9 @@ Plan review
        W2, W3 and the LVT duplicated at the foot of each channel, so that
        only the 432 pin nets cross. The partition becomes about 85 x 130 um
        and the block about 182 x 333 um.
-     - First placement and global route of ``prf_part``, with the band's
-       congestion map and overflow in the run record.
+     - Run records "Partition channel width" and "Partition back end and
+       its first whole sign-off": the routed partition has no routing
+       violation.
    * - 6
      - The left half of the spine (about 104 x 55 um) held rename, the debug
        port and both checkpoint SRAMs. After the SRAMs and their halos about
@@ -89,8 +93,8 @@ Plan review
      - The SRAMs face a shared channel that holds the checkpoint write-data
        registers. The spine is about 65 um high, and rename is kept near
        50% local density.
-     - Top placement, with the local density map and the R1 slack in the
-       run record.
+     - Run record "Top placement, round two": local density west of the
+       first bank at most 52%, R1 paths above +65 ps after global route.
    * - 7
      - Reset was loosely stated. ``rn_in_ready`` and ``rn_out_valid`` are
        registers, so they are still high in the first cycle of reset and a
@@ -103,8 +107,9 @@ Plan review
        cycle 1, a transfer in cycle 0 is discarded, read data is zero from
        cycle 3 with the RD clock gate open during reset, and debug reads in
        that window are answered SLVERR.
-     - Bench runs of each reset alone in mid-traffic, checking those cycles,
-       and of an access in the first cycle after each reset.
+     - Bench runs ``+test=reset_core`` and ``+test=reset_axi`` (each reset
+       alone in mid-traffic, checked cycle by cycle, and an access in the
+       first cycle after each reset).
    * - 8
      - Sign-off holds registers on port paths within 5% of the period
        (55.6 ps) of their level's mean arrival. A partition tree inside the
@@ -113,8 +118,10 @@ Plan review
      - medium
      - A budget row is added. Port registers stay within 50 ps of their
        level's mean arrival at SS and FF.
-     - Clock-tree stage report of both levels, and the project's skew
-       script.
+     - Sign-off clocks check of ``prf_part`` (port registers within
+       17.9 ps of the mean); top level 11.4 ps after its tree (run record
+       "Top: restore bank select, H-tree and the clock trees", not yet
+       judged by sign-off).
    * - 9
      - Each partition has about 960 macro inputs with a 50 ps hold check at
        every corner. At about five buffers an input, hold buffers could take
@@ -125,7 +132,8 @@ Plan review
        dont-use list. The remedy first planned for a near miss, a later
        macro clock, raised the hold need instead and was replaced (second
        review, case 5).
-     - The project's hold-buffer script at the first routed partition.
+     - Routed partition: hold cells 5.05% of cell area (run record
+       "Partition back end and its first whole sign-off").
    * - 10
      - Rows in the 12 um vertical channels are about 8 um long after the
        macro halos and get no well taps, so a trunk or hold buffer placed
@@ -133,7 +141,7 @@ Plan review
      - medium
      - The vertical channels hold no cells. The clock trunks run unbuffered
        on M7 from the port buffers in the bottom strip to the root.
-     - Tap rule of ``signoff run --early`` on the placed top.
+     - Tap rule of ``signoff run --early`` on the placed top, in CI.
    * - 11
      - ``NUM_PREGS`` was a parameter of both levels. A hardened block takes
        no parameter override, and with 128 at the top and 96 in the
@@ -141,7 +149,7 @@ Plan review
      - medium
      - ``NUM_PREGS`` is one constant in ``milo_prf_pkg``, which both levels
        read.
-     - ``signoff run --only design`` on both levels.
+     - ``signoff run --only design`` on both levels, in CI.
    * - 12
      - The sizes table called 38,000 cells a ceiling, but sign-off holds the
        synthesized cells within 1.5 times the ``cells`` setting, and
@@ -149,14 +157,15 @@ Plan review
      - low
      - The table was reworded. If the count is still off once ``NUM_PREGS``
        is set, the planned size in the documents is corrected.
-     - Cell count of the first synthesis in the run record.
+     - Run record "First synthesis and the register count".
    * - 13
      - The IR analysis was to use a chip-level strap pitch that the plan
        did not give.
      - low
      - Feed points are where the block's M7 straps cross a chip-level M8
        grid of 20 um pitch.
-     - IR run of both levels.
+     - IR check of the partition's sign-off run (1.17%, fed over its M5
+       pins); the top's IR run has not been run yet.
 
 Second review
 -------------
@@ -179,7 +188,9 @@ Second review
      - The in-use test and the head move happen when the restore is
        accepted, in the cycle after the pin. A rejected restore cancels
        nothing.
-     - Bench run of back-to-back restores. Rename Murphi model.
+     - Bench run ``+test=restore`` (back-to-back restores in both orders,
+       with debug reads in the hold window), and the reference model's
+       test of a void restore. Rename Murphi model.
    * - 2
      - The plan did not say which rename transfers around a restore or a
        flush are discarded.
@@ -188,7 +199,8 @@ Second review
        at ``rn_out`` up to t+1 are delivered, and the back end squashes
        them by age. Transfers at ``rn_in`` up to t+1 that have not left are
        discarded, and ``rn_in_ready`` is low in t+2 and t+3.
-     - Bench run with transfers in each of those cycles.
+     - Bench runs ``+test=restore`` and ``+test=flush`` (transfers at
+       both ends in each cycle around the request).
    * - 3
      - The free list had a single wrap bit, saved in each checkpoint.
        Restored after the tail had wrapped, that bit made a full list look
@@ -196,7 +208,9 @@ Second review
      - high
      - The head and the tail have separate wrap bits, and a checkpoint
        holds the head's.
-     - Bench run restoring after the tail wraps. Rename Murphi model.
+     - Bench run ``+test=restore`` (a restore after the tail has
+       wrapped), and the reference model's test of the same case. Rename
+       Murphi model.
    * - 4
      - The top-level IR analysis stated no load for the four partitions.
      - medium
@@ -209,8 +223,10 @@ Second review
      - medium
      - The macro clock pins hang earlier, within the skew budget, and setup
        from W2 and RA to the macro inputs is checked with that offset.
-     - Clock-tree stage and hold-buffer script at the first routed
-       partition (not run yet).
+     - Routed partition: register files 58 to 74 ps ahead of the mean
+       register arrival at SS, setup into their inputs +442.8 ps, hold
+       cells 5.05% (run record "Partition back end and its first whole
+       sign-off").
 
 Models
 ------
