@@ -30,6 +30,11 @@ CI_LAYOUT ?=
 -include flow/layout.mk
 -include flow/part_backend.mk
 include scripts/checks.mk
+-include model/murphi/model.mk
+
+# The Murphi models, outside CI
+.PHONY: model
+model: model-murphi
 
 .PHONY: help all synth-part synth-top lec-part lec-part-placed signoff-early signoff-early-part signoff-early-top bench bench-part bench-top ci signoff signoff-part signoff-top clean FORCE
 

@@ -231,4 +231,31 @@ Second review
 Models
 ------
 
-The findings of the Murphi models are listed here in the same form.
+The Murphi models (model/murphi/README.rst) ran the specification's rules
+exhaustively at the smallest sizes at which requests collide. Every fault
+of the tables above that they model was reproduced by a fault switch, and
+the clean rules gave one counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A restore may name a branch that an older restore squashed, and is
+       then void. After a restore requested in t, rename can hand out
+       identifiers again from t+5, so a restore of the squashed branch's
+       identifier requested in t+5 found it in use, for a new branch, and
+       was accepted: a checkpoint stayed in use with no branch in flight.
+     - high
+     - The specification allows a restore of a squashed branch only up to
+       t+4 after the request that squashed it; the back end must drop it
+       after that.
+     - Rename Murphi model, run ``rename`` (clean, window of four cycles)
+       and run ``rename_stale_restore_any_time`` (no window, must fail).
+       Bench run ``+test=restore`` restores a squashed branch two, three
+       and four cycles after the older restore.

@@ -389,8 +389,10 @@ the testbench keeps them:
   never retires.
 - A restore names the checkpoint of a branch that transferred at ``rn_out``
   in an earlier cycle and has neither retired nor been squashed. It may
-  also name a squashed branch (a restore of a younger branch that arrives
-  after an older one); such a restore is void.
+  also name a branch squashed by a restore or flush requested in cycle t,
+  up to cycle t+4; such a restore is void. Later the back end must not name
+  it, because from t+5 on rename can hand the identifier out again, and a
+  restore naming it would then be accepted for the new branch.
 - After a flush in cycle t, retires in cycles after t concern only groups
   that transfer at ``rn_out`` after cycle t+1. The retire of cycle t itself
   acts before the flush.
@@ -416,6 +418,10 @@ Concurrent events
    * - Restore and retire in the same cycle
      - Both act. The checkpoint tail steps for the retire, the head is set
        by the restore.
+   * - Restore of a branch and the retire of that branch in the same cycle
+     - Both act. The restore is accepted, because the test uses the
+       pointers from before the retire, and the retire then frees the
+       checkpoint.
    * - Flush and retire in the same cycle t
      - The retire acts first; the map copied by the flush includes it.
    * - Restore and flush in the same cycle

@@ -1836,7 +1836,7 @@ module milo_prf_tb;
       younger = ids[ids.size() - 1];
       cmd_kind = RQ_LIVE;
       cmd_id = older;
-      cycles(2 + k % 2);
+      cycles(2 + k);
       cmd_kind = RQ_VOID;
       cmd_id = younger;
       rt_pct = 60;
