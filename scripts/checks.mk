@@ -22,10 +22,11 @@ check_libs = $(foreach flavour,RVT LVT SLVT, \
     $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 
 # Netlists and layouts that the checks read, the placed ones until the final ones exist
-PART_CHECK_NETLIST ?= $(BUILD)/$(PART)/place.v
-TOP_CHECK_NETLIST ?= $(BUILD)/$(TOP)/place.v
-PART_CHECK_DEF ?= $(BUILD)/$(PART)/place.def
-TOP_CHECK_DEF ?= $(BUILD)/$(TOP)/place.def
+check_file = $(if $(wildcard $(BUILD)/$(1)/final.$(2)),$(BUILD)/$(1)/final.$(2),$(BUILD)/$(1)/place.$(2))
+PART_CHECK_NETLIST ?= $(call check_file,$(PART),v)
+TOP_CHECK_NETLIST ?= $(call check_file,$(TOP),v)
+PART_CHECK_DEF ?= $(call check_file,$(PART),def)
+TOP_CHECK_DEF ?= $(call check_file,$(TOP),def)
 
 # Flat timing reads each level's final netlist and each corner's parasitics from its whole sign-off run
 FLAT_PART_NETLIST ?= $(BUILD)/signoff/$(PART)/layout/final.v

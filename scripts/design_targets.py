@@ -141,6 +141,8 @@ def ir_figure(path):
         not_run = "ir" in report.get("not_run", [])
         raise Failure(f"{path} has no ir check" + (" (it was not run)" if not_run else ""))
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if figure is None:
         raise Failure(f"{path}: the ir check ({check.get('status')}) gives no ir_drop_pct")
     for item in check.get("items", []):
