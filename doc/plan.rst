@@ -864,3 +864,46 @@ capacity, record "Partition channel width"), and the partition comes out at
 328.05 um, with a spine of 65.07 um, strips of 4.05 um and vertical
 channels of 11.61 um. The utilization target of 54% is not met and stands
 as an open item.
+
+RTL freeze and fixed outlines
+-----------------------------
+
+The RTL is frozen at commit 0dd81a8. From here on an RTL change needs a
+reason from a report, a review or a failing test, and gets the same review
+as the plan. At freeze the bench's runs reach 100% of lines and branches,
+and the mutant bars are met on both levels (run record "Mutants and their
+survivors").
+
+The outlines are fixed as follows. The utilization target of 54% could not
+be reached (record "Partition channel width"), so the partition's width is
+set by the narrowest channels that route, and its utilization stands as an
+open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Partition core width
+     - 4 x 8.36 (columns) + 2 x 28.019 (channels)
+     - 89.478 um
+   * - Partition core height
+     - 3 x 33.6 (stack) + 25.02 (band, whole rows)
+     - 125.82 um
+   * - Partition die
+     - core + 2 x 0.432 by 2 x 0.54
+     - 90.342 x 126.9 um
+   * - Partition utilization, routed
+     - (1,785.7 cells + 64.2 taps + 3,370.8 macros) / 11,258.1 um2
+     - 46.4%
+   * - Top width
+     - 2 x 90.342 (partitions) + 11.61 (channel) + 2 x 0.432
+     - 193.158 um
+   * - Top height
+     - 2 x 126.9 (partitions) + 71.01 (spine) + 2 x 4.05 (strips) +
+       2 x 0.54
+     - 333.99 um
+
+The spine grew from the planned 65 um to 71.01 um, because the rows beside
+the checkpoint banks are 12 um high (record "Top placement, round two").
