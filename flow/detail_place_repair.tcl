@@ -37,6 +37,73 @@ foreach inst [$block getInsts] {
 }
 puts "moved $moved checkpoint words into the channel"
 
+# Move the cells beside the first bank on its far side whose nets mostly end
+# east of it, where its pins are, to the middle of those pins. The word pull
+# leaves the words' write-data inverters west of the bank, and each then takes
+# two of the M6 tracks over the bank, where M6 is full and overflowed in the
+# rows of these cells. The legalizer then puts them at the nearest free site.
+set first_bank ""
+foreach inst [$block getInsts] {
+  set edge [[$inst getBBox] xMax]
+  if {[[$inst getMaster] isBlock] && $edge <= $channel_low &&
+      ($first_bank == "" || $edge > [[$first_bank getBBox] xMax])} {
+    set first_bank $inst
+  }
+}
+puts "first bank [$first_bank getName]"
+proc pull_stranded_cells {} {
+  set box [$::first_bank getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
+        || $x >= [$box xMin] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set east {}
+    set east_nets 0
+    set west 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set far {}
+      set near 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] == $inst} {
+          continue
+        }
+        lassign [$other getAvgXY] found other_x other_y
+        if {$other_x > $middle} {
+          lappend far [list $other_x $other_y]
+        } else {
+          incr near
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        incr near
+      }
+      if {[llength $far] && !$near} {
+        lappend east {*}$far
+        incr east_nets
+      } elseif {$near && ![llength $far]} {
+        incr west
+      }
+    }
+    if {$east_nets > $west} {
+      set mean_x [expr {[tcl::mathop::+ {*}[lmap pin $east { lindex $pin 0 }]] / [llength $east]}]
+      set mean_y [expr {[tcl::mathop::+ {*}[lmap pin $east { lindex $pin 1 }]] / [llength $east]}]
+      $inst setLocation [expr {round($mean_x)}] [expr {round($mean_y)}]
+      incr moved
+    }
+  }
+  puts "moved $moved cells from west of the first bank to their loads and drivers east of it"
+  return $moved
+}
+pull_stranded_cells
+
 # Legalize the stitched netlist
 detailed_placement
 
@@ -46,6 +113,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
+pull_stranded_cells
 detailed_placement
 
 # Repair setup on the placed wires. R1 reaches the checkpoint words across the
@@ -54,6 +122,7 @@ detailed_placement
 # Pins and logic are kept as synthesized.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+pull_stranded_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/place_placement.rpt
 

@@ -109,6 +109,44 @@ $(TOP)_ENV += TREE_LIMITS="$(TREE_LIMITS)"
 $(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) tools/tools.mk))
 $(eval $(call layout_stage,$(TOP),groute,global_route,groute.odb,$(BUILD)/$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND)))
 
+# Top detailed route, two rounds of repair on the extracted wires, and the
+# filled layout with its DEF and netlist. Stage: name, script, input, settings.
+define top_route_stage
+$(BUILD)/$(TOP)/$(1).stamp: $(3) FORCE
+	@$$(STAMP) $$@ $(3) flow/$(2).tcl $(LAYOUT_COMMON) $(TOP_BACKEND) --text "$(4)"
+
+$(BUILD)/$(TOP)/$(1).odb: $(BUILD)/$(TOP)/$(1).stamp
+	@mkdir -p $(BUILD)/$(TOP)/logs
+	$$($(TOP)_ENV) $(4) $$(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_route_stage,droute,top_route,$(BUILD)/$(TOP)/groute.odb,ROUTE_STEP=detail))
+$(eval $(call top_route_stage,eco1,top_route,$(BUILD)/$(TOP)/droute.odb,ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
+$(eval $(call top_route_stage,route,top_route,$(BUILD)/$(TOP)/eco1.odb,ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
+$(eval $(call top_route_stage,final,top_finish,$(BUILD)/$(TOP)/route.odb,))
+
+# The empty recipes have make look at these files again once their stage has
+# run. Without them the GDS was not made again after a new final stage.
+$(BUILD)/$(TOP)/droute.spef: $(BUILD)/$(TOP)/droute.odb ;
+$(BUILD)/$(TOP)/eco1.spef: $(BUILD)/$(TOP)/eco1.odb ;
+$(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v: $(BUILD)/$(TOP)/final.odb ;
+
+# Merge the kit's cell layouts and the partition's layout into the routed DEF.
+# The checkpoint banks and the partition's register files have no layout in
+# the kit and stay empty cells.
+TOP_CELL_GDS := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.def flow/top_gds.py $(BUILD)/$(PART)/final.gds $(TOP_CELL_GDS)
+	$(or $(PYTHON_EXE),python3) flow/top_gds.py --def $< --top $(TOP) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS)) \
+	    $(addprefix --gds ,$(TOP_CELL_GDS)) --block $(PART)=$(BUILD)/$(PART)/final.gds --allow-empty 'fake.*' \
+	    --out $@ 2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
+
+.PHONY: top-droute top-route top-final top-gds
+top-droute: $(BUILD)/$(TOP)/droute.odb
+top-route: $(BUILD)/$(TOP)/route.odb
+top-final: $(BUILD)/$(TOP)/final.odb
+top-gds: $(BUILD)/$(TOP)/final.gds
+
 # Partition abstract for the top, from its placed database
 $(BUILD)/$(PART)/abstract.stamp: $(BUILD)/$(PART)/place.odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(LAYOUT_COMMON)

@@ -8,6 +8,7 @@ related_clocks = [["clk", "axi_clk"]]
 [files]
 synth = "build/milo_prf/synth.v"
 def = "build/milo_prf/final.def"
+gds = "build/milo_prf/final.gds"
 
 # Modes
 [[mode]]
