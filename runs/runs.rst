@@ -107,3 +107,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      -
      -
      - r07_top_clock_tree
+   * - final flow, ECO round 2
+     - ``milo_prf``
+     - GDS, whole sign-off (FAIL: ir, drc, levels, record)
+     - +19.4
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 24 (M4.S.2, in u_part0)
+     -
+     - r10_top_route
