@@ -117,3 +117,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 24 (M4.S.2, in u_part0)
      -
      - r10_top_route
+   * - whole sign-off with record
+     - ``milo_prf``
+     - GDS, whole sign-off (OPEN: ir, drc)
+     - +19.7
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 24 (M4.S.2, in u_part0)
+     - 3,471
+     - r10_top_route
