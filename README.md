@@ -40,6 +40,7 @@ open).
 | Insertion delay, port to any sink | at most 595 ps | 437.9 ps at SS after the top's global route, flat with the partitions' views | r07_top_clock_tree |
 | Skew over both levels | at most 100 ps | 162.5 ps at SS, flat with the views (open) | r10_top_route |
 | Tap arrivals, SS and FF | within 15 ps | 12.1 and 7.8 ps | r10_top_route |
+| Flat timing over both levels, extracted | slack >= 0 in func and shift, SS and FF | setup -15.0 ps in func at SS (open), hold +4.98 ps at least | `make flat-timing` at commit 77ea2fd |
 | Hold buffers | under 10% of cell area | partition 4.48% (project script), 5.05% (flow) | r06_partition_backend |
 | SLVT cells | at most 28% | partition 0.65% | r06_partition_backend |
 | Partition utilization | 54% | 46.4% routed (open: 54% did not route) | r02_partition_channels |
@@ -57,8 +58,9 @@ run passing.
 
 Open, each with its figure in signoff/pending: the top's IR drop, an M4
 spacing fault in the partition that the partition's sampled DRC did not
-check but the top's did, flat skew over both levels, flat timing across the hierarchy, the partition's 54% utilization
-and its 250 ps tap-to-sink budget.
+check but the top's did, flat skew over both levels, flat setup at SS
+(-15.0 ps), the partition's 54% utilization and its 250 ps tap-to-sink
+budget. CI (`bash .ci/run`) passed on a fresh clone of commit 77ea2fd.
 
 ## Building
 
