@@ -417,7 +417,7 @@ def stage_settings(settings, facts):
     chains = " ".join(f"{{{clock} {{{' '.join(str(port) for port in ports)}}}}}" for clock, ports in scan_ports(facts, scan))
     straps = " ".join(f"{layer} {{-width {strap['width']} -spacing {strap['spacing']} -pitch {strap['pitch']} -offset {strap['offset']}}}"
                       for layer, strap in settings["grid"]["straps"].items())
-    return [
+    lines = [
         f"set tap_master {rows['tap_master']}",
         f"set tap_distance {rows['tap_distance']}",
         f"set min_row_width {rows['min_row_width']}",
@@ -433,6 +433,11 @@ def stage_settings(settings, facts):
         f"set scan_strips {scan['strips']}",
         f"set straps {{{straps}}}",
     ]
+    if "partition_straps" in settings["grid"]:
+        partition_straps = " ".join(f"{layer} {{width {strap['width']} spacing {strap['spacing']} pitch {strap['pitch']}}}"
+                                    for layer, strap in settings["grid"]["partition_straps"].items())
+        lines.append(f"set partition_straps {{{partition_straps}}}")
+    return lines
 
 
 def write_tcl(plan, settings, facts, path):

@@ -4,6 +4,8 @@
 # The router runs each stage script and stops on its first error
 
 LAYOUT_THREADS ?= $(ROUTER_THREADS)
+# The top runs with a fixed count of its own, so that its runs repeat exactly
+TOP_LAYOUT_THREADS ?= 8
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 RESIZE ?= convert
 # Pixels across each picture. The viewer leaves out cells drawn smaller than
@@ -91,6 +93,7 @@ endef
 
 $(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
 $(eval $(call layout_level,$(TOP),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_VIEWS),$(BUILD)/$(PART)/$(PART).lef))
+$(TOP)_ENV += THREADS=$(TOP_LAYOUT_THREADS)
 
 # Top clock tree and global route. The H-tree's commands come from the
 # floorplan, and the stages read the partition's fast view beside its slow one.

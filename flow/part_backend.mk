@@ -29,9 +29,11 @@ $(eval $(call part_backend_stage,eco1,part_route.tcl,eco1.odb,$(PART_DIR)/droute
 $(eval $(call part_backend_stage,route,part_route.tcl,route.odb,$(PART_DIR)/eco1.odb,ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
 $(eval $(call part_backend_stage,final,part_finish.tcl,final.odb,$(PART_DIR)/route.odb))
 
-$(PART_DIR)/droute.spef: $(PART_DIR)/droute.odb
-$(PART_DIR)/eco1.spef: $(PART_DIR)/eco1.odb
-$(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb
+# The empty recipes have make look at these files again once their stage
+# has run, so that the GDS follows a new final stage
+$(PART_DIR)/droute.spef: $(PART_DIR)/droute.odb ;
+$(PART_DIR)/eco1.spef: $(PART_DIR)/eco1.odb ;
+$(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
 
 # Merge the kit's cell layouts into the routed DEF. The register files have
 # no layout in the kit and stay empty cells, which signoff takes as black boxes.
