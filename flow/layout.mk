@@ -150,6 +150,18 @@ top-route: $(BUILD)/$(TOP)/route.odb
 top-final: $(BUILD)/$(TOP)/final.odb
 top-gds: $(BUILD)/$(TOP)/final.gds
 
+# The top's whole sign-off run reads its GDS
+TOP_LAYOUT += top-gds
+
+# The partition's abstract and timing views for the top come from its routed
+# layout when the partition's back end is part of the flow, and from its
+# placement otherwise. Both write the same files, so only one may have a rule:
+# in a clean build the placed views were once written over the routed ones.
+PART_VIEWS_FROM ?= $(if $(wildcard flow/part_backend.mk),routed,placed)
+PART_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/$(PART)/$(PART)_$(corner).lib)
+
+ifeq ($(PART_VIEWS_FROM),placed)
+
 # Partition abstract for the top, from its placed database
 $(BUILD)/$(PART)/abstract.stamp: $(BUILD)/$(PART)/place.odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(LAYOUT_COMMON)
@@ -163,12 +175,12 @@ PART_VIEW_SOURCE ?= $(BUILD)/$(PART)/place.odb
 PART_VIEW_CLOCK_TREE ?= 0
 PART_VIEW_PARASITICS ?= placement
 PART_VIEW_SDC := $(BUILD)/$(PART)/views.sdc
-PART_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/$(PART)/$(PART)_$(corner).lib)
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the views are written from the SDC without set_driving_cell.
 $(PART_VIEW_SDC): $(PART_SDC)
 	@grep -q '^set_driving_cell' $< || { echo "views: no set_driving_cell line in $<"; exit 1; }
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # One view: corner name, the kit's corner
@@ -186,6 +198,10 @@ endef
 $(eval $(call part_view,slow,SS))
 $(eval $(call part_view,typical,TT))
 $(eval $(call part_view,fast,FF))
+
+else
+$(BUILD)/$(PART)/$(PART).lef $(PART_VIEWS): $(BUILD)/$(PART)/views.txt ;
+endif
 
 # The check must fail on a placed partition with one macro turned R180
 part-check-case: $(BUILD)/$(PART)/place.def

@@ -47,6 +47,7 @@ $(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/part_gds.py $(PART_CELL_GDS)
 # constraints without the driving cells
 $(PART_VIEWS_SDC): $(PART_SDC)
 	@grep -q '^set_driving_cell' $< || { echo "views: no set_driving_cell line in $<"; exit 1; }
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(PART_ROUTED_VIEWS): $(PART_DIR)/final.odb $(PART_VIEWS_SDC) flow/part_views.tcl $(LAYOUT_COMMON)
