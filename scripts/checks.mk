@@ -38,6 +38,10 @@ flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/pa
     fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry
 
 checks: scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing
+
+# The top's drop with the plan's first feed model, outside the checks above
+# since each grid origin is an IR run of the sign-off command of its own
+.PHONY: ir-feed
 checks-cases: scan-shift-case fourstate-case
 
 # Fast tests of the checks, each on a good and a bad input
@@ -113,11 +117,19 @@ FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
     $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
     --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
 
+# The func sessions also give clk's figures over both levels, against the
+# clock budgets of the plan (section Clocks): insertion delay, skew, tap
+# arrivals at the four partition taps and the spine's, and the top's port
+# registers against the top's mean arrival
+FLAT_CLOCK = --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
+    $(addprefix --tap ,$(foreach n,0 1 2 3,u_part$(n)/clk) clk_tap_spine/Y) \
+    --limit insertion=595 --limit skew=100 --limit taps=15 --limit port=50
+
 flat-timing:
 	@mkdir -p $(CHECKS)
 	$(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
 	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
-	    --propagated --out $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.txt
+	    --propagated $(FLAT_CLOCK) --out $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.txt
 
 # Dry run before routing, on the placed netlists with parasitics estimated from placement and ideal clocks
 FLAT_DRY := $(CHECKS)/flat_timing_dry
@@ -138,3 +150,12 @@ $(FLAT_DRY)/$(TOP).spef: $(TOP_CHECK_DEF) $(BUILD)/$(PART)/$(PART).lef scripts/e
 flat-timing-dry: $(FLAT_DRY)/$(PART).spef $(FLAT_DRY)/$(TOP).spef
 	$(FLAT_TIMING) --netlist $(PART_CHECK_NETLIST) --netlist $(TOP_CHECK_NETLIST) --top-spef $(FLAT_DRY)/$(TOP).spef \
 	    --partition-spef $(FLAT_DRY)/$(PART).spef --estimated --out $(FLAT_DRY) | tee $(FLAT_DRY).txt
+
+# Static IR drop of the top fed only where its M7 straps meet a chip-level M8
+# grid: each net's M8 lines every 20 um, VSS 10 um above VDD, tried at four
+# origins 5 um apart, against the top's 1.5% share (doc/plan.rst, Power)
+ir-feed:
+	@mkdir -p $(CHECKS)
+	python3 scripts/ir_feed.py --def $(BUILD)/$(TOP)/final.def --config signoff/$(TOP).toml --name $(TOP)_feed_m8 \
+	    --net VDD=0 --net VSS=10 $(addprefix --origin ,0 5 10 15) --pitch 20 --limit 1.5 \
+	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --out $(BUILD)/signoff/ir_feed | tee $(CHECKS)/ir_feed.txt

@@ -49,12 +49,42 @@ def spef_by_corner(entries, corners, what):
     return found
 
 
+CLOCK_FIGURES = {
+    "derated_spread": r"^flat_clock: derated_spread_ps (\S+)",
+    "insertion_min": r"^flat_clock: insertion_min_ps (\S+)",
+    "insertion_max": r"^flat_clock: insertion_max_ps (\S+)",
+    "skew": r"^flat_clock: skew_ps (\S+)",
+    "sinks": r"^flat_clock: sinks (\d+)",
+    "macro_pins": r"^flat_clock: sinks \d+ registers \d+ macro_pins (\d+)",
+    "taps": r"^flat_clock: taps_ps (.+)$",
+    "port_registers": r"^flat_clock: top_port_registers (\d+)",
+    "port_spread": r"^flat_clock: top_port_registers \d+ top_mean_ps \S+ spread_ps (\S+)",
+}
+
+
+def clock_figures(text):
+    figures = {}
+    for key, pattern in CLOCK_FIGURES.items():
+        found = re.search(pattern, text, re.M)
+        if found is None:
+            figures[key] = None
+        elif key == "taps":
+            figures[key] = [float(word) for word in found.group(1).split()]
+        else:
+            figures[key] = float(found.group(1))
+    figures["groups"] = re.findall(r"^flat_clock: group (.+)$", text, re.M)
+    return figures
+
+
 def session(arguments, mode, sdc, corner, libs, out):
     name = f"{mode}_{corner}"
+    clock_session = arguments.clock is not None and mode == arguments.clock_mode
     environment = dict(os.environ, LIBS=" ".join(libs), NETLISTS=" ".join(arguments.netlist), TOP=arguments.top,
                        PARTITION=arguments.partition, TOP_SPEF=arguments.top_spefs[corner],
                        PARTITION_SPEF=arguments.partition_spefs[corner],
-                       PROPAGATED="1" if arguments.propagated else "0", SDC=sdc, PATHS=str(out / name))
+                       PROPAGATED="1" if arguments.propagated else "0", SDC=sdc, PATHS=str(out / name),
+                       CLOCK=arguments.clock if clock_session else "", MACRO_CELLS=" ".join(arguments.macro_cell),
+                       TAPS=" ".join(arguments.tap))
     words = [word.replace("{script}", arguments.script) for word in shlex.split(arguments.timer)]
     start = time.monotonic()
     try:
@@ -73,6 +103,7 @@ def session(arguments, mode, sdc, corner, libs, out):
     unannotated = re.search(r"^Found (\d+) unannotated drivers", run.stdout, re.M)
     result["unannotated"] = int(unannotated.group(1)) if unannotated else None
     result["done"] = "flat_timing: done" in run.stdout
+    result["clock"] = clock_figures(run.stdout) if clock_session else None
     return name, result
 
 
@@ -91,6 +122,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--propagated", action="store_true", help="the clock trees are built")
     parser.add_argument("--estimated", action="store_true", help="the parasitics are placement estimates: a dry run")
+    parser.add_argument("--clock", help="report this clock's figures over both levels (with --propagated)")
+    parser.add_argument("--clock-mode", default="func", help="the mode whose sessions report the clock figures")
+    parser.add_argument("--macro-cell", action="append", default=[], help="a macro whose clock pins are sinks")
+    parser.add_argument("--tap", action="append", default=[], help="a tap pin of the clock's top tree")
+    parser.add_argument("--limit", action="append", default=[],
+                        help="clock limit in ps: insertion=, skew=, taps= (spread), port= (top port registers from the top's mean)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800)
     arguments = parser.parse_args()
@@ -155,6 +192,40 @@ def main():
             f"{result['unannotated']} drivers without parasitics")
         worst[name] = min(result["setup_wns"], result["hold_wns"])
     negative = [name for name, slack in worst.items() if slack < 0]
+
+    # Clock figures over both levels
+    if arguments.clock and arguments.propagated:
+        limits = {key: float(value) for key, value in (entry.split("=", 1) for entry in arguments.limit)}
+        for key in ("insertion", "skew", "taps", "port"):
+            if key not in limits:
+                failures.append(f"no --limit {key}= for the clock figures")
+        for mode, _, corner, _ in jobs:
+            name = f"{mode}_{corner}"
+            figures = results[name].get("clock")
+            if mode != arguments.clock_mode or "error" in results[name] or not results[name].get("done"):
+                continue
+            unread = [key for key, value in figures.items() if value is None or value == []]
+            if unread:
+                failures.append(f"{name}: no clock figure {', '.join(unread)} in {results[name]['log']}")
+                continue
+            if figures["macro_pins"] == 0 and arguments.macro_cell:
+                failures.append(f"{name}: no clock pin of the macros {', '.join(arguments.macro_cell)} was found")
+            if len(figures["taps"]) != len(arguments.tap):
+                failures.append(f"{name}: {len(figures['taps'])} tap arrivals for {len(arguments.tap)} taps")
+                continue
+            tap_spread = max(figures["taps"]) - min(figures["taps"])
+            say(f"{name} clock {arguments.clock}: {figures['sinks']:.0f} sinks ({figures['macro_pins']:.0f} macro pins), "
+                f"insertion {figures['insertion_min']:.1f} to {figures['insertion_max']:.1f} ps, skew {figures['skew']:.1f} ps "
+                f"(derated spread {figures['derated_spread']:.1f}), taps {' '.join(f'{tap:.1f}' for tap in figures['taps'])} "
+                f"(spread {tap_spread:.1f}), top port registers {figures['port_registers']:.0f} within "
+                f"{figures['port_spread']:.1f} ps of the top's mean")
+            for group in figures["groups"]:
+                say(f"{name} clock group {group}")
+            checks = [("insertion", figures["insertion_max"], "insertion delay"), ("skew", figures["skew"], "skew"),
+                      ("taps", tap_spread, "tap spread"), ("port", figures["port_spread"], "top port register spread")]
+            for key, value, what in checks:
+                if key in limits and value > limits[key]:
+                    failures.append(f"{name}: {what} {value:.1f} ps over {limits[key]:.0f} ps")
 
     if arguments.estimated:
         for failure in failures:

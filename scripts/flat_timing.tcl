@@ -42,4 +42,123 @@ report_worst_slack -max -digits 4
 report_tns -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -min -digits 4
+
+# Clock figures over both levels, when the session is asked for them: the
+# arrival at every register and macro clock pin of the clock, midway between
+# early and late, with the mode's derates taken off, so that skew is the
+# spread of the arrivals themselves. The derated spread is printed beside it.
+if {$clock_tree_built && [info exists ::env(CLOCK)] && $::env(CLOCK) ne ""} {
+  set clock $::env(CLOCK)
+  with_output_to_variable derated {report_clock_latency -clock $clock -include_internal_latency -digits 4}
+  if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $derated -> least most]} {
+    error "flat_timing: no $clock latency in the report"
+  }
+  puts "flat_clock: derated_spread_ps [format %.1f [expr {$most - $least}]] early $least late $most"
+  unset_timing_derate
+
+  proc rise_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "flat_timing: no rising $clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+
+  # Sinks: register clock pins, then the clock pins of each macro
+  set sinks [dict create]
+  set register_sinks [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set time [rise_arrival $pin $clock]
+    dict set sinks [get_full_name $pin] $time
+    dict set register_sinks [get_full_name [$pin instance]] $time
+  }
+  set registers [dict size $sinks]
+  foreach macro $::env(MACRO_CELLS) {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $macro" *] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property [get_lib_pins $macro/[get_property $pin lib_pin_name]] is_clock]} {
+          dict set sinks [get_full_name $pin] [rise_arrival $pin $clock]
+        }
+      }
+    }
+  }
+  puts "flat_clock: sinks [dict size $sinks] registers $registers macro_pins [expr {[dict size $sinks] - $registers}]"
+  set order [lsort -real -stride 2 -index 1 $sinks]
+  lassign [lrange $order 0 1] first_pin first
+  lassign [lrange $order end-1 end] last_pin last
+  puts "flat_clock: insertion_min_ps [format %.1f $first] $first_pin"
+  puts "flat_clock: insertion_max_ps [format %.1f $last] $last_pin"
+  puts "flat_clock: skew_ps [format %.1f [expr {$last - $first}]]"
+
+  # Each group of sinks: the top's own, and each partition instance's
+  set groups [dict create]
+  set top_instances [dict create]
+  dict for {pin time} $sinks {
+    set group top
+    foreach partition $partitions {
+      if {[string first "[get_full_name $partition]/" $pin] == 0} {
+        set group [get_full_name $partition]
+      }
+    }
+    dict lappend groups $group $time
+    if {$group eq "top" && [dict exists $register_sinks [file dirname $pin]]} {
+      dict set top_instances [file dirname $pin] 1
+    }
+  }
+  dict for {group times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts "flat_clock: group $group sinks [llength $times] mean [format %.1f $mean] min [format %.1f [tcl::mathfunc::min {*}$times]] max [format %.1f [tcl::mathfunc::max {*}$times]]"
+  }
+
+  # Tap arrivals. A partition's tap is its clock pin, a pin of the hierarchy
+  # without a time of its own, so it takes the earliest of the cell pins one
+  # wire inside it.
+  set taps {}
+  foreach name $::env(TAPS) {
+    set pin [get_pins $name]
+    if {[get_property $pin is_hierarchical]} {
+      set times {}
+      foreach load [get_fanout -from $pin -pin_levels 1] {
+        if {[string first "$name" [get_full_name $load]] != 0 && [string first "[file dirname $name]/" [get_full_name $load]] == 0} {
+          lappend times [rise_arrival $load $clock]
+        }
+      }
+      if {$times eq ""} {
+        error "flat_timing: no cell pin behind the tap $name"
+      }
+      lappend taps [format %.1f [tcl::mathfunc::min {*}$times]]
+    } else {
+      lappend taps [format %.1f [rise_arrival $pin $clock]]
+    }
+  }
+  puts "flat_clock: taps_ps $taps"
+
+  # The top's registers on port paths, against the mean of the top's sinks
+  set top_times [dict get $groups top]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  set port_instances [dict create]
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    if {[$pin instance] ne ""} {
+      dict set port_instances [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin direction] eq "input" && [$pin instance] ne ""} {
+      dict set port_instances [get_full_name [$pin instance]] 1
+    }
+  }
+  set worst 0.0
+  set worst_name ""
+  set counted 0
+  dict for {name time} $register_sinks {
+    if {[dict exists $port_instances $name] && [dict exists $top_instances $name]} {
+      incr counted
+      if {abs($time - $top_mean) > $worst} {
+        set worst [expr {abs($time - $top_mean)}]
+        set worst_name $name
+      }
+    }
+  }
+  puts "flat_clock: top_port_registers $counted top_mean_ps [format %.1f $top_mean] spread_ps [format %.1f $worst] $worst_name"
+}
 puts "flat_timing: done, paths in $paths.setup.rpt and $paths.hold.rpt"

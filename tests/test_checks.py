@@ -122,14 +122,20 @@ def test_design_targets_fail_over_limits(tmp_path):
 
 # Flat timing
 
-def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef"):
+def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef", top="flat_small_top", extra=()):
     libs = [f"{corner}={LIBS / name.format(corner=corner.upper())}" for corner in ("ss", "ff")
             for name in ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib")]
-    return run("scripts/flat_timing.py", "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / "flat_small_top.v",
-               "--top", "flat_small_top", "--partition", "flat_small_part", "--top-spef", CASES / "flat_small_top.spef",
+    return run("scripts/flat_timing.py", "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / f"{top}.v",
+               "--top", top, "--partition", "flat_small_part", "--top-spef", CASES / f"{top}.spef",
                "--partition-spef", partition_spef, *[word for mode in modes for word in ("--mode", mode)],
                *[word for lib in libs for word in ("--lib", lib)], "--timer", make_variable("FLAT_TIMER", "check-timer-command"),
-               "--out", out)
+               "--out", out, *extra)
+
+
+def flat_clock(out, limits):
+    extra = ["--propagated", "--clock", "clk", "--tap", "u_part0/clk", "--tap", "u_part1/clk"]
+    extra += [word for limit in limits for word in ("--limit", limit)]
+    return flat(out, f"func={CASES / 'flat_small.sdc'}", top="flat_clock_top", extra=extra)
 
 
 def test_flat_timing_passes_on_small_hierarchy(tmp_path):
@@ -149,3 +155,49 @@ def test_flat_timing_fails_without_parasitics(tmp_path):
     code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}", partition_spef=tmp_path / "missing.spef")
     assert code == 1
     assert "inputs are missing, so flat timing could not run" in output
+
+
+def test_flat_clock_figures_pass_within_limits(tmp_path):
+    code, output = flat_clock(tmp_path, ["insertion=500", "skew=200", "taps=100", "port=100"])
+    assert code == 0, output
+    assert "func_ss clock clk: 3 sinks (0 macro pins)" in output
+    assert "top port registers 1 within" in output
+    assert "flat_timing: PASS" in output
+
+
+def test_flat_clock_figures_fail_over_limits(tmp_path):
+    code, output = flat_clock(tmp_path, ["insertion=1", "skew=1", "taps=1", "port=100"])
+    assert code == 1
+    assert "func_ss: insertion delay" in output
+    assert "func_ss: skew" in output
+    assert "func_ss: tap spread" in output
+    assert "func_ff: skew" in output
+
+
+def test_flat_clock_figures_fail_without_limits(tmp_path):
+    code, output = flat_clock(tmp_path, ["skew=200"])
+    assert code == 1
+    assert "no --limit insertion= for the clock figures" in output
+
+
+# IR feed trial
+
+def ir_feed(out, *extra):
+    return run("scripts/ir_feed.py", "--def", CASES / "ir_feed_small.def", "--config", "signoff/milo_prf.toml",
+               "--name", "ir_feed_small", "--limit", "1.5", "--out", out, *extra)
+
+
+def test_ir_feed_fails_without_straps(tmp_path):
+    code, output = ir_feed(tmp_path, "--net", "VDD=0", "--net", "VSS=10", "--origin", "0")
+    assert code == 1
+    assert "ir_feed: VDD: 1 M7 straps" in output
+    assert "FAIL: no M7 strap of VSS, so the trial could not run" in output
+
+
+def test_ir_feed_fails_without_a_report(tmp_path):
+    code, output = ir_feed(tmp_path, "--net", "VDD=0", "--origin", "0", "--signoff", "false")
+    assert code == 1
+    assert "origin_0: VDD fed at 2 points" in output
+    assert "origin_0: no report from the sign-off command (exit 1)" in output
+    config = (tmp_path / "ir_feed_small_origin_0.toml").read_text()
+    assert 'sources.VDD = [["M7", 5.000, 20.000], ["M7", 5.000, 40.000]]' in config
