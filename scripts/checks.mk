@@ -118,7 +118,7 @@ FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
     --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
 
 # The func sessions also give clk's figures over both levels, against the
-# clock budgets of the plan (section Clocks): insertion delay, skew, tap
+# clock budgets of "milo-prf plan" (section Clocks): insertion delay, skew, tap
 # arrivals at the four partition taps and the spine's, and the top's port
 # registers against the top's mean arrival
 FLAT_CLOCK = --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
@@ -153,7 +153,7 @@ flat-timing-dry: $(FLAT_DRY)/$(PART).spef $(FLAT_DRY)/$(TOP).spef
 
 # Static IR drop of the top fed only where its M7 straps meet a chip-level M8
 # grid: each net's M8 lines every 20 um, VSS 10 um above VDD, tried at four
-# origins 5 um apart, against the top's 1.5% share (doc/plan.rst, Power)
+# origins 5 um apart, against the top's 1.5% share ("milo-prf plan", section Power)
 ir-feed:
 	@mkdir -p $(CHECKS)
 	python3 scripts/ir_feed.py --def $(BUILD)/$(TOP)/final.def --config signoff/$(TOP).toml --name $(TOP)_feed_m8 \

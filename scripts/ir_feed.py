@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Static IR drop of the top with its supplies fed only where its M7 straps
-# would cross a chip-level M8 grid, the feed model of the plan's first issue
-# (doc/plan.rst, section Power). The chip's grid is not known to the block,
+# would cross a chip-level M8 grid, the feed model that the first plan named
+# ("milo-prf plan", section Power). The chip's grid is not known to the block,
 # so the grid is tried at several origins and the worst drop counts.
 #
 # For each origin this writes a sign-off configuration that adds the feed
