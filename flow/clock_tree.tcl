@@ -51,20 +51,60 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# Delay the spine's tree below its tap until its registers come within 30 ps
-# of the middle of the partitions' own trees at SS, so that skew over both
-# levels stays near the partitions' own. The partitions' views give their
-# earliest and latest tree paths. Nearer, the latest spine registers passed
-# 250 ps from the tap on the global routes.
-set partition_tree [partition_tree_paths slow]
-set partition_middle [expr {[clock_arrival [get_pins [lindex $htree_partition_pins 0]] slow] + ([lindex $partition_tree 0] + [lindex $partition_tree 1]) / 2}]
+# The partitions' registers sit at each tap's arrival plus the mean latency
+# that the partition's hand-off states from its clock pin at SS
+proc partition_register_latency {} {
+  set lib [lsearch -inline $::env(MACRO_LIBS) *_slow.lib]
+  set facts [string map {_slow.lib _slow_clock.txt} $lib]
+  set in [open $facts]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^register_mean_ps ([-0-9.]+)$} $text -> latency]} {
+    error "$facts states no register_mean_ps"
+  }
+  return $latency
+}
 set tap_box [[$block findInst $htree_spine_tap_net] getBBox]
+set tap_xy [list [expr {[$tap_box xMin] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
+proc partition_taps {} {
+  lmap pin $::htree_partition_pins { clock_arrival [get_pins $pin] slow }
+}
+
+# Delay the spine's branch ahead of its tap until the tap is no earlier than
+# the mean partition tap at SS, as the plan's fifth branch is delayed to
+# match the partition taps. The tree below the tap loads the branch, so this
+# follows the spine's tree. The estimates put the spine's tap about 6 ps
+# nearer the partitions' than the routed wires do, since its branch is the
+# shortest.
+for {set round 0} {$round < 4} {incr round} {
+  set tap_mean [lindex [spread [partition_taps]] 0]
+  set gap [expr {$tap_mean - [clock_arrival [get_pins $htree_spine_tap_net/Y] slow]}]
+  puts "spine tap leads the mean partition tap by [format %.1f $gap] ps at SS"
+  if {$gap <= 0} {
+    break
+  }
+  unset_dont_touch [get_cells $htree_spine_tap_net]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $htree_spine_tap_net/A] -location $tap_xy \
+    -buffer_name spine_tap_delay -net_name spine_tap_delay
+  set_dont_touch [get_cells $htree_spine_tap_net]
+  estimate_parasitics -placement
+}
+
+# Delay the spine's tree below its tap until the mean of its registers comes
+# within spine_match of the partitions' mean register arrival at SS. The
+# budgets of the ports count from the mean arrival over all the block's
+# registers, four fifths of which are the partitions', so a spine ahead of
+# them loses that lead on every port path; and skew over both levels is
+# least with the spine inside the partitions' spread.
+set spine_match 10
+set partition_latency [partition_register_latency]
 set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
 for {set round 0} {$round < 6} {incr round} {
+  set partition_mean [expr {[lindex [spread [partition_taps]] 0] + $partition_latency}]
   set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
-  set gap [expr {$partition_middle - $spine_mean}]
-  puts "spine registers lead the middle of the partitions' trees by [format %.1f $gap] ps at SS"
-  if {$gap < 30} {
+  set gap [expr {$partition_mean - $spine_mean}]
+  puts "spine registers lead the partitions' registers by [format %.1f $gap] ps at SS (partition latency [format %.1f $partition_latency] ps)"
+  if {$gap < $spine_match} {
     break
   }
   unset_dont_touch [get_cells $htree_spine_tap_net]

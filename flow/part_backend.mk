@@ -56,7 +56,7 @@ $(PART_ROUTED_VIEWS): $(PART_DIR)/final.odb $(PART_VIEWS_SDC) flow/part_views.tc
 	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_$$view.log; \
 	done
 	cp $(PART_SDC) $(PART_DIR)/$(PART).func.sdc
-	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART).$(corner).spef) \
+	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART)_$(corner)_clock.txt $(PART).$(corner).spef) \
 	    final.def final.v $(PART).func.sdc > $(notdir $@)
 
 # The partition's whole sign-off takes the routed layout

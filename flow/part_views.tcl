@@ -44,5 +44,13 @@ if {$view == "lef"} {
   report_checks -path_delay max -digits 1 > $views/reports/views_${view}_setup.rpt
   report_checks -path_delay min -digits 1 > $views/reports/views_${view}_hold.rpt
   write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
+
+  # The mean clock latency of the registers from the clock pin, which the
+  # top balances its own registers to, since a timing view holds only the
+  # earliest and latest tree paths
+  set out [open $views/${level}_${view}_clock.txt w]
+  puts $out "# Mean clk latency of the ${level} registers from its clock pin at $kit_corner, in ps, from the routed and extracted layout"
+  puts $out "register_mean_ps [format %.1f [mean_clock_arrival clk]]"
+  close $out
   puts "wrote $views/${level}_$view.lib and $views/$level.$view.spef at $kit_corner"
 }

@@ -50,25 +50,6 @@ proc spread {values} {
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# The earliest and latest clock tree paths inside a partition at one corner,
-# from its view's tables at an input slew of 10 ps
-proc partition_tree_paths {corner} {
-  set lib [lsearch -inline [lmap lib $::env(MACRO_LIBS) { string map [list _slow.lib _$corner.lib] $lib }] *_$corner.lib]
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  set paths {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;"
-    append pattern {.*?values\("([^"]+)"}
-    if {![regexp $pattern $text -> values]} {
-      error "$lib has no ${kind}_clock_tree_path"
-    }
-    lappend paths [lindex [split $values ,] 2]
-  }
-  return $paths
-}
-
 # Clock pins of the macros that are not partitions
 proc bank_clock_pins {} {
   set found {}
