@@ -119,11 +119,11 @@ FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
 
 # The func sessions also give clk's figures over both levels, against the
 # clock budgets of "milo-prf plan" (section Clocks): insertion delay, skew, tap
-# arrivals at the four partition taps and the spine's, and the top's port
-# registers against the top's mean arrival
+# arrivals at the four partition taps and the spine's, each tap to the latest
+# sink below it, and the top's port registers against the top's mean arrival
 FLAT_CLOCK = --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
     $(addprefix --tap ,$(foreach n,0 1 2 3,u_part$(n)/clk) clk_tap_spine/Y) \
-    --limit insertion=595 --limit skew=100 --limit taps=15 --limit port=50
+    --limit insertion=595 --limit skew=100 --limit taps=15 --limit port=50 --limit tap_to_sink=250
 
 flat-timing:
 	@mkdir -p $(CHECKS)

@@ -73,6 +73,8 @@ def clock_figures(text):
         else:
             figures[key] = float(found.group(1))
     figures["groups"] = re.findall(r"^flat_clock: group (.+)$", text, re.M)
+    figures["tap_to_sink"] = [(name, float(value)) for name, value in
+                              re.findall(r"^flat_clock: tap_to_sink_ps (\S+) (\S+)$", text, re.M)]
     return figures
 
 
@@ -127,7 +129,8 @@ def main():
     parser.add_argument("--macro-cell", action="append", default=[], help="a macro whose clock pins are sinks")
     parser.add_argument("--tap", action="append", default=[], help="a tap pin of the clock's top tree")
     parser.add_argument("--limit", action="append", default=[],
-                        help="clock limit in ps: insertion=, skew=, taps= (spread), port= (top port registers from the top's mean)")
+                        help="clock limit in ps: insertion=, skew=, taps= (spread), port= (top port registers from the top's mean), "
+                             "tap_to_sink= (each tap to the latest sink below it)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800)
     arguments = parser.parse_args()
@@ -196,7 +199,7 @@ def main():
     # Clock figures over both levels
     if arguments.clock and arguments.propagated:
         limits = {key: float(value) for key, value in (entry.split("=", 1) for entry in arguments.limit)}
-        for key in ("insertion", "skew", "taps", "port"):
+        for key in ("insertion", "skew", "taps", "port", "tap_to_sink"):
             if key not in limits:
                 failures.append(f"no --limit {key}= for the clock figures")
         for mode, _, corner, _ in jobs:
@@ -221,6 +224,10 @@ def main():
                 f"{figures['port_spread']:.1f} ps of the top's mean")
             for group in figures["groups"]:
                 say(f"{name} clock group {group}")
+            for tap, value in figures["tap_to_sink"]:
+                say(f"{name} clock tap {tap} to its latest sink {value:.1f} ps")
+                if "tap_to_sink" in limits and value > limits["tap_to_sink"]:
+                    failures.append(f"{name}: tap {tap} to its latest sink {value:.1f} ps over {limits['tap_to_sink']:.0f} ps")
             checks = [("insertion", figures["insertion_max"], "insertion delay"), ("skew", figures["skew"], "skew"),
                       ("taps", tap_spread, "tap spread"), ("port", figures["port_spread"], "top port register spread")]
             for key, value, what in checks:

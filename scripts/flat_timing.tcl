@@ -133,6 +133,16 @@ if {$clock_tree_built && [info exists ::env(CLOCK)] && $::env(CLOCK) ne ""} {
   }
   puts "flat_clock: taps_ps $taps"
 
+  # Tap to the latest sink below it: a partition's tap feeds that partition,
+  # and a tap on the top feeds the top's own sinks
+  foreach name $::env(TAPS) time $taps {
+    set group [expr {[get_property [get_pins $name] is_hierarchical] ? [file dirname $name] : "top"}]
+    if {![dict exists $groups $group]} {
+      error "flat_timing: no sink below the tap $name"
+    }
+    puts "flat_clock: tap_to_sink_ps $name [format %.1f [expr {[tcl::mathfunc::max {*}[dict get $groups $group]] - $time}]]"
+  }
+
   # The top's registers on port paths, against the mean of the top's sinks
   set top_times [dict get $groups top]
   set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]

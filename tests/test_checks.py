@@ -158,7 +158,7 @@ def test_flat_timing_fails_without_parasitics(tmp_path):
 
 
 def test_flat_clock_figures_pass_within_limits(tmp_path):
-    code, output = flat_clock(tmp_path, ["insertion=500", "skew=200", "taps=100", "port=100"])
+    code, output = flat_clock(tmp_path, ["insertion=500", "skew=200", "taps=100", "port=100", "tap_to_sink=100"])
     assert code == 0, output
     assert "func_ss clock clk: 3 sinks (0 macro pins)" in output
     assert "top port registers 1 within" in output
@@ -166,12 +166,13 @@ def test_flat_clock_figures_pass_within_limits(tmp_path):
 
 
 def test_flat_clock_figures_fail_over_limits(tmp_path):
-    code, output = flat_clock(tmp_path, ["insertion=1", "skew=1", "taps=1", "port=100"])
+    code, output = flat_clock(tmp_path, ["insertion=1", "skew=1", "taps=1", "port=100", "tap_to_sink=0.1"])
     assert code == 1
     assert "func_ss: insertion delay" in output
     assert "func_ss: skew" in output
     assert "func_ss: tap spread" in output
     assert "func_ff: skew" in output
+    assert "func_ss: tap u_part0/clk to its latest sink" in output
 
 
 def test_flat_clock_figures_fail_without_limits(tmp_path):
