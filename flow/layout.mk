@@ -156,6 +156,14 @@ top-gds: $(BUILD)/$(TOP)/final.gds
 # The top's whole sign-off run reads its GDS
 TOP_LAYOUT += top-gds
 
+# Picture of the routed top, drawn large and scaled down like the partition's
+doc/images/$(TOP)_routed.png: $(BUILD)/$(TOP)/final.def flow/image.tcl
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$< IMAGE=$(BUILD)/$(TOP)/final_picture.png WIDTH=$(PICTURE_DRAWN_$(TOP)) $(PICTURE) flow/image.tcl
+	$(RESIZE) $(BUILD)/$(TOP)/final_picture.png -resize $(PICTURE_WIDTH_$(TOP))x $@
+
+.PHONY: top-routed-image
+top-routed-image: doc/images/$(TOP)_routed.png
+
 # The partition's abstract and timing views for the top come from its routed
 # layout when the partition's back end is part of the flow, and from its
 # placement otherwise. Both write the same files, so only one may have a rule:
