@@ -70,17 +70,26 @@ proc partition_taps {} {
   lmap pin $::htree_partition_pins { clock_arrival [get_pins $pin] slow }
 }
 
-# Delay the spine's branch ahead of its tap until the tap is no earlier than
-# the mean partition tap at SS, as the plan's fifth branch is delayed to
-# match the partition taps. The tree below the tap loads the branch, so this
-# follows the spine's tree. The estimates put the spine's tap about 6 ps
-# nearer the partitions' than the routed wires do, since its branch is the
-# shortest.
+# The three delays below stop on the estimates of placement, which differ
+# from the routed wires. Over the trial layouts of the first balanced trees
+# (two to four of each) the routes moved the spine's tap by under 4 ps
+# against the partitions' taps, the spine's registers about 10 ps later
+# against the partitions' registers, and the axi_clk registers 17 to 26 ps
+# earlier against the clk registers at the left end. Each target allows for
+# that, and a step adds about 20 ps at SS.
+
+# Delay the spine's branch ahead of its tap while the tap leads the mean
+# partition tap at SS, as the plan's fifth branch is delayed to match the
+# partition taps. The tree below the tap loads the branch, so this follows
+# the spine's tree. A step is coarse here: with a lead of 5.5 ps left, the
+# routed taps spread over 15.2 ps at SS, and with one more buffer over
+# 12.4 ps.
+set tap_match 0
 for {set round 0} {$round < 4} {incr round} {
   set tap_mean [lindex [spread [partition_taps]] 0]
   set gap [expr {$tap_mean - [clock_arrival [get_pins $htree_spine_tap_net/Y] slow]}]
   puts "spine tap leads the mean partition tap by [format %.1f $gap] ps at SS"
-  if {$gap <= 0} {
+  if {$gap <= $tap_match} {
     break
   }
   unset_dont_touch [get_cells $htree_spine_tap_net]
@@ -90,13 +99,14 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay the spine's tree below its tap until the mean of its registers comes
-# within spine_match of the partitions' mean register arrival at SS. The
+# Delay the spine's tree below its tap while the mean of its registers leads
+# the partitions' mean register arrival at SS by more than spine_match, which
+# is the routes' usual shift of 10 ps and half a step. The
 # budgets of the ports count from the mean arrival over all the block's
 # registers, four fifths of which are the partitions', so a spine ahead of
 # them loses that lead on every port path; and skew over both levels is
 # least with the spine inside the partitions' spread.
-set spine_match 10
+set spine_match 20
 set partition_latency [partition_register_latency]
 set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
 for {set round 0} {$round < 6} {incr round} {
@@ -104,7 +114,7 @@ for {set round 0} {$round < 6} {incr round} {
   set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
   set gap [expr {$partition_mean - $spine_mean}]
   puts "spine registers lead the partitions' registers by [format %.1f $gap] ps at SS (partition latency [format %.1f $partition_latency] ps)"
-  if {$gap < $spine_match} {
+  if {$gap <= $spine_match} {
     break
   }
   unset_dont_touch [get_cells $htree_spine_tap_net]
@@ -181,19 +191,29 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $axi_trunk {*}$tree_limits
 estimate_parasitics -placement
 
-# Delay axi_clk ahead of its port buffer until its registers meet the mean
-# clk arrival at the left end of the spine within axi_balance at SS. The
-# delay cells drive only the port buffer, so the trunk keeps its slew.
-set axi_balance 15
+# Delay axi_clk ahead of its port buffer until its registers trail the mean
+# clk arrival at the left end of the spine by axi_trail at both SS and FF on
+# the estimates, which the routes take back. The delay cells drive only the
+# port buffer, so the trunk keeps its slew. Delay cells lose more of their
+# delay at FF than the clk tree's buffers do, so balancing at SS alone left
+# axi_clk 37 to 41 ps ahead at FF; each round therefore goes by the corner
+# that leads more, and takes a cell no larger than the other corner's lead
+# allows (a cell adds about half as much at FF as at SS).
+set axi_trail 10
 unset_dont_use $hold_cells
-for {set round 0} {$round < 12} {incr round} {
-  set sinks [dict get [::clock_arrival::sinks clk] slow]
-  set gap [expr {[left_end_mean $sinks slow] - [lindex [spread [dict values [dict get [::clock_arrival::sinks axi_clk] slow]]] 0]}]
-  puts "axi_clk registers lead the clk registers at the left end by [format %.1f $gap] ps at SS"
-  if {$gap < $axi_balance} {
+for {set round 0} {$round < 16} {incr round} {
+  set leads {}
+  foreach corner {slow fast} {
+    set sinks [dict get [::clock_arrival::sinks clk] $corner]
+    lappend leads [expr {[left_end_mean $sinks $corner] - [lindex [spread [dict values [dict get [::clock_arrival::sinks axi_clk] $corner]]] 0]}]
+  }
+  lassign $leads slow_lead fast_lead
+  puts "axi_clk registers lead the clk registers at the left end by [format %.1f $slow_lead] ps at SS and [format %.1f $fast_lead] ps at FF"
+  if {max($slow_lead, $fast_lead) < -$axi_trail} {
     break
   }
-  set cell [expr {$gap > 50 ? "HB4xp67_ASAP7_75t_R" : $gap > 30 ? "HB2xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set room [expr {min($slow_lead + $axi_trail, 2 * ($fast_lead + $axi_trail))}]
+  set cell [expr {$room > 120 ? "HB4xp67_ASAP7_75t_R" : $room > 60 ? "HB2xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
   insert_buffer -buffer_cell $cell -net axi_clk -location $axi_xy -buffer_name axi_clk_delay -net_name axi_clk_delay
   estimate_parasitics -placement
 }

@@ -434,7 +434,9 @@ def stage_settings(settings, facts):
         f"set straps {{{straps}}}",
     ]
     if "partition_straps" in settings["grid"]:
-        partition_straps = " ".join(f"{layer} {{width {strap['width']} spacing {strap['spacing']} pitch {strap['pitch']}}}"
+        def tcl(value):
+            return f"{{{' '.join(map(str, value))}}}" if isinstance(value, list) else str(value)
+        partition_straps = " ".join(f"{layer} {{{' '.join(f'{key} {tcl(value)}' for key, value in strap.items())}}}"
                                     for layer, strap in settings["grid"]["partition_straps"].items())
         lines.append(f"set partition_straps {{{partition_straps}}}")
     return lines

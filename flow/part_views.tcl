@@ -8,8 +8,38 @@ set views $::env(VIEW_DIR)
 file mkdir $views/reports
 
 if {$view == "lef"} {
-  # Write the abstract, blocking every layer the partition uses
   read_stage final
+
+  # State each supply strap as pin_segments pins, one above the other, which
+  # together cover the strap's metal. The top's IR analysis draws a hardened
+  # block's current at the centre of each pin shape; drawn from one shape
+  # per strap, the partition's whole current entered at its middle row and
+  # ran along the top's nearest straps there, where in the layout the rows
+  # draw it all along the strap. The metal is the same either way.
+  set pin_segments 24
+  set block [ord::get_db_block]
+  set split 0
+  foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    foreach bpin [$bterm getBPins] {
+      set shapes [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+      odb::dbBPin_destroy $bpin
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set parts [expr {$y1 - $y0 >= 10 * ($x1 - $x0) ? $pin_segments : 1}]
+        for {set segment 0} {$segment < $parts} {incr segment} {
+          set part [odb::dbBPin_create $bterm]
+          odb::dbBox_create $part $layer $x0 [expr {$y0 + ($y1 - $y0) * $segment / $parts}] \
+            $x1 [expr {$y0 + ($y1 - $y0) * ($segment + 1) / $parts}]
+          $part setPlacementStatus FIRM
+        }
+        incr split [expr {$parts > 1}]
+      }
+    }
+  }
+  puts "stated $split supply straps as $pin_segments pins each"
+
+  # Write the abstract, blocking every layer the partition uses
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "wrote $views/$level.lef"
 } else {
