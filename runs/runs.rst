@@ -127,3 +127,33 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 24 (M4.S.2, in u_part0)
      - 3,471
      - r10_top_route
+   * - clean build, first whole run of the session
+     - ``milo_prf``
+     - GDS, whole sign-off (FAIL: ir row stale; OPEN: drc M6.W.2, M7.W.2)
+     - +5.8
+     - 0
+     - +14.9 (FF)
+     - 0
+     - 170 (M6.W.2 98, M7.W.2 72)
+     - 3,470
+     - r11_grid_and_clock_balance
+   * - M4 vias removed at register-file pins
+     - ``prf_part``
+     - GDS, whole sign-off (PASS)
+     - +27.2
+     - 0
+     - +5.7 (FF)
+     - none short of tracks
+     - 0
+     - 1,786
+     - r11_grid_and_clock_balance
+   * - balanced clocks, legal grid, segmented pins
+     - ``milo_prf``
+     - GDS, whole sign-off (PASS)
+     - +17.8
+     - 0
+     - +12.0 (FF)
+     - 1 track, none short
+     - 0
+     - 3,500
+     - r11_grid_and_clock_balance

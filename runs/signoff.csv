@@ -3,18 +3,18 @@ milo_prf,bench_cycles,1197
 milo_prf,bench_reads_per_cycle,8
 milo_prf,bench_renames_per_cycle,4
 milo_prf,bench_writes_per_cycle,6
-milo_prf,cell_area_um2,3471.43
+milo_prf,cell_area_um2,3499.71
 milo_prf,core_area_um2,64016.6
 milo_prf,die_area_um2,64512.8
 milo_prf,excepted_endpoints,0
 milo_prf,exceptions,2
-milo_prf,hold_slack_ns,0.012643
+milo_prf,hold_slack_ns,0.007925
 milo_prf,period_ns,1.111
-milo_prf,power_mw,376.828
-milo_prf,setup_slack_ns,0.019701
+milo_prf,power_mw,377.044
+milo_prf,setup_slack_ns,0.044104
 milo_prf,synth_cells,19911
 milo_prf,timed_endpoints,17020
-milo_prf,wire_length_um,411030
+milo_prf,wire_length_um,412836
 prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
