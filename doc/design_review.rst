@@ -119,9 +119,10 @@ Plan review
      - A budget row is added. Port registers stay within 50 ps of their
        level's mean arrival at SS and FF.
      - Sign-off clocks check of ``prf_part`` (port registers within
-       17.9 ps of the mean); top level 11.4 ps after its tree (run record
-       "Top: restore bank select, H-tree and the clock trees", not yet
-       judged by sign-off).
+       17.9 ps of the mean) and of ``milo_prf`` (both whole runs pass);
+       flat over both levels, the top's port registers lie within 10.5 ps
+       (SS) and 14.4 ps (FF) of the top's mean (run record "Top supply
+       grid, partition M4 fault and balanced clock trees").
    * - 9
      - Each partition has about 960 macro inputs with a 50 ps hold check at
        every corner. At about five buffers an input, hold buffers could take
@@ -216,7 +217,10 @@ Second review
      - medium
      - Each ``prf_part`` is loaded with the power of its own sign-off run,
        which is the sign-off command's default for a hardened block.
-     - Top-level IR run (not run yet).
+     - Top-level IR in the whole sign-off run: 0.499% on VDD and 0.478% on
+       VSS, with each partition supply strap stated as 24 pins; 1.77% on
+       VSS with one pin a strap, listed as open (run record "Top supply
+       grid, partition M4 fault and balanced clock trees").
    * - 5
      - Hanging the macro clock pins later on the tree to save hold buffers
        raises the hold need on every macro input.

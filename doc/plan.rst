@@ -484,6 +484,23 @@ delayed to match the partition taps. All branches have the same buffer
 count and matched wire. Below each tap the tree builder makes a shallow
 tree.
 
+The spine's registers are balanced to the partitions' registers, not to
+the middle of the partitions' trees. The port budgets count from the mean
+clock arrival over all the block's registers, four fifths of which are in
+the partitions, so a spine ahead of them loses its lead on every port path
+that ends in it; and skew over both levels is least with the spine's
+arrivals inside the partitions' spread. The partition's hand-off therefore
+states the mean latency of its registers from its clock pin at SS. The top
+delays the spine's branch ahead of its tap until the tap is no earlier
+than the mean partition tap, then delays the spine's tree below the tap
+until its registers come within 10 ps of the partitions' mean register
+arrival.
+
+Skew is the spread of the clock arrivals at every flop and macro clock pin,
+taken from the routed and extracted netlists of both levels with the OCV
+derates off; the derates are a timing margin that setup and hold apply on
+top. The flat timing check reports the derated spread beside it.
+
 .. list-table:: Clock budgets at SS
    :header-rows: 1
 
@@ -538,9 +555,35 @@ The partition grid has M1 and M2 rails and M5 straps over the rows and the
 macros alike, with an M4 and M5 ring around the core. M4 carries no straps
 over the rows, because they keep the rail vias from stacking up to M5. The
 M5 straps over each macro join its M4 supply pins, and the partition's
-supply pins are its M5 straps. The top grid is an M6 and M7 mesh
-that joins the partitions' M5 straps and the spine's grid, and the block's
-supply pins are on M7.
+supply pins are its M5 straps. Where an M5 strap runs along a register
+file's pin edge, the M4 to M5 via that the grid puts there would lie 37 nm
+from the register file's M4 signal pins, against 40 nm; the partition's last
+stage removes those vias, and each register file keeps a via to the next
+strap on every supply pin.
+
+The top grid is an M6 and M7 mesh that joins the partitions' M5 straps and
+the spine's grid, and the block's supply pins are on M7. Over the spine the
+M6 straps are 0.288 um wide at 10.8 um pitch. The M7 straps are 0.544 um
+wide at 5.4 um pitch, and the M6 to M7 cuts are spaced at 78 nm. M6 and M7
+wires are at most 0.64 um wide, and 0.544 um is the widest that the
+layers' width tables list.
+
+Over each partition the M6 straps come in groups of seven every 5.4 um,
+0.544 um wide and 0.2 um apart (closer, the grid generator dropped every
+other strap): VDD centred on the partition's middle row, then VSS, VDD and
+VSS on each side. Only whole groups are laid, at least 0.5 um inside the
+partition, whose pins lie at its edges.
+
+The partition's abstract states each of its M5 supply straps as 24 pins,
+one above the other over the same metal. The top-level analysis draws a
+hardened block's current at the centre of each pin shape. With one pin a
+strap the whole partition current (about 125 mA on each rail, 5.5 mA at each
+of 23 straps) entered at the partition's middle row and ran up 0.12 um M5
+(3.9 ohm per um) to the cuts of the nearest top straps, which the cuts of a
+0.544 um strap meet only at its centre: the drop was 10.3% with the first
+grid and 1.77% with this one. In the layout the partition's rows draw the
+current all along each strap, which the 24 pins state (run record "Top
+supply grid, partition M4 fault and balanced clock trees").
 
 The static IR limit of 3% of the supply is split between the levels, since
 their drops add.
@@ -577,13 +620,18 @@ their drops add.
      - 3 mW
      - 6 mW
 
-The analysis feeds each supply where the block's M7 straps cross a
-chip-level M8 strap grid of 20 um pitch, which puts 16 or 17 M8 straps
-over the block's 333 um height. A feed at each top strap would show too
-little of the drop. For the top-level analysis each hardened ``prf_part``
-is loaded with the power of its own sign-off run, which is the sign-off
-command's default for a hardened block, spread over its supply straps. A
-top-level IR run is not valid without those partition runs.
+The sign-off analysis feeds each supply over the block's M7 supply pins,
+which is the sign-off command's default for a block. The first plan fed it
+only where the block's M7 straps cross a chip-level M8 strap grid of 20 um
+pitch, 16 or 17 M8 straps of each supply over the block's 333 um height,
+since a feed along every top strap shows too little of the drop in M7.
+``make ir-feed`` runs that model at four positions of the M8 grid, which
+the block does not know; its figure stands as an open item in
+signoff/pending (``ir_feed_model``). For the
+top-level analysis each hardened ``prf_part`` is loaded with the power of
+its own sign-off run, which is the sign-off command's default for a
+hardened block. A top-level IR run is not valid without those partition
+runs.
 
 Timing budgets
 --------------
