@@ -103,12 +103,16 @@ reset. doc/interface.rst gives each reset cycle.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M7. The block's IR analysis
-feeds each supply where its M7 straps cross a chip-level M8 strap grid of
-20 um pitch. Your M8 grid must be at least that dense over the block and
-connect to each M7 strap at each crossing. The block uses 3% of the supply
-(18.9 mV at 0.63 V), 1.5% inside each partition and 1.5% in the top-level
-grid. The drop in the chip grid above M8 is not part of it. The analysis
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um
+wide at 5.4 um pitch. The block's sign-off analysis feeds each supply along
+those straps. Fed instead only where they cross a chip-level M8 grid with a
+strap of each supply every 20 um, the top-level drop stays at most 0.644%
+wherever that grid lies (four positions, 5 um apart, run record "Top supply
+grid, partition M4 fault and balanced clock trees"). Your M8 grid must be at
+least that dense over the block and connect to each M7 strap at each
+crossing. The block uses 3% of the supply (18.9 mV at 0.63 V), 1.5% inside
+each partition (1.170% measured) and 1.5% in the top-level grid (0.499%).
+The drop in the chip grid above M8 is not part of it. The analysis
 takes 1.5 mW for each of the 48 fakeregfile_128x64 and 3 mW for each of the
 two fakeram7_64x256 (estimates).
 
