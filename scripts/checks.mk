@@ -37,7 +37,10 @@ flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/pa
 .PHONY: checks checks-cases checks-test check-sim-command check-timer-command scan-shift-part scan-shift-top scan-shift-case \
     fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry
 
-checks: scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing
+# Each check runs even when one before it fails, and any failure fails
+CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing
+checks:
+	status=0; for target in $(CHECKS_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
 # The top's drop with the plan's first feed model, outside the checks above
 # since each grid origin is an IR run of the sign-off command of its own
