@@ -217,7 +217,7 @@ Second review
      - medium
      - Each ``prf_part`` is loaded with the power of its own sign-off run,
        which is the sign-off command's default for a hardened block.
-     - Top-level IR in the whole sign-off run: 0.499% on VDD and 0.478% on
+     - Top-level IR in the whole sign-off run: 0.486% on VDD and 0.470% on
        VSS, with each partition supply strap stated as 24 pins; 1.77% on
        VSS with one pin a strap, listed as open (run record "Top supply
        grid, partition M4 fault and balanced clock trees").

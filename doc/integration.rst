@@ -111,7 +111,7 @@ wherever that grid lies (four positions, 5 um apart, run record "Top supply
 grid, partition M4 fault and balanced clock trees"). Your M8 grid must be at
 least that dense over the block and connect to each M7 strap at each
 crossing. The block uses 3% of the supply (18.9 mV at 0.63 V), 1.5% inside
-each partition (1.170% measured) and 1.5% in the top-level grid (0.499%).
+each partition (1.170% measured) and 1.5% in the top-level grid (0.486%).
 The drop in the chip grid above M8 is not part of it. The analysis
 takes 1.5 mW for each of the 48 fakeregfile_128x64 and 3 mW for each of the
 two fakeram7_64x256 (estimates).

@@ -95,7 +95,11 @@ named) led to the present grid:
    * - the same, partition supply straps stated as 24 pins each
      - 0.49886%
      - 0.47757%
-     - ``--only ir`` at commit d477ee4
+     - ``--only ir``, one clock-tree change before commit d477ee4
+   * - the same, final layout
+     - 0.48643%
+     - 0.47%
+     - whole run on the layouts of commit d477ee4
 
 The analysis places the cuts under a strap at the strap's centre, so with
 0.544 um straps the cuts of the net that is not on the row lie 0.37 to
@@ -122,8 +126,8 @@ The analysis draws a hardened block's current at the centre of each of its
 pin shapes. The partition's layout draws its current into each M5 strap all
 along it, from the rails of every row, so the abstract now states each
 supply strap as 24 pins one above the other, over exactly the strap's
-metal. That brought the top to 0.50% and 0.48%, the worst point now a
-spine cell. It changes the description of the partition's pins, not its
+metal. That brought the top to 0.50% and 0.48%, and on the final layout
+0.486% and 0.470%, the worst point now a spine cell. It changes the description of the partition's pins, not its
 metal or the top's; signoff/pending keeps the one-pin figure as an open
 item of the project's own (``ir_pin_model``), so that the difference stays
 in view.
@@ -199,7 +203,7 @@ The plan's first feed model
 only where the top's M7 straps meet a chip-level M8 grid (each supply's M8
 lines every 20 um, VSS 10 um above VDD), at four grid origins 5 um apart.
 On the final layout (commit d477ee4) every origin passed; the worst was
-0.64443% on VDD at origin 10, against 0.49886% fed along the whole M7
+0.64443% on VDD at origin 10, against 0.48643% fed along the whole M7
 straps.
 
 Whole sign-off
@@ -207,7 +211,7 @@ Whole sign-off
 
 The top's whole run on the final layout, at commit d477ee4 with the pending
 list of commit 47faf1e (``--record``): SIGNOFF PASS milo_prf, 29 passed;
-ir 0.49886% on VDD and 0.47757% on VSS; drc clean on 136 of the die's 680
+ir 0.48643% on VDD and 0.47% on VSS; drc clean on 136 of the die's 680
 windows (the M4.S.2 fault and the width faults gone); setup +44.1 ps at SS
 and hold +7.9 ps at FF, on the partitions' views. The partition's whole run was
 repeated at the same commit (its layout unchanged, only its abstract's pin
@@ -229,3 +233,20 @@ The project's own checks on the same build:
 - design targets: hold buffers 4.39% of cell area over both levels, SLVT
   0.90% of cells, IR split 1.170% + 0.486% = 1.657% (1.5% a level). PASS.
   The partition's utilization, 46.4% against 54%, stays open.
+
+Rebuild from a clean clone
+--------------------------
+
+A fresh clone of commit 81e5724 (the shared lock beside it, as CI has it)
+ran ``make signoff`` in an empty build folder. The partition's final DEF,
+GDS, abstract and views and the top's synthesized netlist, final DEF and
+GDS came out byte for byte equal to those of the runs above (SHA-256
+compared). Both whole runs gave SIGNOFF PASS (prf_part 28 passed with its
+record compared, milo_prf 30 passed with its record compared); the
+partition's run ran twice, since the top's target depended on it. The
+project's checks then stopped at the first that failed, the partition's
+utilization, so the top's design targets and flat timing did not run; the
+checks now each run (commit 2e6844b), and ``make checks`` in that clone
+then gave the figures above, with only the utilization failing (exit 2).
+``bash .ci/run`` on a fresh clone of commit 39a5601, with a home of its
+own, exited 0.

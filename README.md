@@ -46,7 +46,7 @@ run on the same build (run record r11_grid_and_clock_balance).
 | Hold buffers | under 10% of cell area | 4.39% over both levels | `make design-targets-top`, r11 |
 | SLVT cells | at most 28% | 0.90% over both levels | `make design-targets-top`, r11 |
 | Partition utilization | 54% | 46.4% routed (open: 54% did not route) | r02_partition_channels |
-| Static IR drop | 3% per rail, 1.5% a level | partition 1.170%, top 0.499% (open item on the pin model, below) | sign-off, r11 |
+| Static IR drop | 3% per rail, 1.5% a level | partition 1.170%, top 0.486% (open item on the pin model, below) | sign-off, r11 |
 | Cells | about 94,000 (estimate) | 57,286 synthesized over both levels | r01_first_synthesis, sign-off |
 
 ## What is closed and what is open
@@ -71,8 +71,11 @@ Open, each in signoff/pending with its figure:
   partition's whole current at its middle row and the drop was 1.77% on
   VSS, over the 1.5% share.
 
-`make signoff` from a clean checkout and CI were last run as the records
-say; see the run table for the commit of each.
+A fresh clone of commit 81e5724 rebuilt both levels with `make signoff`
+byte for byte and both sign-off runs passed again; `make signoff` exits 2
+on the partition's utilization, which the design-targets check fails.
+CI (`bash .ci/run`) passed on a fresh clone of commit 39a5601 (run record
+r11_grid_and_clock_balance).
 
 ## Building
 
