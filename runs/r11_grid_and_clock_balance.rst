@@ -248,5 +248,5 @@ project's checks then stopped at the first that failed, the partition's
 utilization, so the top's design targets and flat timing did not run; the
 checks now each run (commit 2e6844b), and ``make checks`` in that clone
 then gave the figures above, with only the utilization failing (exit 2).
-``bash .ci/run`` on a fresh clone of commit 39a5601, with a home of its
-own, exited 0.
+``bash .ci/run`` on fresh clones of commits 39a5601 and 04c64bd, each
+with a home of its own, exited 0.

@@ -74,8 +74,8 @@ Open, each in signoff/pending with its figure:
 A fresh clone of commit 81e5724 rebuilt both levels with `make signoff`
 byte for byte and both sign-off runs passed again; `make signoff` exits 2
 on the partition's utilization, which the design-targets check fails.
-CI (`bash .ci/run`) passed on a fresh clone of commit 39a5601 (run record
-r11_grid_and_clock_balance).
+CI (`bash .ci/run`) passed on fresh clones of commits 39a5601 and 04c64bd
+(run record r11_grid_and_clock_balance).
 
 ## Building
 
