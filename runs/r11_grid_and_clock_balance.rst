@@ -37,9 +37,10 @@ final stage now removes each supply via whose M4 pad comes within 40 nm of
 a register file's M4 signal pin: 120 vias, each register file keeping a via
 to the next strap on every supply pin. The partition's whole sign-off run
 then passed (SIGNOFF PASS prf_part, 27 passed, at commit 20d4bdf, its
-figures equal to runs/signoff.csv), and three more draws of its DRC
-windows (``--seed`` 1, 2 and 3, 36 of 130 windows each) passed. How many
-windows the four draws cover together was not counted.
+figures equal to runs/signoff.csv), and nine more draws of its DRC
+windows (``--seed`` 1 to 9, 36 of 130 windows each, on the same partition
+layout, whose GDS stayed byte for byte the same through this round) passed.
+How many windows the ten draws cover together was not counted.
 
 Static IR drop of the top
 -------------------------

@@ -63,9 +63,9 @@ run, and the design targets but utilization.
 Open, each in signoff/pending with its figure:
 
 - The partition's utilization is 46.4% against the planned 54%.
-- The partition's sign-off DRC checks 36 of its 130 windows a run; four
+- The partition's sign-off DRC checks 36 of its 130 windows a run; ten
   draws passed, but their union was not counted, so part of the partition
-  has had no DRC of its own.
+  may have had no DRC of its own.
 - The top's IR passes with each partition supply strap stated as 24 pins
   in the partition's abstract; with one pin a strap, the analysis draws a
   partition's whole current at its middle row and the drop was 1.77% on
