@@ -154,12 +154,16 @@ def partition_plan(facts, settings, tracks):
     cells = cell_area(facts)
     macro_area = len(macros) * width * height
     core_height = snap(stack * height + outline["band"], ROW_HEIGHT, mode="up")
-    needed = (cells + macro_area) / outline["utilization"]
-    core_width = snap(needed / core_height, SITE_WIDTH, mode="up")
+    if "die_area" in outline:
+        # Take the widest core whose die fits the outline's area
+        die_height = core_height + bottom + top
+        core_width = snap(outline["die_area"] / die_height - left - right, SITE_WIDTH, mode="down")
+    else:
+        needed = (cells + macro_area) / outline["utilization"]
+        core_width = snap(needed / core_height, SITE_WIDTH, mode="up")
     channel = (core_width - len(columns) * width) / 2
     if channel < outline["min_channel"]:
-        core_width = snap(len(columns) * width + 2 * outline["min_channel"], SITE_WIDTH, mode="up")
-        channel = (core_width - len(columns) * width) / 2
+        fail(f"channels of {channel:.3f} um are narrower than {outline['min_channel']} um")
     core = [left, bottom, round(left + core_width, 4), round(bottom + core_height, 4)]
     die = [0.0, 0.0, round(core[2] + right, 4), round(core[3] + top, 4)]
 
@@ -203,7 +207,11 @@ def partition_plan(facts, settings, tracks):
     }
     regions = []
     for region in settings.get("regions", []):
-        box = [round(value, 4) for value in areas[region["area"]]]
+        box = list(areas[region["area"]])
+        # Leave rows free along the edges of the area for cells outside the group
+        box[1] += region.get("bottom_gap", 0.0)
+        box[3] -= region.get("top_gap", 0.0)
+        box = [round(value, 4) for value in box]
         regions.append({"name": region["name"], "instances": region["instances"], "box": box})
 
     used = cells + macro_area
