@@ -202,3 +202,44 @@ def test_ir_feed_fails_without_a_report(tmp_path):
     assert "origin_0: no report from the sign-off command (exit 1)" in output
     config = (tmp_path / "ir_feed_small_origin_0.toml").read_text()
     assert 'sources.VDD = [["M7", 5.000, 20.000], ["M7", 5.000, 40.000]]' in config
+
+
+# DRC window coverage
+
+def drc_run(out, *tiles, status="pass", unfinished=(), layout=CASES / "drc_windows_small.def"):
+    arguments = ["--def", layout, "--out", out, "--status", status]
+    arguments += [word for tile in tiles for word in ("--tile", tile)]
+    arguments += [word for index in unfinished for word in ("--unfinished", index)]
+    code, _ = run("tests/cases/drc_windows_case.py", *arguments)
+    assert code == 0
+    return out
+
+
+def test_drc_windows_pass_when_runs_cover_the_die(tmp_path):
+    first = drc_run(tmp_path / "first", "0,0", "1,0", "2,0")
+    second = drc_run(tmp_path / "second", "2,0", "0,1", "1,1", "2,1")
+    code, output = run("scripts/drc_windows.py", "--layout", CASES / "drc_windows_small.def", first, second, "--list")
+    assert code == 0
+    assert "drc_small: die 0 0 25 12 um, 3 x 2 = 6 windows of 8.3333 x 6.0000 um" in output
+    assert "window1.gds: c0r1 (0.000 6.000 8.333 12.000)" in output
+    assert "drc pass, 4 windows, 3 new, 1 seen before; union 6 of 6" in output
+    assert "drc_windows: PASS drc_small: every one of 6 windows checked" in output
+
+
+def test_drc_windows_fail_on_gaps_and_bad_runs(tmp_path):
+    first = drc_run(tmp_path / "first", "0,0", "1,0", "2,0")
+    failed = drc_run(tmp_path / "failed", "0,1", "1,1", "2,1", status="fail")
+    unfinished = drc_run(tmp_path / "unfinished", "0,1", "1,1", unfinished=[1])
+    edited = tmp_path / "edited.def"
+    edited.write_text((CASES / "drc_windows_small.def").read_text().replace("END DESIGN", "# edited\nEND DESIGN"))
+    other = drc_run(tmp_path / "other", "0,1", "1,1", "2,1", layout=edited)
+    code, output = run("scripts/drc_windows.py", "--layout", CASES / "drc_windows_small.def",
+                       first, failed, unfinished, other, tmp_path / "missing")
+    assert code == 1
+    assert "union 3 of 6" in output
+    assert "drc status is fail, not pass" in output
+    assert "window1.log is missing or the deck did not finish" in output
+    assert "the run read another layout than the one given" in output
+    assert f"no report {tmp_path / 'missing' / 'report.json'}" in output
+    assert "not covered: c0r1 (0.000 6.000 8.333 12.000)" in output
+    assert "drc_windows: FAIL drc_small: 5 failures" in output
