@@ -274,10 +274,11 @@ def top_plan(facts, settings, tracks):
                        "orient": entry["orient"], "width": part_width, "height": part_height})
         outer[name] = "top" if entry["place"].startswith("top") else "bottom"
 
-    # Face the checkpoint banks onto one channel, starting just right of the
-    # spine centre, whose rows hold the clock root
+    # Face the checkpoint banks onto one channel, whose west rows hold the
+    # clock root at the spine centre
+    halo = settings["macros"]["halo"]
     ram_y = snap(spine_y[0] + (spine - ram_height) / 2, tracks["M4"][3], mode="down")
-    first = (die[0] + die[2]) / 2 + ram["centre_room"]
+    first = (die[0] + die[2]) / 2 - ram["root_column"] / 2 - halo - ram_width
     ram_x = [first, first + ram_width + ram["channel"]]
     banks = [(name, macro["master"]) for name, macro in macros.items() if macro["master"] == ram["master"]]
     pin_x = bank_pin_x(ram_master)
@@ -332,7 +333,6 @@ def top_plan(facts, settings, tracks):
         blockages.append([round(left + part_width, 4), round(y, 4), right_x, round(y + part_height, 4)])
 
     # Leave the rows above and below the first bank to the routes across it
-    halo = settings["macros"]["halo"]
     first_bank = next(macro for macro in placed if fnmatch.fnmatchcase(macro["name"], ram["instances"][0]["name"]))
     bank_box = [first_bank["x"] - halo, first_bank["y"] - halo,
                 first_bank["x"] + ram_width + halo, first_bank["y"] + ram_height + halo]
@@ -344,10 +344,11 @@ def top_plan(facts, settings, tracks):
     # the spine's lower edge up to the write-data pins
     second_bank = next(macro for macro in placed if fnmatch.fnmatchcase(macro["name"], ram["instances"][1]["name"]))
     write_low, write_high = ram_pin_band(ram_master, "wd_in")
+    channel_low = bank_box[2] + ram["root_column"]
     areas = {
         "west_of_first_bank": [bank_box[0], spine_y[0], bank_box[0], spine_y[1]],
-        "channel_write_data": [bank_box[2], first_bank["y"] + write_low, second_bank["x"] - halo, first_bank["y"] + write_high],
-        "channel_below_write_data": [bank_box[2], spine_y[0] + halo, second_bank["x"] - halo, first_bank["y"] + write_low],
+        "channel_write_data": [channel_low, first_bank["y"] + write_low, second_bank["x"] - halo, first_bank["y"] + write_high],
+        "channel_below_write_data": [channel_low, spine_y[0] + halo, second_bank["x"] - halo, first_bank["y"] + write_low],
     }
     fences = []
     for fence in settings.get("fences", []):
@@ -363,7 +364,7 @@ def top_plan(facts, settings, tracks):
         "level": settings["level"], "die": die, "core": core, "macros": placed, "pins": pins,
         "blockages": blockages, "spine": spine_y, "regions": [],
         "through_rows": [[round(value, 4) for value in box] for box in through_rows], "fences": fences,
-        "words": ram["words"], "word_channel": [round(bank_box[2], 4), round(second_bank["x"] - halo, 4)],
+        "words": ram["words"], "word_channel": [round(channel_low, 4), round(second_bank["x"] - halo, 4)],
         "figures": {
             "cell_area_um2": round(cells, 1), "core_width_um": core_width, "core_height_um": core_height,
             "die_width_um": die[2], "die_height_um": die[3], "spine_um": spine, "strip_um": strip,
