@@ -70,13 +70,12 @@ proc partition_taps {} {
   lmap pin $::htree_partition_pins { clock_arrival [get_pins $pin] slow }
 }
 
-# The three delays below stop on the estimates of placement, which differ
+# The two delays below stop on the estimates of placement, which differ
 # from the routed wires. Over the trial layouts of the first balanced trees
 # (two to four of each) the routes moved the spine's tap by under 4 ps
-# against the partitions' taps, the spine's registers about 10 ps later
-# against the partitions' registers, and the axi_clk registers 17 to 26 ps
-# earlier against the clk registers at the left end. Each target allows for
-# that, and a step adds about 20 ps at SS.
+# against the partitions' taps and the spine's registers about 10 ps later
+# against the partitions' registers. Each target allows for that, and a step
+# adds about 20 ps at SS.
 
 # Delay the spine's branch ahead of its tap while the tap leads the mean
 # partition tap at SS, as the plan's fifth branch is delayed to match the
@@ -181,43 +180,111 @@ $input disconnect
 $input connect [lindex $best 1]
 puts "banks fed from [[lindex $best 1] getName], lead [format %.1f [lindex $best 0]] ps"
 
-# Buffer axi_clk at its port and build its tree at the left end of the spine
-set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set axi_xy [list [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}] [lindex $core_area 1]]
-set axi_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net axi_clk -location $axi_xy \
-  -buffer_name axi_clk_port_buffer -net_name axi_clk_trunk]
-set axi_trunk [get_full_name [get_nets -of_objects [get_pins [get_full_name $axi_buffer]/Y]]]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $axi_trunk {*}$tree_limits
+# Build axi_clk's tree below its tap, which the H-tree's script put beside
+# the spine's tap on the same cells and wires as clk
+clock_tree_synthesis -clk_nets $htree_follower_tap_net {*}$tree_limits
 estimate_parasitics -placement
 
-# Delay axi_clk ahead of its port buffer until its registers trail the mean
-# clk arrival at the left end of the spine by axi_trail at both SS and FF on
-# the estimates, which the routes take back. The delay cells drive only the
-# port buffer, so the trunk keeps its slew. Delay cells lose more of their
-# delay at FF than the clk tree's buffers do, so balancing at SS alone left
-# axi_clk 37 to 41 ps ahead at FF; each round therefore goes by the corner
-# that leads more, and takes a cell no larger than the other corner's lead
-# allows (a cell adds about half as much at FF as at SS).
-set axi_trail 10
-unset_dont_use $hold_cells
-for {set round 0} {$round < 16} {incr round} {
-  set leads {}
-  foreach corner {slow fast} {
-    set sinks [dict get [::clock_arrival::sinks clk] $corner]
-    lappend leads [expr {[left_end_mean $sinks $corner] - [lindex [spread [dict values [dict get [::clock_arrival::sinks axi_clk] $corner]]] 0]}]
+# Give axi_clk's branch the spine branch's delay buffers, each at its own tap
+set follower_tap [$block findInst $htree_follower_tap_net]
+set follower_box [$follower_tap getBBox]
+set follower_xy [list [expr {[$follower_box xMin] / double($dbu)}] [expr {[$follower_box yMin] / double($dbu)}]]
+proc count_cells {pattern} {
+  llength [lmap inst [[ord::get_db_block] getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]
+}
+unset_dont_touch [get_cells $htree_follower_tap_net]
+for {set index 0} {$index < [count_cells spine_tap_delay*]} {incr index} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $htree_follower_tap_net/A] -location $follower_xy \
+    -buffer_name axi_clk_tap_delay -net_name axi_clk_tap_delay
+}
+for {set index 0} {$index < [count_cells spine_clock_delay*]} {incr index} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $htree_follower_tap_net -location $follower_xy \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay
+}
+set_dont_touch [get_cells $htree_follower_tap_net]
+puts "axi_clk branch: [count_cells axi_clk_tap_delay*] delay buffers ahead of its tap and [count_cells axi_clk_delay*] behind it"
+
+# The cells between a tap and a register's clock pin, from the register up
+proc clock_path {iterm tap} {
+  set cells {}
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver == ""} {
+      error "no driver on the clock net [[$iterm getNet] getName]"
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq $tap} {
+      return $cells
+    }
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   }
-  lassign $leads slow_lead fast_lead
-  puts "axi_clk registers lead the clk registers at the left end by [format %.1f $slow_lead] ps at SS and [format %.1f $fast_lead] ps at FF"
-  if {max($slow_lead, $fast_lead) < -$axi_trail} {
+}
+
+# The clock paths from a tap to the registers of a clock that stand west of reach
+proc clock_paths {clock tap reach} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach pin [dict keys [dict get [::clock_arrival::sinks $clock] slow]] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 0] <= $reach} {
+      lappend paths [clock_path [sta::sta_to_db_pin $pin] $tap]
+    }
+  }
+  return $paths
+}
+proc mean_length {paths} {
+  expr {double([tcl::mathop::+ {*}[lmap path $paths { llength $path }]]) / [llength $paths]}
+}
+
+# Add buffers of the kind that the spine's tree uses most on the paths to the
+# registers at the left end, ahead of axi_clk's tree, until its registers no
+# longer lead those at SS by more than half a buffer. Equal cell counts leave
+# axi_clk 74 ps ahead at SS and 42 ps at FF, since the spine's levels drive
+# longer wires and more loads, and cells of one kind close both corners
+# together.
+set reach 0
+foreach pin [dict keys [dict get [::clock_arrival::sinks axi_clk] slow]] {
+  set reach [tcl::mathfunc::max $reach [lindex [[$block findInst [get_full_name [$pin instance]]] getLocation] 0]]
+}
+set clk_paths [clock_paths clk $htree_spine_tap_net $reach]
+set axi_paths [clock_paths axi_clk $htree_follower_tap_net $reach]
+puts "cells behind the taps: [format %.2f [mean_length $clk_paths]] to the clk registers at the left end, [format %.2f [mean_length $axi_paths]] to the axi_clk registers"
+set masters {}
+foreach path $clk_paths {
+  foreach inst $path {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![string match *delay* [$inst getName]]} {
+      dict incr masters $master
+    }
+  }
+}
+set level_cell [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]
+proc axi_leads {} {
+  lmap corner {slow fast} {
+    set sinks [dict get [::clock_arrival::sinks clk] $corner]
+    expr {[left_end_mean $sinks $corner] - [lindex [spread [dict values [dict get [::clock_arrival::sinks axi_clk] $corner]]] 0]}
+  }
+}
+set step 0
+for {set round 0} {$round < 24} {incr round} {
+  lassign [axi_leads] slow_lead fast_lead
+  puts "axi_clk registers lead the clk registers at the left end by [format %.1f $slow_lead] ps at SS and [format %.1f $fast_lead] ps at FF, $round buffers of $level_cell added"
+  if {$slow_lead <= $step / 2} {
     break
   }
-  set room [expr {min($slow_lead + $axi_trail, 2 * ($fast_lead + $axi_trail))}]
-  set cell [expr {$room > 120 ? "HB4xp67_ASAP7_75t_R" : $room > 60 ? "HB2xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  insert_buffer -buffer_cell $cell -net axi_clk -location $axi_xy -buffer_name axi_clk_delay -net_name axi_clk_delay
+  unset_dont_touch [get_cells $htree_follower_tap_net]
+  insert_buffer -buffer_cell $level_cell -net $htree_follower_tap_net -location $follower_xy \
+    -buffer_name axi_clk_level -net_name axi_clk_level
+  set_dont_touch [get_cells $htree_follower_tap_net]
   estimate_parasitics -placement
+  set step [expr {$slow_lead - [lindex [axi_leads] 0]}]
 }
-set_dont_use $hold_cells
 
 # Legalize the trees' cells
 detailed_placement

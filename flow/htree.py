@@ -96,7 +96,7 @@ def plan_tree(plan, facts, settings, lefs):
     # Port buffer in the bottom strip above the port
     port_buffer = at(clock["port_buffer_cell"], port["x"], core[1])
 
-    return {
+    tree = {
         "port": port["name"], "port_xy": [port["x"], port["y"]], "port_buffer": port_buffer,
         "root": at(clock["root_cell"], root_x, root_y), "root_xy": [round(root_x, 4), root_y],
         "taps": taps, "spine_tap": spine_tap,
@@ -104,6 +104,23 @@ def plan_tree(plan, facts, settings, lefs):
         "arm_um": [round(arm, 2) for arm in arms],
         "spine_arm_um": round(abs(root_x - bar_west), 2),
     }
+
+    # The follower clock takes the same cells and wires as the spine's branch,
+    # each one row above its own: port buffer, trunk, root, arm and tap
+    follower = clock.get("follower")
+    if follower:
+        follower_port = ports.get(follower["port"])
+        if follower_port is None or follower_port["edge"] != "bottom":
+            fail(f"the follower port {follower['port']} is not on the bottom edge")
+        tree["follower"] = {
+            "port": follower_port["name"], "port_xy": [follower_port["x"], follower_port["y"]],
+            "port_buffer": at(clock["port_buffer_cell"], follower_port["x"], core[1] + ROW_HEIGHT),
+            "root": at(clock["root_cell"], root_x, root_y + ROW_HEIGHT),
+            "tap": at(clock["spine_tap_cell"], bar_west, root_y + ROW_HEIGHT),
+            "trunk_um": round(abs(root_y - core[1]) + abs(root_x - follower_port["x"]), 2),
+            "arm_um": round(abs(root_x - bar_west), 2),
+        }
+    return tree
 
 
 def write_tcl(tree, clock, path):
@@ -113,8 +130,16 @@ def write_tcl(tree, clock, path):
     lines.append(f"set htree_spine_tap_net {names['spine_tap']}")
     lines.append(f"set htree_partition_pins {{{' '.join(tap['pin'] for tap in tree['taps'])}}}")
     cells = [names["port_buffer"], names["root"], names["spine_tap"]] + [f"{names['tap']}_{tap['name']}" for tap in tree["taps"]]
+    wide = [names["trunk"], names["bar"]]
+    follower = tree.get("follower")
+    if follower:
+        own = clock["follower"]["names"]
+        cells += [own["port_buffer"], own["root"], own["tap"]]
+        wide += [own["trunk"], own["arm"]]
+        lines.append(f"set htree_follower_port {follower['port']}")
+        lines.append(f"set htree_follower_tap_net {own['tap']}")
     lines.append(f"set htree_cells {{{' '.join(cells)}}}")
-    lines.append(f"set htree_wide_nets {{{names['trunk']} {names['bar']}}}")
+    lines.append(f"set htree_wide_nets {{{' '.join(wide)}}}")
     Path(path).with_name("htree_names.tcl").write_text("\n".join(lines) + "\n")
     lines.append("")
 
@@ -155,6 +180,23 @@ def write_tcl(tree, clock, path):
     lines.append("  }")
     lines.append("}")
     lines.append("")
+    if follower:
+        own = clock["follower"]["names"]
+        port = follower["port"]
+        lines.append(f"# Take every load off the {port} port net and drive it on the same cells as the spine's branch")
+        lines.append(f"set follower_loads [get_pins -of_objects [get_nets {port}] -filter \"direction == input\"]")
+        lines.append("foreach pin $follower_loads {")
+        lines.append(f"  disconnect_pin {port} $pin")
+        lines.append("}")
+        for net in (own["trunk"], own["arm"], own["tap"]):
+            lines.append(f"make_net {net}")
+        buffer(own["port_buffer"], clock["port_buffer_cell"], follower["port_buffer"], port, own["trunk"])
+        buffer(own["root"], clock["root_cell"], follower["root"], own["trunk"], own["arm"])
+        buffer(own["tap"], clock["spine_tap_cell"], follower["tap"], own["arm"], own["tap"])
+        lines.append("foreach pin $follower_loads {")
+        lines.append(f"  connect_pin {own['tap']} $pin")
+        lines.append("}")
+        lines.append("")
     lines.append("# Route the trunk and the H wide, on the two top layers")
     ndr = clock["ndr"]
     lines.append(f"create_ndr -name {ndr['name']} -width *{ndr['width']} -spacing *{ndr['spacing']}")
@@ -187,6 +229,9 @@ def main():
     for tap, arm in zip(tree["taps"], tree["arm_um"]):
         print(f"htree: tap {tap['pin']} at {tap['x']} {tap['y']}, {arm} um from the root")
     print(f"htree: spine tap {tree['spine_arm_um']} um from the root, wrote {arguments.tcl} and its names")
+    if "follower" in tree:
+        follower = tree["follower"]
+        print(f"htree: {follower['port']} follows on a trunk of {follower['trunk_um']} um and an arm of {follower['arm_um']} um")
 
 
 if __name__ == "__main__":
