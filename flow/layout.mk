@@ -18,6 +18,7 @@ PICTURE_DRAWN_$(TOP) ?= 1350
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_CELL_LEFS := $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 PART_SDC ?= constraints/$(PART).func.sdc
 TOP_SDC ?= constraints/$(TOP).func.sdc
 PART_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef
@@ -30,6 +31,15 @@ PART_PLACED_NETLIST := $(BUILD)/$(PART)/place.v
 CI_LAYOUT := part-place part-check part-check-case
 
 LAYOUT_COMMON := flow/platform.tcl
+
+# Steps that the route and finish scripts of both levels source
+ROUTE_COMMON := flow/route_common.tcl
+FINISH_COMMON := $(ROUTE_COMMON) flow/finish_common.tcl
+
+# GDS merge of either level. Each level's rule adds its macro LEFs and options.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_MERGE = $(GDS_PYTHON) flow/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
+    $(addprefix --lef ,$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS)) $(addprefix --gds ,$(KIT_CELL_GDS))
 
 # The top's floorplan adds its fences to the common one, and its placement
 # repairs setup as well
@@ -116,7 +126,7 @@ $(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.o
 $(eval $(call layout_stage,$(TOP),groute,global_route,groute.odb,$(BUILD)/$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND)))
 
 # Top detailed route, two rounds of repair on the extracted wires, and the
-# filled layout with its DEF and netlist. Stage: name, script, input, settings.
+# filled layout with its DEF and netlist. Stage: name, script, inputs, settings.
 define top_route_stage
 $(BUILD)/$(TOP)/$(1).stamp: $(3) FORCE
 	@$$(STAMP) $$@ $(3) flow/$(2).tcl $(LAYOUT_COMMON) $(TOP_BACKEND) --text "$(4)"
@@ -126,10 +136,10 @@ $(BUILD)/$(TOP)/$(1).odb: $(BUILD)/$(TOP)/$(1).stamp
 	$$($(TOP)_ENV) $(4) $$(PNR) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(TOP)/logs/$(1).log
 endef
 
-$(eval $(call top_route_stage,droute,top_route,$(BUILD)/$(TOP)/groute.odb,ROUTE_STEP=detail))
-$(eval $(call top_route_stage,eco1,top_route,$(BUILD)/$(TOP)/droute.odb,ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
-$(eval $(call top_route_stage,route,top_route,$(BUILD)/$(TOP)/eco1.odb,ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
-$(eval $(call top_route_stage,final,top_finish,$(BUILD)/$(TOP)/route.odb,))
+$(eval $(call top_route_stage,droute,top_route,$(BUILD)/$(TOP)/groute.odb $(ROUTE_COMMON),ROUTE_STEP=detail))
+$(eval $(call top_route_stage,eco1,top_route,$(BUILD)/$(TOP)/droute.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
+$(eval $(call top_route_stage,route,top_route,$(BUILD)/$(TOP)/eco1.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
+$(eval $(call top_route_stage,final,top_finish,$(BUILD)/$(TOP)/route.odb $(FINISH_COMMON),))
 
 # The empty recipes have make look at these files again once their stage has
 # run. Without them the GDS was not made again after a new final stage.
@@ -140,11 +150,12 @@ $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v: $(BUILD)/$(TOP)/final.odb ;
 # Merge the kit's cell layouts and the partition's layout into the routed DEF.
 # The checkpoint banks and the partition's register files have no layout in
 # the kit and stay empty cells.
-TOP_CELL_GDS := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.def flow/top_gds.py $(BUILD)/$(PART)/final.gds $(TOP_CELL_GDS)
-	$(or $(PYTHON_EXE),python3) flow/top_gds.py --def $< --top $(TOP) --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS)) \
-	    $(addprefix --gds ,$(TOP_CELL_GDS)) --block $(PART)=$(BUILD)/$(PART)/final.gds --allow-empty 'fake.*' \
+$(BUILD)/$(TOP)/gds.stamp: $(BUILD)/$(TOP)/final.def $(BUILD)/$(PART)/final.gds FORCE
+	@$(STAMP) $@ $(BUILD)/$(TOP)/final.def $(BUILD)/$(PART)/final.gds flow/gds.py $(KIT_CELL_GDS) $(TOP_MACRO_LEFS)
+
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/gds.stamp
+	$(GDS_MERGE) --def $(BUILD)/$(TOP)/final.def --top $(TOP) $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
+	    --block $(PART)=$(BUILD)/$(PART)/final.gds --allow-empty 'fake.*' --pin-layers M3,M4,M5,M6,M7 \
 	    --out $@ 2>&1 | tee $(BUILD)/$(TOP)/logs/gds.log
 
 .PHONY: top-droute top-route top-final top-gds

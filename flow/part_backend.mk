@@ -4,8 +4,6 @@ PART_BACKEND_THREADS ?= 8
 PART_DIR := $(BUILD)/$(PART)
 PART_BACKEND_ENV = $($(PART)_ENV) THREADS=$(PART_BACKEND_THREADS)
 PART_BACKEND_COMMON := $(LAYOUT_COMMON) flow/part_common.tcl $(PART_DIR)/floorplan_plan.tcl
-PART_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PART_CELL_GDS := $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 PART_VIEWS_SDC := $(PART_DIR)/$(PART).views.sdc
 PART_ROUTED_VIEWS := $(PART_DIR)/views.txt
 
@@ -23,11 +21,11 @@ $(PART_DIR)/$(3): $(PART_DIR)/$(1).stamp
 endef
 
 $(eval $(call part_backend_stage,cts,part_cts.tcl,cts.odb,$(PART_DIR)/place.odb $(PART_SDC),TREE_LIMITS='$(TREE_LIMITS)'))
-$(eval $(call part_backend_stage,groute,part_route.tcl,groute.odb,$(PART_DIR)/cts.odb,ROUTE_STEP=global))
-$(eval $(call part_backend_stage,droute,part_route.tcl,droute.odb,$(PART_DIR)/groute.odb,ROUTE_STEP=detail))
-$(eval $(call part_backend_stage,eco1,part_route.tcl,eco1.odb,$(PART_DIR)/droute.odb,ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
-$(eval $(call part_backend_stage,route,part_route.tcl,route.odb,$(PART_DIR)/eco1.odb,ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
-$(eval $(call part_backend_stage,final,part_finish.tcl,final.odb,$(PART_DIR)/route.odb))
+$(eval $(call part_backend_stage,groute,part_route.tcl,groute.odb,$(PART_DIR)/cts.odb $(ROUTE_COMMON),ROUTE_STEP=global))
+$(eval $(call part_backend_stage,droute,part_route.tcl,droute.odb,$(PART_DIR)/groute.odb $(ROUTE_COMMON),ROUTE_STEP=detail))
+$(eval $(call part_backend_stage,eco1,part_route.tcl,eco1.odb,$(PART_DIR)/droute.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
+$(eval $(call part_backend_stage,route,part_route.tcl,route.odb,$(PART_DIR)/eco1.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
+$(eval $(call part_backend_stage,final,part_finish.tcl,final.odb,$(PART_DIR)/route.odb $(FINISH_COMMON)))
 
 # The empty recipes have make look at these files again once their stage
 # has run, so that the GDS follows a new final stage
@@ -37,10 +35,12 @@ $(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
 
 # Merge the kit's cell layouts into the routed DEF. The register files have
 # no layout in the kit and stay empty cells, which signoff takes as black boxes.
-$(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/part_gds.py $(PART_CELL_GDS)
-	$(PART_GDS_PYTHON) flow/part_gds.py --def $< --top $(PART) --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(PART_MACRO_LEFS)) \
-	    $(addprefix --gds ,$(PART_CELL_GDS)) --allow-empty 'fake.*' --pin-layers M3,M5 \
+$(PART_DIR)/gds.stamp: $(PART_DIR)/final.def FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.def flow/gds.py $(KIT_CELL_GDS) $(PART_MACRO_LEFS)
+
+$(PART_DIR)/final.gds: $(PART_DIR)/gds.stamp
+	$(GDS_MERGE) --def $(PART_DIR)/final.def --top $(PART) $(addprefix --lef ,$(PART_MACRO_LEFS)) \
+	    --allow-empty 'fake.*' --pin-layers M3,M5 \
 	    --out $@ 2>&1 | tee $(PART_DIR)/logs/gds.log
 
 # Views for the top, each corner in a session of its own, from the

@@ -161,14 +161,6 @@ proc keep_hold_cells {} {
   puts "kept [llength $names] hold cells"
 }
 
-# Count the markers in a report of the router's checker
-proc count_markers {file} {
-  set in [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $in]]
-  close $in
-  return $count
-}
-
 # The clock pins of the register files
 proc macro_clock_pins {} {
   set found {}

@@ -1,6 +1,8 @@
 # Partition fill, final checks and hand-off files
 
 source $::env(FLOW_DIR)/part_common.tcl
+source $::env(FLOW_DIR)/route_common.tcl
+source $::env(FLOW_DIR)/finish_common.tcl
 read_partition route 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,64 +62,7 @@ foreach net_name {VDD VSS} {
 }
 puts "removed $removed_vias supply vias beside register file pins"
 
-# Fill every gap in the rows, with each flavour's fill beside its own cells.
-# Decap cells are left out, since cells added after routing can break
-# spacing to the wires.
-set fill_cells {}
-foreach flavour {R L SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $build/reports/final_placement.rpt
-
-# Check that no site in a row is left empty
-set covered 0
-set sites 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set sites [expr {$sites + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set covered [expr {$covered + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-set empty [expr {($sites - $covered) / $dbu / $dbu}]
-puts "rows: [format %.3f $empty] um2 not covered by cells"
-if {$empty > 0.01} {
-  error "fill leaves [format %.3f $empty] um2 of the rows empty"
-}
-
-# Check the antennas and the supply connections with the fill in place, and
-# take the router's markers from the last route
-set violations [count_markers $build/reports/route_drc.rpt]
-set antennas [check_antennas -report_file $build/reports/final_antenna.rpt]
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $build/reports/final_grid_$net.rpt
-}
-puts "router violations $violations, antenna violations $antennas"
-if {$violations || $antennas} {
-  error "the final layout has $violations router violations and $antennas antenna violations"
-}
-
-# Write the database, the DEF and the netlist before the extraction, which
-# drops the router's patches
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-
-# Report on the extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $build/reports/final_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $build/reports/final_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $build/reports/final_limits.rpt
-report_stage final
-set out [open $build/reports/final_summary.rpt a]
-puts $out "router_violations $violations"
-puts $out "antenna_violations $antennas"
-close $out
-report_design_area
+# Fill, check and write the layout
+set fill_cells [fill_rows]
+lassign [check_final] violations antennas
+write_final $fill_cells $violations $antennas

@@ -1,16 +1,11 @@
 # Partition routing, one step a session: global, detail or an ECO round
 
 source $::env(FLOW_DIR)/part_common.tcl
+source $::env(FLOW_DIR)/route_common.tcl
 set step $::env(ROUTE_STEP)
 
-# Report the routed timing of a stage at both corners
-proc report_routed {stage} {
-  foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $::build/reports/${stage}_setup_$corner.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::build/reports/${stage}_hold_$corner.rpt
-  }
-  report_stage $stage
-}
+# The partition's limits are reported at the final stage alone
+set limits 0
 
 if {$step == "global"} {
   read_partition cts 1
@@ -32,10 +27,8 @@ if {$step == "global"} {
   # setup by more than 5% of the period. They are judged with an ideal clock,
   # since these routes read the clock 40 to 70 ps later than its extraction.
   estimate_parasitics -global_routing
-  report_routed groute
-  set out [open $build/reports/groute_summary.rpt a]
-  puts $out "edges_into_reserve $crowded"
-  close $out
+  report_routed groute $limits
+  add_to_summary groute edges_into_reserve $crowded
   unset_propagated_clock [all_clocks]
   set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
   foreach corner {slow fast} {
@@ -47,16 +40,7 @@ if {$step == "global"} {
   save_stage groute
 } elseif {$step == "detail"} {
   read_partition groute 1
-
-  # Route in detail on the saved guides, and save before the extraction,
-  # which drops the router's patches
-  detailed_route -output_drc $build/reports/droute_drc.rpt -verbose 1
-  save_stage droute
-
-  # Extract and report
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/droute.spef
-  report_routed droute
+  route_detail $limits
 } else {
   # Take one round of repair from a routed stage and its parasitics. A second
   # round repairs what the rerouted nets of the first break.
@@ -64,22 +48,12 @@ if {$step == "global"} {
   set to $::env(ECO_TO)
   read_partition $from 1
   unset_dont_use $hold_cells
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$from.spef
-  }
-
-  # Note each cell's master and place, to find the nets that the repair touches
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  global_route -start_incremental
+  set before [start_eco $from]
 
   # Buffer the inputs that still meet logic at their pins, since signoff
   # wants a buffer at every port that switches
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set index 0
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
@@ -107,41 +81,5 @@ if {$step == "global"} {
   repair_timing -hold -hold_margin 5
   keep_hold_cells
   detailed_placement
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "repair touched [dict size $touched] nets"
-  global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
-  detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
-  check_placement -verbose -report_file_name $build/reports/${to}_placement.rpt
-
-  # Count what the router and the antenna rules leave
-  set violations [count_markers $build/reports/${to}_drc.rpt]
-  set antennas [check_antennas -report_file $build/reports/${to}_antenna.rpt]
-  puts "router violations $violations, antenna violations $antennas"
-  save_stage $to
-
-  # Extract and report
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$to.spef
-  report_routed $to
-  set out [open $build/reports/${to}_summary.rpt a]
-  puts $out "router_violations $violations"
-  puts $out "antenna_violations $antennas"
-  close $out
+  end_eco $to $before $limits
 }
