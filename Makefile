@@ -29,6 +29,7 @@ TOP_LAYOUT ?=
 CI_LAYOUT ?=
 -include flow/layout.mk
 -include flow/part_backend.mk
+-include flow/handoff.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 
@@ -46,6 +47,7 @@ help:
 	@echo "make signoff-early           signoff's early checks on both levels"
 	@echo "make ci                      the checks that CI runs"
 	@echo "make signoff                 every level from the sources to a whole signoff run"
+	@echo "make handoff                 the hand-off views of both levels from the current build"
 
 all: synth-part synth-top lec-part
 
@@ -159,9 +161,10 @@ test-scripts:
 	python3 -m pytest -q tests
 
 # Whole signoff, the partition first since the top needs its passing run,
-# then the project's own checks; each part runs, and any failure fails
+# then the project's own checks and the hand-off views; each part runs, and
+# any failure fails
 signoff:
-	status=0; for target in signoff-part signoff-top checks; do $(MAKE) $$target || status=1; done; exit $$status
+	status=0; for target in signoff-part signoff-top checks handoff; do $(MAKE) $$target || status=1; done; exit $$status
 
 signoff-part: synth-part lec-part $(PART_LAYOUT)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)

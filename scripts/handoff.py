@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+"""Hand-off model helpers"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?([A-Za-z_][A-Za-z0-9_$]*)\s*;")
+
+
+def write_wrapper(args):
+    """Write a module with the level's ports around one instance of its model."""
+    declarations = []
+    with open(args.netlist) as netlist:
+        for line in netlist:
+            match = DECLARATION.match(line)
+            if match:
+                declarations.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
+            elif declarations and re.match(r"^\s*(wire|[A-Za-z_]\w*\s+\S+\s*\()", line):
+                break
+    if not declarations:
+        sys.exit(f"handoff: no port declarations in {args.netlist}")
+    names = [name for _, _, name in declarations]
+    lines = [f"module {args.top}_wrapper ({', '.join(names)});"]
+    lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
+    lines.append(f"  {args.top} u_{args.top} ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"handoff: wrote {args.out} with {len(names)} ports")
+
+
+def compress(names):
+    """Join runs of bus bits into ranges, so rd0_addr[0] to rd0_addr[6] read rd0_addr[6:0]."""
+    buses = {}
+    order = []
+    for name in names:
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        if base not in buses:
+            buses[base] = []
+            order.append(base)
+        if bit is not None:
+            buses[base].append(bit)
+    words = []
+    for base in order:
+        if not buses[base]:
+            words.append(base)
+            continue
+        runs = []
+        for bit in sorted(set(buses[base])):
+            if runs and bit == runs[-1][1] + 1:
+                runs[-1][1] = bit
+            else:
+                runs.append([bit, bit])
+        words += [f"{base}[{high}:{low}]" if high > low else f"{base}[{low}]" for low, high in reversed(runs)]
+    return words
+
+
+def mark_model(args):
+    """Copy a Liberty model with a note on the arcs that typical-only macro views time."""
+    macros, clocks, ports, worst, through = {}, [], [], {}, {}
+    for line in pathlib.Path(args.estimates).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "macro":
+            macros[words[1]] = int(words[2])
+        elif words[0] == "clock":
+            clocks.append(words[1])
+        elif words[0] in ("input", "output"):
+            ports.append(words[1])
+        elif words[0] in ("worst", "worst_macro"):
+            (worst if words[0] == "worst" else through)[words[1]] = (float(words[2]), words[3], words[4])
+    typical_only = [name for name in args.typical_only if macros.get(name)]
+    blocks = [name for name, count in macros.items() if count and name not in args.typical_only]
+    text = pathlib.Path(args.model).read_text()
+    if not clocks and not ports:
+        pathlib.Path(args.out).write_text(text)
+        print(f"handoff: {args.out} has no arc through a typical-only macro")
+        return
+
+    # State where the model is an estimate
+    where = f"{', '.join(typical_only)} in {args.level}" if typical_only else ""
+    if blocks:
+        where += (" and " if where else "") + f"the macros inside {', '.join(blocks)}"
+    if args.corner == "typical":
+        views = "the macros' typical views, which are of this corner but are the kit's stand-in models"
+    else:
+        views = "the macros' typical views, which stand in for this corner"
+    note = ["Estimate.", f"Paths into and out of {where} are timed on {views}."]
+    if ports:
+        note.append(f"The arcs of these ports pass such a macro: {' '.join(compress(ports))}.")
+    else:
+        note.append("No port arc passes such a macro, since every port reaches the macros through registers.")
+    for clock in clocks:
+        if clock in through and clock in worst and through[clock][0] <= worst[clock][0] + 0.05:
+            slack, start, end = through[clock]
+            note.append(f"The minimum_period of {clock} is set by the path from {start} to {end}, "
+                        f"which such a view times, so it is an estimate.")
+        elif clock in through and clock in worst:
+            margin = through[clock][0] - worst[clock][0]
+            note.append(f"The minimum_period of {clock} is set by a path that passes no such macro, "
+                        f"and the worst path through one has {margin:.1f} ps more slack.")
+        elif blocks:
+            note.append(f"The minimum_period of {clock} also stands for the paths inside {', '.join(blocks)}.")
+    wrapped = []
+    line = ""
+    for word in " ".join(note).split():
+        if line and len(line) + len(word) + 1 > 76:
+            wrapped.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    wrapped.append(line)
+    comment = "/*\n" + "".join(f" * {part}\n" for part in wrapped) + " */\n"
+    pathlib.Path(args.out).write_text(comment + text)
+    print(f"handoff: wrote {args.out}, marked as an estimate (clocks: {' '.join(clocks) or 'none'}, ports: {len(ports)})")
+
+
+def read_slacks(path):
+    slacks = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        port, direction, setup, hold = line.split()
+        slacks[port] = (direction, None if setup == "-" else float(setup), None if hold == "-" else float(hold))
+    return slacks
+
+
+def compare(args):
+    """Tabulate routed and model slacks by port kind and check."""
+    if not len(args.corner) == len(args.routed) == len(args.model):
+        sys.exit("handoff: give one routed and one model file for each corner")
+    rows = []
+    failed = False
+    for corner, routed_path, model_path in zip(args.corner, args.routed, args.model):
+        routed, model = read_slacks(routed_path), read_slacks(model_path)
+        timed = [port for port, values in routed.items() if values[1] is not None or values[2] is not None]
+        if not timed:
+            print(f"handoff: {corner}: {routed_path} times no port")
+            failed = True
+        if set(routed) != set(model):
+            print(f"handoff: {corner}: the port lists differ: {sorted(set(routed) ^ set(model))[:5]}")
+            failed = True
+        for direction, kind in (("input", "input to register"), ("output", "clock to output")):
+            for index, check in ((1, "setup"), (2, "hold")):
+                pairs, one_sided = [], []
+                for port, values in routed.items():
+                    if values[0] != direction or port not in model:
+                        continue
+                    ours, theirs = values[index], model[port][index]
+                    if ours is None and theirs is None:
+                        continue
+                    if ours is None or theirs is None:
+                        one_sided.append(port)
+                        continue
+                    pairs.append((theirs - ours, port, ours, theirs))
+                if not pairs:
+                    continue
+                worst_routed = min(pair[2] for pair in pairs)
+                worst_model = min(pair[3] for pair in pairs)
+                low = min(pairs)
+                high = max(pairs)
+                largest = max(pairs, key=lambda pair: abs(pair[0]))
+                over = [pair for pair in pairs if abs(pair[0]) > args.tolerance]
+                rows.append((corner, kind, check, len(pairs), worst_routed, worst_model, low[0], high[0], largest[1], len(over), len(one_sided)))
+                if over or one_sided:
+                    failed = True
+                    for port in one_sided[:5]:
+                        print(f"handoff: {corner} {kind} {check}: {port} is timed on one side only")
+
+    # Write the table
+    header = ("Corner", "Ports", "Check", "Timed", "Routed worst", "Model worst", "Least diff", "Most diff", "Largest at", f"Over {args.tolerance:g}", "One-sided")
+    lines = [",".join(header)]
+    for row in rows:
+        corner, kind, check, count, worst_routed, worst_model, low, high, port, over, one_sided = row
+        lines.append(f"{corner},{kind},{check},{count},{worst_routed:.1f},{worst_model:.1f},{low:+.1f},{high:+.1f},{port},{over},{one_sided}")
+    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failed and not args.report_only:
+        sys.exit(f"handoff: the model differs from the routed timing by more than {args.tolerance:g} ps, times other ports or times none")
+    if not failed:
+        print(f"handoff: every timed port is within {args.tolerance:g} ps of the routed timing")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    wrapper = commands.add_parser("wrapper", help="write a one-instance wrapper of a level's model")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--top", required=True)
+    wrapper.add_argument("--out", required=True)
+    wrapper.set_defaults(run=write_wrapper)
+
+    mark = commands.add_parser("mark", help="copy a Liberty model with its estimate note")
+    mark.add_argument("--model", required=True)
+    mark.add_argument("--estimates", required=True)
+    mark.add_argument("--level", required=True)
+    mark.add_argument("--corner", required=True)
+    mark.add_argument("--typical-only", nargs="+", required=True)
+    mark.add_argument("--out", required=True)
+    mark.set_defaults(run=mark_model)
+
+    table = commands.add_parser("compare", help="compare routed and model port slacks")
+    table.add_argument("--corner", action="append", required=True)
+    table.add_argument("--routed", action="append", required=True)
+    table.add_argument("--model", action="append", required=True)
+    table.add_argument("--tolerance", type=float, required=True, help="ps")
+    table.add_argument("--report-only", action="store_true", help="state the differences without failing")
+    table.add_argument("--out", required=True)
+    table.set_defaults(run=compare)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
