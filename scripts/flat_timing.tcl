@@ -119,7 +119,7 @@ if {$clock_tree_built && [info exists ::env(CLOCK)] && $::env(CLOCK) ne ""} {
     if {[get_property $pin is_hierarchical]} {
       set times {}
       foreach load [get_fanout -from $pin -pin_levels 1] {
-        if {[string first "$name" [get_full_name $load]] != 0 && [string first "[file dirname $name]/" [get_full_name $load]] == 0} {
+        if {[get_full_name $load] ne $name && [string first "[file dirname $name]/" [get_full_name $load]] == 0} {
           lappend times [rise_arrival $load $clock]
         }
       }

@@ -122,20 +122,21 @@ def test_design_targets_fail_over_limits(tmp_path):
 
 # Flat timing
 
-def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef", top="flat_small_top", extra=()):
+def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef", top="flat_small_top", extra=(),
+         partition=CASES / "flat_small_part.v"):
     libs = [f"{corner}={LIBS / name.format(corner=corner.upper())}" for corner in ("ss", "ff")
             for name in ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib")]
-    return run("scripts/flat_timing.py", "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / f"{top}.v",
+    return run("scripts/flat_timing.py", "--netlist", partition, "--netlist", CASES / f"{top}.v",
                "--top", top, "--partition", "flat_small_part", "--top-spef", CASES / f"{top}.spef",
                "--partition-spef", partition_spef, *[word for mode in modes for word in ("--mode", mode)],
                *[word for lib in libs for word in ("--lib", lib)], "--timer", make_variable("FLAT_TIMER", "check-timer-command"),
                "--out", out, *extra)
 
 
-def flat_clock(out, limits):
+def flat_clock(out, limits, **files):
     extra = ["--propagated", "--clock", "clk", "--tap", "u_part0/clk", "--tap", "u_part1/clk"]
     extra += [word for limit in limits for word in ("--limit", limit)]
-    return flat(out, f"func={CASES / 'flat_small.sdc'}", top="flat_clock_top", extra=extra)
+    return flat(out, f"func={CASES / 'flat_small.sdc'}", top="flat_clock_top", extra=extra, **files)
 
 
 def test_flat_timing_passes_on_small_hierarchy(tmp_path):
@@ -163,6 +164,16 @@ def test_flat_clock_figures_pass_within_limits(tmp_path):
     assert "func_ss clock clk: 3 sinks (0 macro pins)" in output
     assert "top port registers 1 within" in output
     assert "flat_timing: PASS" in output
+
+
+def test_flat_clock_tap_behind_a_buffer_named_after_the_pin(tmp_path):
+    # A partition whose first clock cell is named after its clock pin, as the tree builder names it
+    for name in ("flat_small_part.v", "flat_small_part.spef"):
+        (tmp_path / name).write_text((CASES / name).read_text().replace("clock_buffer", "clkbuf_0_clk"))
+    code, output = flat_clock(tmp_path / "out", ["insertion=500", "skew=200", "taps=100", "port=100", "tap_to_sink=100"],
+                              partition=tmp_path / "flat_small_part.v", partition_spef=tmp_path / "flat_small_part.spef")
+    assert code == 0, output
+    assert "no cell pin behind the tap" not in output
 
 
 def test_flat_clock_figures_fail_over_limits(tmp_path):
