@@ -443,12 +443,17 @@ def stage_settings(settings, facts):
         f"set straps {{{straps}}}",
     ]
     if "partition_straps" in settings["grid"]:
-        def tcl(value):
-            return f"{{{' '.join(map(str, value))}}}" if isinstance(value, list) else str(value)
-        partition_straps = " ".join(f"{layer} {{{' '.join(f'{key} {tcl(value)}' for key, value in strap.items())}}}"
-                                    for layer, strap in settings["grid"]["partition_straps"].items())
-        lines.append(f"set partition_straps {{{partition_straps}}}")
+        lines.append(partition_straps_line(settings))
     return lines
+
+
+def partition_straps_line(settings):
+    """The top's straps over each partition, as a Tcl dict by layer."""
+    def tcl(value):
+        return f"{{{' '.join(map(str, value))}}}" if isinstance(value, list) else str(value)
+    partition_straps = " ".join(f"{layer} {{{' '.join(f'{key} {tcl(value)}' for key, value in strap.items())}}}"
+                                for layer, strap in settings["grid"]["partition_straps"].items())
+    return f"set partition_straps {{{partition_straps}}}"
 
 
 def write_tcl(plan, settings, facts, path):
@@ -501,15 +506,29 @@ def write_tcl(plan, settings, facts, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the floorplan of one level from its design facts.")
-    parser.add_argument("--facts", required=True)
+    parser.add_argument("--facts")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--tracks", required=True, help="the kit's make_tracks script")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--tracks", help="the kit's make_tracks script")
+    parser.add_argument("--tcl")
+    parser.add_argument("--json")
+    parser.add_argument("--partition-straps", help="write only the top's straps over the partitions to this Tcl file")
     arguments = parser.parse_args()
-
-    facts = json.loads(Path(arguments.facts).read_text())
     settings = tomllib.loads(Path(arguments.settings).read_text())
+
+    # Straps over the partitions alone, for the partition's abstract
+    if arguments.partition_straps:
+        if "partition_straps" not in settings.get("grid", {}):
+            fail(f"no grid.partition_straps in {arguments.settings}")
+        line = partition_straps_line(settings)
+        Path(arguments.partition_straps).write_text(f"# Top straps over each partition, from {arguments.settings}\n\n{line}\n")
+        print(f"floorplan: {line}")
+        print(f"floorplan: wrote {arguments.partition_straps}")
+        return
+
+    missing = [name for name in ("facts", "tracks", "tcl", "json") if getattr(arguments, name) is None]
+    if missing:
+        parser.error("the plan needs " + " ".join(f"--{name}" for name in missing))
+    facts = json.loads(Path(arguments.facts).read_text())
     tracks = read_tracks(arguments.tracks)
     if "partitions" in settings:
         plan = top_plan(facts, settings, tracks)

@@ -22,32 +22,28 @@ set v6_cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # Cover each partition with groups of M6 straps that join its M5 supply pins
-# to the M7 straps. The IR analysis draws a partition's current from each
-# supply pin at the partition's middle row, and a 0.12 um M5 pin drops 3.9
-# ohm per um, while the cuts under a strap sit at the strap's centre. So
-# the first net of the group (VDD) has a strap centred on that row, and the
-# other nets' straps follow on both sides of it at a fixed step: the second
-# net (VSS) reaches the row from both sides. Only whole groups are laid,
-# each at least edge_clearance inside the partition, whose pins lie at its
-# edges. An offset is a strap's centre, from the partition's lower edge.
+# to the M7 straps. The IR analysis draws a partition's current from the
+# centre of each supply pin, and the partition's abstract states a pin under
+# each of these straps, so both take the straps from one procedure. The first
+# net of the group (VDD) has a strap centred on the middle row, and the other
+# nets' straps follow on both sides of it at a fixed step: the second net
+# (VSS) reaches the row from both sides. Only whole groups are laid, each at
+# least edge_clearance inside the partition, whose pins lie at its edges. An
+# offset is a strap's centre, from the partition's lower edge.
+source $::env(FLOW_DIR)/partition_straps.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set part_height [expr {double([[[ord::get_db] findMaster prf_part] getHeight]) / $dbu}]
 define_pdn_grid -name partitions -macro -cells prf_part -voltage_domains CORE
-dict with partition_straps M6 {
-  set step [expr {$width + $spacing}]
-  set reach [expr {([llength $nets] - 1) * $step + $width / 2 + $edge_clearance}]
-  set groups_each_side [expr {int(floor(($part_height / 2 - $reach) / $pitch))}]
-  set first_centre [expr {$part_height / 2 - $groups_each_side * $pitch}]
-  set groups [expr {2 * $groups_each_side + 1}]
-  puts "partition M6 strap groups: $groups, the lowest centred [format %.3f $first_centre] um above the partition's edge"
-  for {set rank 0} {$rank < [llength $nets]} {incr rank} {
-    foreach side [expr {$rank == 0 ? {1} : {-1 1}}] {
-      set part_m6 [list -nets [lindex $nets $rank] -width $width -spacing $spacing -pitch $pitch \
-        -offset [format %.3f [expr {$first_centre + $side * $rank * $step}]] -number_of_straps $groups]
-      puts "partition M6 straps: $part_m6"
-      add_pdn_stripe -grid partitions -layer M6 {*}$part_m6
-    }
-  }
+set part_m6 [dict get $partition_straps M6]
+set part_rows [partition_strap_rows $part_m6 $part_height]
+set groups [dict get $part_rows groups]
+puts "partition M6 strap groups: $groups, the lowest centred [dict get $part_rows first_centre] um above the partition's edge"
+foreach row [dict get $part_rows rows] {
+  lassign $row net offset
+  set stripe [list -nets $net -width [dict get $part_m6 width] -spacing [dict get $part_m6 spacing] \
+    -pitch [dict get $part_m6 pitch] -offset $offset -number_of_straps $groups]
+  puts "partition M6 straps: $stripe"
+  add_pdn_stripe -grid partitions -layer M6 {*}$stripe
 }
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch

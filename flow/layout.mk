@@ -45,7 +45,7 @@ GDS_MERGE = $(GDS_PYTHON) flow/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 # repairs setup as well
 $(PART)_FLOORPLAN := floorplan
 $(TOP)_FLOORPLAN := floorplan_fences
-$(TOP)_FLOORPLAN_INPUTS := flow/floorplan.tcl
+$(TOP)_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/partition_straps.tcl
 $(PART)_PLACE := detail_place
 $(TOP)_PLACE := detail_place_repair
 

@@ -50,14 +50,42 @@ $(PART_VIEWS_SDC): $(PART_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PART_ROUTED_VIEWS): $(PART_DIR)/final.odb $(PART_VIEWS_SDC) flow/part_views.tcl $(LAYOUT_COMMON)
+# The abstract states a supply pin under each of the top's M6 straps over the
+# partition, which the top's settings give
+PART_TOP_STRAPS := $(PART_DIR)/top_straps.tcl
+
+$(PART_DIR)/top_straps.stamp: FORCE
+	@$(STAMP) $@ flow/$(TOP).toml flow/floorplan.py
+
+$(PART_TOP_STRAPS): $(PART_DIR)/top_straps.stamp
+	python3 flow/floorplan.py --settings flow/$(TOP).toml --partition-straps $@
+
+$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) flow/part_views.tcl flow/partition_straps.tcl $(LAYOUT_COMMON)
+
+$(PART_ROUTED_VIEWS): $(PART_DIR)/views.stamp
 	for view in lef slow typical fast; do \
-	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) \
+	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) TOP_STRAPS=$(PART_TOP_STRAPS) \
 	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_$$view.log; \
 	done
 	cp $(PART_SDC) $(PART_DIR)/$(PART).func.sdc
 	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART)_$(corner)_clock.txt $(PART).$(corner).spef) \
 	    final.def final.v $(PART).func.sdc > $(notdir $@)
+
+# The router's own abstract, one supply pin a strap, which the top's IR
+# check is run on for comparison
+$(PART_DIR)/strap_lef.stamp: $(PART_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb flow/part_views.tcl $(LAYOUT_COMMON)
+
+$(PART_DIR)/$(PART).strap.lef: $(PART_DIR)/strap_lef.stamp
+	$(PART_BACKEND_ENV) VIEW=lef PIN_MODEL=strap VIEW_DIR=$(PART_DIR) $(PNR) flow/part_views.tcl \
+	    2>&1 | tee $(PART_DIR)/logs/views_lef_strap.log
+
+# The pin model's check must fail with the top's M6 straps shifted by half a pitch
+.PHONY: part-pin-model-case
+part-pin-model-case: $(PART_DIR)/final.odb $(PART_TOP_STRAPS)
+	$(PART_BACKEND_ENV) TOP_STRAPS=$(PART_TOP_STRAPS) $(PNR) tests/cases/pin_model_shift.tcl \
+	    2>&1 | tee $(PART_DIR)/logs/pin_model_case.log
 
 # The partition's whole sign-off takes the routed layout
 PART_LAYOUT += part-backend

@@ -5,39 +5,86 @@ source $::env(FLOW_DIR)/platform.tcl
 set level $::env(LEVEL)
 set view $::env(VIEW)
 set views $::env(VIEW_DIR)
+set pin_model [expr {[info exists ::env(PIN_MODEL)] ? $::env(PIN_MODEL) : "crossing"}]
+if {$pin_model ni {crossing strap}} {
+  error "no pin model $pin_model, only crossing or strap"
+}
 file mkdir $views/reports
 
-if {$view == "lef"} {
+if {$view == "lef" && $pin_model == "strap"} {
+  # Write the router's own abstract, one pin a strap, for comparison
+  read_stage final
+  write_abstract_lef -bloat_occupied_layers $views/$level.strap.lef
+  puts "wrote $views/$level.strap.lef with one pin a supply strap"
+} elseif {$view == "lef"} {
   read_stage final
 
-  # State each supply strap as pin_segments pins, one above the other, which
-  # together cover the strap's metal. The top's IR analysis draws a hardened
-  # block's current at the centre of each pin shape; drawn from one shape
-  # per strap, the partition's whole current entered at its middle row and
-  # ran along the top's nearest straps there, where in the layout the rows
-  # draw it all along the strap. The metal is the same either way.
-  set pin_segments 24
+  # State each M5 supply strap as one pin under each top M6 strap of its net
+  # that crosses it, the strap's width by the M6 strap's. The top's IR
+  # analysis draws a hardened block's current at the centre of each pin
+  # shape, and the top's grid joins every such crossing with a via stack, so
+  # each pin sits where current enters the partition. Drawn from one pin a
+  # strap, the partition's whole current entered at its middle row.
+  source $::env(FLOW_DIR)/partition_straps.tcl
+  source $::env(TOP_STRAPS)
   set block [ord::get_db_block]
-  set split 0
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bottom [$die yMin]
+  set top [$die yMax]
+  set spans {}
+  foreach span [partition_strap_spans [dict get $partition_straps M6] [expr {double($top - $bottom) / $dbu}] $dbu] {
+    lassign $span net low high
+    lappend spans [list $net [expr {$bottom + $low}] [expr {$bottom + $high}]]
+  }
+
+  # Take the supply shapes off their pins. Only tall M5 shapes are straps.
+  set straps {}
+  set others {}
   foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
     foreach bpin [$bterm getBPins] {
-      set shapes [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-      odb::dbBPin_destroy $bpin
-      foreach shape $shapes {
-        lassign $shape layer x0 y0 x1 y1
-        set parts [expr {$y1 - $y0 >= 10 * ($x1 - $x0) ? $pin_segments : 1}]
-        for {set segment 0} {$segment < $parts} {incr segment} {
-          set part [odb::dbBPin_create $bterm]
-          odb::dbBox_create $part $layer $x0 [expr {$y0 + ($y1 - $y0) * $segment / $parts}] \
-            $x1 [expr {$y0 + ($y1 - $y0) * ($segment + 1) / $parts}]
-          $part setPlacementStatus FIRM
+      foreach box [$bpin getBoxes] {
+        set shape [list $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[lindex $shape 1] == "M5" && [$box getDY] >= 10 * [$box getDX]} {
+          lappend straps $shape
+        } else {
+          lappend others $shape
         }
-        incr split [expr {$parts > 1}]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+  }
+
+  # Add the pins, and the other shapes back as they were
+  set tech [ord::get_db_tech]
+  foreach shape [concat [strap_crossing_pins $straps $spans] $others] {
+    lassign $shape net layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+  }
+
+  # Check the written pins against the straps and the top's M6 straps
+  set pins {}
+  foreach net {VDD VSS} {
+    foreach bpin [[$block findBTerm $net] getBPins] {
+      foreach box [$bpin getBoxes] {
+        set shape [list $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[lsearch -exact $others $shape] < 0} {
+          lappend pins $shape
+        }
       }
     }
   }
-  puts "stated $split supply straps as $pin_segments pins each"
+  set counts [check_strap_pins $pins $straps $spans $bottom $top]
+  puts "pin model: [dict get $counts pins] pins on [dict get $counts straps] M5 straps under [dict get $counts spans] top M6 straps,\
+    [llength $others] other supply shapes kept"
+  foreach net {VDD VSS} {
+    set net_straps [llength [lsearch -all -exact -index 0 $straps $net]]
+    set net_pins [llength [lsearch -all -exact -index 0 $pins $net]]
+    puts "pin model: $net $net_pins pins on $net_straps straps"
+  }
 
   # Write the abstract, blocking every layer the partition uses
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

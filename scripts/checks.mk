@@ -44,7 +44,7 @@ checks:
 
 # The top's drop with the plan's first feed model, outside the checks above
 # since each grid origin is an IR run of the sign-off command of its own
-.PHONY: ir-feed
+.PHONY: ir-feed ir-pin-model
 checks-cases: scan-shift-case fourstate-case
 
 # Fast tests of the checks, each on a good and a bad input
@@ -162,3 +162,13 @@ ir-feed:
 	python3 scripts/ir_feed.py --def $(BUILD)/$(TOP)/final.def --config signoff/$(TOP).toml --name $(TOP)_feed_m8 \
 	    --net VDD=0 --net VSS=10 $(addprefix --origin ,0 5 10 15) --pitch 20 --limit 1.5 \
 	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --out $(BUILD)/signoff/ir_feed | tee $(CHECKS)/ir_feed.txt
+
+# The top's drop with the partition's abstract stating one supply pin a
+# strap, for comparison with the sign-off run's abstract, whose pins lie under
+# the top's M6 straps over the partition
+IR_PIN_MODEL := strap
+ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
+	@mkdir -p $(CHECKS)
+	python3 scripts/ir_pin_model.py --config signoff/$(TOP).toml --macro $(PART) --lef $< --name $(TOP)_$(IR_PIN_MODEL)_pins \
+	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --work $(CHECKS)/ir_pin_model \
+	    --out $(BUILD)/signoff/$(TOP).ir_$(IR_PIN_MODEL) | tee $(CHECKS)/ir_pin_model.txt

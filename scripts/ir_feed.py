@@ -53,6 +53,19 @@ def feed_points(stripes, origin, pitch):
     return points
 
 
+def ir_drops(report):
+    """Each net's drop from the IR check of a sign-off report: {net: (percent, text)}."""
+    checks = json.loads(Path(report).read_text()).get("checks", {})
+    ir = checks.get("ir") if isinstance(checks, dict) else None
+    drops = {}
+    for item in ir.get("items", []) if ir else []:
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        figure = re.match(r"([-0-9.]+) %", item.get("text", ""))
+        if match and figure:
+            drops[match.group(1)] = (float(figure.group(1)), item["text"])
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the top's routed DEF")
@@ -103,15 +116,7 @@ def main():
         if not report.is_file():
             failures.append(f"{tag}: no report from the sign-off command (exit {run.returncode}), log {out / f'{tag}.log'}")
             continue
-        checks = json.loads(report.read_text()).get("checks", {})
-        ir = checks.get("ir") if isinstance(checks, dict) else None
-        items = ir.get("items", []) if ir else []
-        drops = {}
-        for item in items:
-            match = re.match(r"drop/(\S+)$", item.get("name", ""))
-            figure = re.match(r"([-0-9.]+) %", item.get("text", ""))
-            if match and figure:
-                drops[match.group(1)] = (float(figure.group(1)), item["text"])
+        drops = ir_drops(report)
         missing = [net for net in nets if net not in drops]
         if missing:
             failures.append(f"{tag}: no drop of {', '.join(missing)} in {report}")

@@ -1,5 +1,7 @@
 """Checks of the project's own scripts, each on a good input and a bad one"""
 
+import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -213,6 +215,83 @@ def test_ir_feed_fails_without_a_report(tmp_path):
     assert "origin_0: no report from the sign-off command (exit 1)" in output
     config = (tmp_path / "ir_feed_small_origin_0.toml").read_text()
     assert 'sources.VDD = [["M7", 5.000, 20.000], ["M7", 5.000, 40.000]]' in config
+
+
+# IR on the one-pin-a-strap abstract
+
+FAKE_SIGNOFF = """
+import json, sys
+from pathlib import Path
+out = Path(sys.argv[sys.argv.index("--out") + 1])
+out.mkdir(parents=True, exist_ok=True)
+items = [{"name": f"drop/{net}", "status": "pass", "text": f"{drop} % (at most 1.5), 3.1 mV at cell (1, 2)"}
+         for net, drop in (("VDD", 0.88), ("VSS", 1.77))][:int(sys.argv[1])]
+(out / "report.json").write_text(json.dumps({"checks": {"ir": {"status": "pass", "items": items}}}))
+"""
+
+
+def ir_pin_model(out, nets_reported=2, block_runs=(87.9,), macro="prf_part", signoff=None):
+    gds = out / "prf_part.gds"
+    gds.write_bytes(b"prf_part layout")
+    lef = out / "prf_part.strap.lef"
+    lef.write_text("MACRO prf_part\nEND prf_part\n")
+    config = out / "top.toml"
+    config.write_text(f'design = "design.json"\n\n[[macro]]\nname = "prf_part"\nlef = "build/prf_part/prf_part.lef"\n'
+                      f'gds = "{gds}"\n\n[[macro]]\nname = "fakeram7_64x256"\nmodel = ["macros/fakeram7_64x256.sv"]\n')
+    digest = hashlib.sha256(gds.read_bytes()).hexdigest()
+    for index, power in enumerate(block_runs):
+        run_folder = out / "runs" / f"prf_part_{index}"
+        run_folder.mkdir(parents=True)
+        (run_folder / "report.json").write_text(json.dumps({"top": "prf_part", "inputs": {str(gds): digest},
+                                                            "figures": {"power_mw": power}}))
+    fake = out / "fake_signoff.py"
+    fake.write_text(FAKE_SIGNOFF)
+    return run("scripts/ir_pin_model.py", "--config", config, "--macro", macro, "--lef", lef, "--name", "ir_pin_small",
+               "--signoff", signoff or f"{sys.executable} {fake} {nets_reported}",
+               "--work", out / "work", "--out", out / "runs" / "top.ir_strap")
+
+
+def test_ir_pin_model_prints_both_drops(tmp_path):
+    code, output = ir_pin_model(tmp_path)
+    assert code == 0
+    assert "ir_pin_model: prf_part: 87.900 mW a copy" in output
+    assert "ir_pin_model: VDD 0.88 % (at most 1.5)" in output
+    assert "ir_pin_model: VSS 1.77 % (at most 1.5)" in output
+    assert "VDD 0.880%, VSS 1.770%" in output
+    config = (tmp_path / "work" / "ir_pin_small.toml").read_text()
+    assert f'lef = "{tmp_path / "prf_part.strap.lef"}"' in config
+    assert 'lef = "build/prf_part/prf_part.lef"' not in config
+    assert 'name = "ir_pin_small"' in config
+
+
+def test_ir_pin_model_fails_without_a_drop(tmp_path):
+    code, output = ir_pin_model(tmp_path, nets_reported=1)
+    assert code == 1
+    assert "ir_pin_model: VDD 0.88 %" in output
+    assert "FAIL: no drop of VSS in" in output
+
+
+def test_ir_pin_model_fails_without_a_report(tmp_path):
+    code, output = ir_pin_model(tmp_path, signoff="false")
+    assert code == 1
+    assert "FAIL: no report from the sign-off command (exit 1)" in output
+
+
+def test_ir_pin_model_fails_without_the_block_power(tmp_path):
+    code, output = ir_pin_model(tmp_path, block_runs=())
+    assert code == 1
+    assert "so the trial would count prf_part at 0 mW" in output
+    disagreeing = tmp_path / "disagreeing"
+    disagreeing.mkdir()
+    code, output = ir_pin_model(disagreeing, block_runs=(87.9, 60.0))
+    assert code == 1
+    assert "the runs of prf_part state different power" in output
+
+
+def test_ir_pin_model_fails_on_an_unknown_block(tmp_path):
+    code, output = ir_pin_model(tmp_path, macro="no_block")
+    assert code == 1
+    assert "FAIL: 0 lef lines of macro no_block in" in output
 
 
 # DRC window coverage
