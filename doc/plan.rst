@@ -507,9 +507,9 @@ top. The flat timing check reports the derated spread beside it.
    * - Budget
      - Value
    * - Clock port to tap
-     - at most 300 ps
-   * - Tap to sink, partition and spine
      - at most 250 ps
+   * - Tap to sink, partition and spine
+     - at most 300 ps
    * - Clock port to any flop or macro clock pin
      - at most 595 ps
    * - Tap arrivals, SS and FF
@@ -519,8 +519,11 @@ top. The flat timing check reports the derated spread beside it.
    * - Registers on port paths, each level, SS and FF
      - within 50 ps of that level's mean arrival
 
-The two tree budgets add to 300 + 250 = 550 ps, which leaves 45 ps of the
-595 ps cap as margin. Sign-off holds port registers within 5% of the period
+The two tree budgets add to 250 + 300 = 550 ps, which leaves 45 ps of the
+595 ps cap as margin. They were first split 300 and 250. On the 54%
+partitions the H-tree reached the taps in 190 ps at SS and the partition's
+tree took 261 ps from its tap to its latest register, so 50 ps of the
+split moved below the taps (record "Top on the 54% partition"). Sign-off holds port registers within 5% of the period
 (55.6 ps) of their level's mean arrival, and the 50 ps budget keeps 5.6 ps
 from that limit. Neighbouring blocks balance to the same insertion delay,
 which is why the cap exists.

@@ -99,13 +99,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Delay the spine's tree below its tap while the mean of its registers leads
-# the partitions' mean register arrival at SS by more than spine_match, which
-# is the routes' usual shift of 10 ps and half a step. The
-# budgets of the ports count from the mean arrival over all the block's
-# registers, four fifths of which are the partitions', so a spine ahead of
-# them loses that lead on every port path; and skew over both levels is
-# least with the spine inside the partitions' spread.
-set spine_match 20
+# the partitions' mean register arrival at SS by more than spine_match, half
+# a step. The budgets of the ports count from the mean arrival over all the
+# block's registers, four fifths of which are the partitions', so a spine
+# ahead of them loses that lead on every port path; and skew over both
+# levels is least with the spine inside the partitions' spread. With a
+# target of 20 ps the routed spine of the 54% partitions stood 16 ps ahead,
+# and a rename input path missed setup in flat timing by 1.4 ps.
+set spine_match 10
 set partition_latency [partition_register_latency]
 set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
 for {set round 0} {$round < 6} {incr round} {

@@ -126,7 +126,7 @@ FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
 # sink below it, and the top's port registers against the top's mean arrival
 FLAT_CLOCK = --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
     $(addprefix --tap ,$(foreach n,0 1 2 3,u_part$(n)/clk) clk_tap_spine/Y) \
-    --limit insertion=595 --limit skew=100 --limit taps=15 --limit port=50 --limit tap_to_sink=250
+    --limit insertion=595 --limit skew=100 --limit taps=15 --limit port=50 --limit tap_to_sink=300
 
 flat-timing:
 	@mkdir -p $(CHECKS)
