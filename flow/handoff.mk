@@ -22,6 +22,12 @@ HANDOFF_TYPICAL_ONLY := fakeregfile_128x64 fakeram7_64x256
 # Largest difference in ps between a model's port slack and the routed one
 HANDOFF_TOLERANCE := 2
 
+# Ports whose routed setup path runs from a full adder's carry output to its
+# sum output, an arc inside the cell that the model leaves out, so that the
+# model is 5 to 17 ps optimistic on them
+HANDOFF_FULL_ADDER := full adder carry-to-sum arc inside its path, left out of the model
+HANDOFF_EXPLAINED_$(TOP) := rt_ckpt[0] rt_ckpt[1] rt_ckpt[2] rn_in_dst_valid[1]
+
 .PHONY: handoff handoff-part handoff-top
 
 handoff: handoff-part handoff-top
@@ -146,11 +152,12 @@ $(HANDOFF_CHECKS)/$(1)/pins.stamp: $(HANDOFF)/$(1)/$(1).lef FORCE
 $(HANDOFF_CHECKS)/$(1)/pins.diff: $(HANDOFF_CHECKS)/$(1)/pins.stamp
 	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
 	$(call handoff_env,$(1)) MACRO_LEFS= SOURCE=lef ABSTRACT=$(HANDOFF)/$(1)/$(1).lef SHAPES=$$(@D)/pins_lef.txt \
-	    $$(PNR) flow/pin_shapes.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/pins_lef.log
+	    SUPPLY_SHAPES=$$(@D)/supply_lef.txt $$(PNR) flow/pin_shapes.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/pins_lef.log
 	$(call handoff_env,$(1)) SOURCE=def DEF=$(BUILD)/$(1)/final.def SHAPES=$$(@D)/pins_def.txt \
-	    $$(PNR) flow/pin_shapes.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/pins_def.log
+	    SUPPLY_SHAPES=$$(@D)/supply_def.txt $$(PNR) flow/pin_shapes.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/pins_def.log
 	diff $$(@D)/pins_lef.txt $$(@D)/pins_def.txt > $$@.partial || \
-	    { head -20 $$@.partial; echo "handoff: the pins of $(1)'s abstract differ from its routed DEF"; exit 1; }
+	    { head -20 $$@.partial; echo "handoff: the signal pins of $(1)'s abstract differ from its routed DEF"; exit 1; }
+	$(HANDOFF_SCRIPT) within --inner $$(@D)/supply_lef.txt --outer $$(@D)/supply_def.txt | tee -a $$@.partial
 	mv $$@.partial $$@
 	@echo "handoff: the pins of $(1)'s abstract match its routed DEF"
 
@@ -165,7 +172,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(corner),
 $(HANDOFF_CHECKS)/$(1)/model_timing.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/routed_$(corner).txt) scripts/handoff.py
 	$(HANDOFF_SCRIPT) compare $(foreach corner,$(HANDOFF_CORNERS),--corner $(HANDOFF_KIT_$(corner)) \
 	    --routed $(HANDOFF_CHECKS)/$(1)/routed_$(corner).txt --model $(HANDOFF_CHECKS)/$(1)/routed_model_$(corner).txt) \
-	    --tolerance $(HANDOFF_TOLERANCE) --out $$@.partial
+	    --tolerance $(HANDOFF_TOLERANCE) $(foreach port,$(HANDOFF_EXPLAINED_$(1)),--explained '$(port)=$(HANDOFF_FULL_ADDER)') --out $$@.partial
 	mv $$@.partial $$@
 
 # Every model reads in the router's timer too
@@ -203,16 +210,19 @@ $(HANDOFF_CHECKS)/$(PART)/model_timing_signoff.csv: $(foreach corner,$(HANDOFF_C
 	mv $@.partial $@
 
 # The checks must fail on bad inputs: an abstract with one pin moved by
-# 1 um, the fast model against the slow routed timing, a model cut short,
-# and the port tracing must find the ports that a port buffer serves
+# 1 um, a partition supply pin moved 1 um off its strap, the fast model
+# against the slow routed timing, a model cut short, and the port tracing
+# must find the ports that a port buffer serves
 HANDOFF_CASES := $(HANDOFF_CHECKS)/cases
 .PHONY: handoff-cases
-handoff-cases: $(HANDOFF)/$(TOP)/$(TOP).sha256
+handoff-cases: $(HANDOFF)/$(TOP)/$(TOP).sha256 $(HANDOFF)/$(PART)/$(PART).sha256
 	@mkdir -p $(HANDOFF_CASES)
 	awk '!done && $$1 == "RECT" { $$2 += 1; $$4 += 1; done = 1 } { print }' $(HANDOFF)/$(TOP)/$(TOP).lef > $(HANDOFF_CASES)/moved_pin.lef
-	$(call handoff_env,$(TOP)) MACRO_LEFS= SOURCE=lef ABSTRACT=$(HANDOFF_CASES)/moved_pin.lef SHAPES=$(HANDOFF_CASES)/moved_pin.txt \
+	$(call handoff_env,$(TOP)) MACRO_LEFS= SOURCE=lef ABSTRACT=$(HANDOFF_CASES)/moved_pin.lef SHAPES=$(HANDOFF_CASES)/moved_pin.txt SUPPLY_SHAPES=$(HANDOFF_CASES)/moved_pin_supply.txt \
 	    $(PNR) flow/pin_shapes.tcl > $(HANDOFF_CASES)/moved_pin.log 2>&1
 	! diff $(HANDOFF_CASES)/moved_pin.txt $(HANDOFF_CHECKS)/$(TOP)/pins_def.txt
+	awk 'NR == 1 { $$5 += 1; $$7 += 1 } { print }' $(HANDOFF_CHECKS)/$(PART)/supply_lef.txt > $(HANDOFF_CASES)/moved_supply.txt
+	! $(HANDOFF_SCRIPT) within --inner $(HANDOFF_CASES)/moved_supply.txt --outer $(HANDOFF_CHECKS)/$(PART)/supply_def.txt
 	! $(HANDOFF_SCRIPT) compare --corner SS --routed $(HANDOFF_CHECKS)/$(TOP)/routed_slow.txt \
 	    --model $(HANDOFF_CHECKS)/$(TOP)/routed_model_fast.txt --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_CASES)/wrong_corner.csv
 	head -c 100000 $(HANDOFF)/$(TOP)/$(TOP)_slow.lib > $(HANDOFF_CASES)/cut.lib

@@ -80,11 +80,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
+# The supply pins go to a listing of their own, since an abstract may state
+# a strap as the parts of it under the next level's straps
 set lines {}
+set supply_lines {}
 foreach shape [join_shapes $shapes] {
   lassign $shape name layer x0 y0 x1 y1
   lassign [dict get $terminals $name] direction use
-  lappend lines "$name $direction $use $layer [um $x0] [um $y0] [um $x1] [um $y1]"
+  set line "$name $direction $use $layer [um $x0] [um $y0] [um $x1] [um $y1]"
+  if {$use in {POWER GROUND}} {
+    lappend supply_lines $line
+  } else {
+    lappend lines $line
+  }
 }
 set out [open $::env(SHAPES) w]
 puts $out "size [um [lindex $size 0]] [um [lindex $size 1]]"
@@ -93,4 +101,9 @@ foreach line [lsort -dictionary $lines] {
   puts $out $line
 }
 close $out
-puts "wrote [llength $lines] pin shapes of [dict size $terminals] pins to $::env(SHAPES)"
+set out [open $::env(SUPPLY_SHAPES) w]
+foreach line [lsort -dictionary $supply_lines] {
+  puts $out $line
+}
+close $out
+puts "wrote [llength $lines] signal pin shapes to $::env(SHAPES) and [llength $supply_lines] supply pin shapes to $::env(SUPPLY_SHAPES), of [dict size $terminals] pins"

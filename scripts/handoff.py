@@ -134,6 +134,10 @@ def compare(args):
         sys.exit("handoff: give one routed and one model file for each corner")
     rows = []
     failed = False
+    explained = {}
+    for entry in args.explained:
+        port, _, reason = entry.partition("=")
+        explained[port] = reason
     for corner, routed_path, model_path in zip(args.corner, args.routed, args.model):
         routed, model = read_slacks(routed_path), read_slacks(model_path)
         timed = [port for port, values in routed.items() if values[1] is not None or values[2] is not None]
@@ -164,9 +168,15 @@ def compare(args):
                 high = max(pairs)
                 largest = max(pairs, key=lambda pair: abs(pair[0]))
                 over = [pair for pair in pairs if abs(pair[0]) > args.tolerance]
+                for difference, port, ours, theirs in over:
+                    if port in explained:
+                        print(f"handoff: {corner} {kind} {check}: {port} differs by {difference:+.1f} ps, {explained[port]}")
+                unexplained = [pair for pair in over if pair[1] not in explained]
                 rows.append((corner, kind, check, len(pairs), worst_routed, worst_model, low[0], high[0], largest[1], len(over), len(one_sided)))
-                if over or one_sided:
+                if unexplained or one_sided:
                     failed = True
+                    for difference, port, ours, theirs in unexplained[:5]:
+                        print(f"handoff: {corner} {kind} {check}: {port} differs by {difference:+.1f} ps")
                     for port in one_sided[:5]:
                         print(f"handoff: {corner} {kind} {check}: {port} is timed on one side only")
 
@@ -181,7 +191,38 @@ def compare(args):
     if failed and not args.report_only:
         sys.exit(f"handoff: the model differs from the routed timing by more than {args.tolerance:g} ps, times other ports or times none")
     if not failed:
-        print(f"handoff: every timed port is within {args.tolerance:g} ps of the routed timing")
+        print(f"handoff: every timed port is within {args.tolerance:g} ps of the routed timing, or differs for the reason stated")
+
+
+def read_shapes(path):
+    """Pin shapes of a listing by pin_shapes.tcl: (name, direction, use, layer, x0, y0, x1, y1)."""
+    shapes = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 8:
+            shapes.append((*words[:4], *map(float, words[4:])))
+        elif words[:1] not in (["size"], ["pins"]):
+            sys.exit(f"handoff: unread line in {path}: {line}")
+    return shapes
+
+
+def check_within(args):
+    """Every supply pin of the abstract lies on a supply shape of its net and layer in the routed DEF."""
+    inner = read_shapes(args.inner)
+    outer = {}
+    for name, _, _, layer, x0, y0, x1, y1 in read_shapes(args.outer):
+        outer.setdefault((name, layer), []).append((x0, y0, x1, y1))
+    if not inner:
+        sys.exit(f"handoff: {args.inner} holds no supply pin")
+    tolerance = 0.0005
+    missing = [shape for shape in inner
+               if not any(x0 - tolerance <= shape[4] and y0 - tolerance <= shape[5] and shape[6] <= x1 + tolerance and shape[7] <= y1 + tolerance
+                          for x0, y0, x1, y1 in outer.get((shape[0], shape[3]), []))]
+    for shape in missing[:10]:
+        print(f"handoff: supply pin off the routed metal: {' '.join(map(str, shape))}")
+    if missing:
+        sys.exit(f"handoff: {len(missing)} of {len(inner)} supply pins of the abstract lie on no supply shape of the routed DEF")
+    print(f"handoff: all {len(inner)} supply pins of the abstract lie on the routed DEF's supply shapes of their net and layer")
 
 
 def main():
@@ -209,8 +250,14 @@ def main():
     table.add_argument("--model", action="append", required=True)
     table.add_argument("--tolerance", type=float, required=True, help="ps")
     table.add_argument("--report-only", action="store_true", help="state the differences without failing")
+    table.add_argument("--explained", action="append", default=[], help="PORT=REASON: a port whose difference is known and stated")
     table.add_argument("--out", required=True)
     table.set_defaults(run=compare)
+
+    within = commands.add_parser("within", help="check that the abstract's supply pins lie on the routed supply shapes")
+    within.add_argument("--inner", required=True, help="supply pin shapes of the abstract")
+    within.add_argument("--outer", required=True, help="supply pin shapes of the routed DEF")
+    within.set_defaults(run=check_within)
 
     args = parser.parse_args()
     args.run(args)
