@@ -232,6 +232,110 @@ Second review
        cells 5.05% (run record "Partition back end and its first whole
        sign-off").
 
+Review of the 54% layouts
+-------------------------
+
+The plan's revision for the partitions at 54% utilization, the narrower
+spine, the clock changes and the partition supply pin model was reviewed in
+the same way, from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The hold-buffer budget was stated against 2,600 um2 of estimated
+       cells; against the routed 1,844.8 um2, about 4.6 hold cells for each
+       macro input would take 14% of the cell area.
+     - high
+     - The plan states the budget against the routed cell area. Measured:
+       6.59% in the partition, 5.95% over both levels.
+     - Design targets check on both levels
+   * - L2
+     - Twenty M5 straps a net at 4.32 um pitch need 82.2 um, more than the
+       76.788 um core, so the abstract's 3,220 supply pins seemed not to
+       exist.
+     - medium
+     - No change: 18 straps a net lie over the core and the core ring's two
+       vertical M5 sides make 20. The plan now says so.
+     - The hand-off check that every supply pin lies on routed supply metal
+       (3,220 of 3,220)
+   * - L3
+     - Utilization comes out at 54.5%, and the outline's derivation used
+       other cell and tap areas than the final layout.
+     - medium
+     - The plan states the rule (cells, taps and macros over the core), the
+       measured 54.5% (54.0% without taps), and that the 9,860 um2 outline
+       came from the frozen design's figures on the earlier floorplan.
+     - Design targets check (within the planned 4 points); the outline goal
+       of the partition's sign-off run
+   * - L4
+     - The plan gave no track count for the about 1,560 nets that cross the
+       first bank's column, and 2 x 16 um of rows give fewer tracks on M2
+       and M4 than that.
+     - low
+     - The plan gives the routed outcome: no router violation, 3.8% of the
+       die over what detailed routing can fill, tightest area 122%.
+     - Top route and its whole sign-off run (record "Top on the 54%
+       partition")
+   * - L5
+     - The spine tap's delay rule had no upper bound, and its arrival point
+       was not defined.
+     - low
+     - Tap arrival is taken at each tap buffer's output. On the final top
+       the rule added no delay buffer.
+     - Flat timing check: tap spread 3.9 ps at SS, 3.5 ps at FF
+   * - L6
+     - axi_clk does not follow clk electrically cell for cell, its offset
+       moves between corners, and paths between the clocks share no clock
+       cell, so they carry the full OCV.
+     - low
+     - The plan states the routed offsets (3.7 ps at SS, 8.7 ps at FF) and
+       that those paths carry the full OCV.
+     - Sign-off and flat timing with the derates: setup +49.97 ps, hold
+       +15.0 ps at worst between the clocks
+   * - L7
+     - W1's lead and the OCV on the write-back crossing are hidden by the
+       partition's 0 ps minimum input delay, so they show only in flat
+       timing at FF.
+     - low
+     - No change in this release. The margin is stated as thin.
+     - Flat timing check: hold +1.25 ps at FF on ``wb4_valid`` into W1
+   * - L8
+     - The plan's sizes and band arithmetic still used the estimate of
+       94,000 cells and an 85 um partition.
+     - low
+     - The plan gives the measured 57,075 synthesized and 79,949 placed
+       cells and the band on the 76.788 um core. The size check is one-sided
+       (at most 1.5 times the plan).
+     - Sign-off ``size`` check
+   * - L9
+     - The tap offset's stated reason (arms kept off the bank channel) does
+       not hold on the narrower top.
+     - low
+     - No change in this release: the 5 um offset lengthens every arm
+       alike. The plan says the reason applied to the previous outline.
+     - Flat timing check: tap spread
+   * - L10
+     - The scan wire from the left edge to the right partitions runs about
+       210 um, not up to 150 um.
+     - low
+     - The plan gives the real span and the shift-mode slack.
+     - Sign-off in ``shift``: setup +5,033 ps at SS
+   * - L11
+     - With 7-bit checkpoint pointers, all 128 in use and none in use look
+       the same.
+     - low
+     - No change: head and tail carry a wrap bit and an in-use count, which
+       an assertion holds equal to head minus tail and at most 128. The plan
+       now says so. Whether a bench run fills all 128 was not checked.
+     - The assertion in every bench run
+
 Models
 ------
 

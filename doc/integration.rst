@@ -2,63 +2,303 @@ milo-prf integration notes
 ==========================
 
 milo-prf is the integer rename unit and 8-read, 6-write physical register
-file of the server core, one instance per core. It is delivered as the
-hardened block ``milo_prf`` in ASAP7, with its four ``prf_part``
-partitions and 50 SRAM macros inside, timed for 900 MHz at SS, 0.63 V and
-100 C. The planned outline is 182 x 333 um. It is fixed at RTL freeze, and
-doc/plan.rst derives it. The block uses M1 to M7, so your routing over it
-must stay on M8 and above. The port behaviour is specified in
-doc/interface.rst.
+file of the server core, one instance per core. You receive it as the
+hardened block ``milo_prf`` in ASAP7, timed for 900 MHz at SS (0.63 V,
+100 C), with four hardened ``prf_part`` partitions and 50 SRAM macros
+inside. What the block does at its ports is specified in "milo-prf interface
+specification", and "milo-prf plan" derives the floorplan, clocks, power
+grid and budgets that these notes summarize.
 
-Hand-off
---------
+Every figure below comes from the final build, which has the layouts of
+commit 2068773 and the sign-off runs, project checks and hand-off views of
+commit 18db62b. Each figure names its run, which is the whole sign-off run
+of a level, the flat timing check over both levels (``make flat-timing``),
+the design targets check, the scan shift check, ``make ir-feed``, ``make
+ir-pin-model`` or ``make handoff``.
 
-The project's Makefile is to build these views from a clean checkout. Items
-marked planned are not built yet.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/milo_prf/`` and ``build/handoff/prf_part/``, and ``make
+signoff`` runs it last, after the sign-off runs and the project's checks.
+It reads the current build (each level's routed database, DEF, netlist and
+GDS, each level's sign-off extraction, and the partition's own abstract and
+timing views) and never makes those files again, so you run the layout and
+sign-off first. The checksums of a level's views (``LEVEL.sha256``) are
+written only when every check of that level has passed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Status
+     - Files
+     - Made from
    * - GDS
-     - ``milo_prf`` with the partitions and macros merged
-     - planned
+     - ``milo_prf.gds``, ``prf_part.gds``
+     - Copies of each level's final GDS. The top holds the four partitions
+       with their layout. The SRAMs are empty cells, since the kit has no
+       layout for them.
    * - LEF
-     - Abstract of ``milo_prf``, with its signal pins, obstructions and the
-       supply pins on M7
-     - planned
+     - ``milo_prf.lef``, ``prf_part.lef``
+     - The top's abstract is written from its routed database. It has the
+       1,502 signal pins, ``VDD`` and ``VSS`` as 31 M7 straps each, and
+       obstructions over the whole block on M1 to M7 and the Vt layers. The
+       partition's abstract is its own, with its supply pins stated as in
+       section `Power`_.
    * - Liberty
-     - One timing model per corner (SS, TT, FF)
-     - planned
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - One model per corner (SS, TT, FF). The top's are written one corner
+       a session from the routed database, that corner's sign-off
+       extraction, the partitions' models and the functional constraints
+       without ``set_driving_cell``. The partition's are copies of its own
+       views, written from its own extraction. Each model opens with a note
+       on its estimates.
    * - Netlist
-     - Final netlist of each level
-     - planned
+     - ``milo_prf.v``, ``prf_part.v``
+     - Copies of each level's final netlist.
    * - SPEF
-     - Extracted parasitics of each level
-     - planned
+     - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - Copies of the sign-off extraction. The three files of a level are
+       identical, because the kit has one set of extraction rules.
    * - SDC
-     - ``func`` and ``shift`` (constraints/milo_prf.func.sdc and
-       constraints/milo_prf.shift.sdc)
-     - written
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Copies of the constraints. For ``prf_part`` these are its budgets
+       inside the top (section `Timing budgets`_). Both levels count port
+       delays from the mean register arrival with ``at_mean_arrival``,
+       which they source from the sign-off command's ``/opt/signoff/sdc.tcl``,
+       so you need that file or your own reference point.
    * - H-tree script
-     - The script that places and routes the top-level clock tree
-     - planned
-   * - Budgets
-     - Top-level port budgets (below) and the partition budgets in
-       doc/plan.rst
-     - written
+     - flow/htree.py and the ``[clock]`` tables of the top's settings, in
+       the repository
+     - Not copied into ``build/handoff``. Section `H-tree script`_ says how
+       you run it.
 
-The macros have typical-only Liberty views, so the timing figures of the
-views that pass through a macro are estimates. Each Liberty view will be
-written in a session with one corner loaded and with no driving cell on the
-clock port, so your clock driver adds its delay to the view.
+Read each model with the 5% cell and net derates of the functional
+constraints in force. The models' setup and hold checks on inputs already
+hold the derates, but their clock-to-output arcs do not.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs the checks below and fails if any of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Method
+     - Result
+   * - Signal pins
+     - The router reads the abstract as a macro and, in a second session,
+       the routed DEF. Each lists every pin's direction, use, layer and box,
+       and the two lists are compared with ``diff``.
+     - Equal for the 1,502 signal pins of ``milo_prf`` and the 591 of
+       ``prf_part``.
+   * - Supply pins
+     - Each supply pin of the abstract must lie on the routed DEF's supply
+       metal of its net and layer.
+     - All 62 of ``milo_prf`` and all 3,220 of ``prf_part``.
+   * - Model timing
+     - For each level and corner the router times the routed database on
+       the parasitics that the model was written from, then a wrapper with
+       the level's ports around one instance of the model. Both sessions
+       read the functional constraints without ``set_driving_cell`` and
+       write the worst setup and hold slack through every port. A port that
+       differs by more than 2 ps, or that is timed on one side only, fails
+       unless its cause is stated.
+     - Within 2 ps but for four inputs of ``milo_prf`` (below).
+   * - Models read
+     - The router's timer reads the three models of each level.
+     - Read with no error.
+
+The wrapper has no registers, so both timing sessions count the port
+budgets from the clock edge instead of from the mean register arrival. Their
+slacks are therefore not sign-off figures, and only their differences count.
+The table gives the model's slack less the routed slack, in ps, so a
+positive value means that the model is optimistic.
+
+.. list-table:: Model against routed port slack (ps)
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Ports
+     - SS
+     - TT
+     - FF
+   * - ``milo_prf``
+     - Input setup
+     - 717
+     - -0.2 to +16.8
+     - -0.1 to +10.6
+     - -0.1 to +7.1
+   * - ``milo_prf``
+     - Input hold
+     - 717
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+   * - ``milo_prf``
+     - Clock to output, setup
+     - 734
+     - -0.8 to -0.1
+     - -0.8 to 0.0
+     - -0.5 to -0.1
+   * - ``milo_prf``
+     - Clock to output, hold
+     - 734
+     - -0.5 to 0.0
+     - -0.5 to 0.0
+     - -0.3 to 0.0
+   * - ``prf_part``
+     - Input setup
+     - 455
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+   * - ``prf_part``
+     - Input hold
+     - 455
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+   * - ``prf_part``
+     - Clock to output, setup
+     - 134
+     - -0.7 to +0.7
+     - -0.3 to +0.7
+     - -0.4 to +0.3
+   * - ``prf_part``
+     - Clock to output, hold
+     - 134
+     - -0.8 to +0.2
+     - -0.7 to +0.1
+     - -0.4 to +0.1
+
+The top's model is optimistic on the setup of ``rt_ckpt[0]``,
+``rt_ckpt[1]``, ``rt_ckpt[2]`` and ``rn_in_dst_valid[1]``, by 10.3 to
+16.8 ps at SS and up to 10.6 ps at TT and 7.1 ps at FF. Their routed path
+passes a full adder from its carry output to its sum output, an arc inside
+the cell that the model leaves out. The check names these ports with that
+cause. Take 17 ps off the model's setup slack on them at SS.
+
+The partition's models were written from its own extraction, which differs
+from the sign-off extraction. Against the partition timed on the sign-off
+extraction, the same comparison gives the differences below. They are
+stated and not checked.
+
+.. list-table:: Partition model against sign-off extraction (ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - -13.4 to +2.9
+     - -8.6 to +1.5
+     - -5.8 to +0.8
+   * - Input hold
+     - -2.4 to +7.0
+     - -1.5 to +5.8
+     - -0.8 to +4.0
+   * - Clock to output, setup
+     - -11.5 to -0.5
+     - -6.6 to +0.2
+     - -4.1 to +0.4
+   * - Clock to output, hold
+     - +0.1 to +8.3
+     - -0.4 to +5.6
+     - -0.5 to +3.7
+
+A hold check read from the partition's model can thus be up to 7.0 ps
+better on an input (``wb0_data[42]`` at SS) and 8.3 ps better on an output
+(``rd0_data[10]``) than on the sign-off extraction.
+
+``make handoff-cases`` shows each check failing on a bad input. An abstract
+with ``axi_clk`` moved by 1 um differs from the DEF. A partition supply pin
+moved 1 um off its strap fails the supply check. The FF model against the
+SS routed timing differs by up to 413 ps. The timer stops on a model cut
+short. The port tracing behind the models' notes, given the input port
+buffer in place of the SRAMs, finds 552 input ports.
+
+Outline and pins
+----------------
+
+The block is 167.94 x 341.82 um (57,405 um2). The partitions sit two by
+two, ``u_part0`` top left, ``u_part1`` top right, ``u_part2`` bottom left
+and ``u_part3`` bottom right. The lower two are mirrored (MX), so that every
+partition faces the spine across the middle (y = 131.49 to 210.33 um) with
+its inner edge. "milo-prf plan" (section Floorplan) gives the places.
+
+The partitions route M1 to M5. The top routes signals on M2 to M7, over the
+partitions on M6 and M7 only, and its clock H-tree runs on M6 and M7. The
+abstract obstructs M1 to M7 over the whole block, so M8 and above are free
+for your routing and your supply grid.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and place (um)
+     - Layers
+     - Pins
+   * - Debug port
+     - ``s_axi_*``
+     - left, y = 147.32 to 157.50
+     - M4, M6
+     - 107
+   * - Reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in[30:0]``, ``scan_out[30:0]``
+     - left, y = 157.58 to 163.64
+     - M4, M6
+     - 64
+   * - Restore
+     - ``rs_*``
+     - left, y = 163.73 to 164.51
+     - M4, M6
+     - 9
+   * - Retire
+     - ``rt_*``
+     - left, y = 164.60 to 172.94
+     - M4, M6
+     - 88
+   * - Rename
+     - ``rn_out_*``, ``rn_in_*``
+     - left, y = 173.05 to 194.45
+     - M4, M6
+     - 224
+   * - Write-back
+     - ``wb0_*`` to ``wb5_*``
+     - right, y = 150.20 to 191.57
+     - M4, M6
+     - 432
+   * - Read ports 0 and 1, 2 and 3
+     - ``rdN_en``, ``rdN_addr``, ``rdN_data``
+     - top, x = 17.48 to 22.62 (0), 55.88 to 60.99 (1), 106.91 to 112.04
+       (2), 145.31 to 150.42 (3)
+     - M3, M5
+     - 288
+   * - Read ports 4 and 5, 6 and 7
+     - as above
+     - bottom, at the x of ports 0 to 3
+     - M3, M5
+     - 288
+   * - Clocks
+     - ``clk``, ``axi_clk``
+     - bottom, x = 83.984 and 84.112
+     - M7
+     - 2
+
+The pins alternate between their two layers at 0.096 um on the left and
+right edges. The read-port pins stand over the pins of the partition that
+serves them (partition P serves ports 2P and 2P+1) at 0.072 um. The
+abstract has 1,504 pins, the 1,502 signal pins and the two supplies.
 
 Clocks
 ------
-
-Both clocks enter at the bottom centre of the block.
 
 .. list-table::
    :header-rows: 1
@@ -68,161 +308,390 @@ Both clocks enter at the bottom centre of the block.
      - Relation
    * - ``clk``
      - 1.111 ns
-     - Core clock. All ports except the debug port are timed on it.
+     - Core clock. Every port but the debug port is timed on it.
    * - ``axi_clk``
      - 2.222 ns
-     - Divided from ``clk`` outside the block. It is synchronous, and its
-       rising edges are aligned with every second rising edge of ``clk``.
+     - Divided from ``clk`` outside the block and synchronous. Its rising
+       edges coincide with every second rising edge of ``clk``.
+   * - both, ``shift``
+     - 10 ns
+     - Aligned edges.
 
-The block samples ``clk``-domain state into the debug read data on an
-``axi_clk`` edge as a timed path of one ``clk`` period, with no
-synchronizer. The constraints define both clocks at their pins with aligned
-edges, so your clock tree must hold the skew between the two pins. Inside
-the block the ``axi_clk`` tree is balanced to the mean ``clk`` arrival at
-the left end of the spine within 30 ps.
+Both clock pins are at the bottom centre, 0.128 um apart. The constraints
+define each clock at its pin from time 0, so the edges must be aligned at
+the pins. The block samples ``clk``-domain state into the debug read data
+at an ``axi_clk`` edge as a timed path of one ``clk`` period, with no
+synchronizer, so any skew that your tree leaves between the two pins adds
+to that path. The constraints put a BUFx4_ASAP7_75t_R on every input, the
+clock pins included, so the driver of each clock pin must be at least that
+strong and its slew no slower. The Liberty models were written without
+that driving cell, so your driver's delay adds to the models' clock arcs.
 
-The insertion delay from either clock pin to any flop or macro clock pin is
-at most 595 ps at SS. Neighbouring blocks of the core balance to the same
-insertion delay, so the chip-level tree can deliver the clock to every
-block with one latency, and paths between blocks see only the skew inside
-each block. Within the block the skew is at most 100 ps, and the registers
-on port paths lie within 50 ps of the mean arrival at SS and FF.
+The figures below come from the flat timing check, which times both levels'
+netlists on their sign-off extraction with the clocks propagated. They count
+from the ``clk`` pin, driven as the constraints assume, to every flop and
+macro clock pin (13,132 sinks), with the derates off. The derated
+spread (late arrival against early) is given beside the skew.
 
-Resets
-------
+.. list-table:: ``clk`` over both levels
+   :header-rows: 1
 
-``rst_n`` (``clk`` domain) and ``s_axi_aresetn`` (``axi_clk`` domain) are
-both active low and synchronous. The block has no reset synchronizer, so you
-must drive each reset from a register clocked by its clock, within the port
-budgets below. Either reset can be asserted alone. While ``rst_n`` is low
-the debug port keeps running and answers reads of the core state with
-SLVERR, and while ``s_axi_aresetn`` is low the core and the register file
-keep running. No port accepts a transfer while the logic behind it is in
-reset. doc/interface.rst gives each reset cycle.
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay
+     - 374.4 to 433.0 ps
+     - 219.6 to 270.9 ps
+     - at most 595 ps
+   * - Mean insertion delay
+     - 417.6 ps
+     - 245.7 ps
+     -
+   * - Skew
+     - 58.7 ps
+     - 51.3 ps
+     - at most 100 ps
+   * - Derated spread
+     - 120.2 ps
+     - 84.6 ps
+     -
+   * - Tap arrivals (four partitions and the spine)
+     - 168.1 to 172.0 ps, spread 3.9 ps
+     - 106.6 to 110.1 ps, spread 3.5 ps
+     - spread within 15 ps
+   * - Partition tap to its latest sink
+     - 261.0 ps
+     - 141.1 ps
+     - at most 300 ps
+   * - Spine tap to its latest sink
+     - 261.7 ps
+     - 164.3 ps
+     - at most 300 ps
+   * - Top port registers from the top's mean
+     - within 11.4 ps
+     - within 13.4 ps
+     - within 50 ps
+
+Neighbouring blocks of the core balance to the same insertion delay, so the
+chip-level tree can deliver the clock to every block with one latency, and
+paths between blocks see only the skew inside each block. Balance yours to
+the mean above, 417.6 ps at SS and 245.7 ps at FF, from which the port
+budgets count. The mean is weighted from the check's means of the four
+partitions and the top.
+
+Inside the block ``axi_clk`` follows ``clk``'s path to the spine cell for
+cell. Its port buffer, trunk, root, arm and tap are the same cells and wires
+as those of ``clk``'s spine branch, one row above each. Below its tap it
+has its own tree, as many delay buffers as ``clk``'s spine branch, and nine
+BUFx12f_ASAP7_75t_SL buffers, which the clock-tree stage added until the
+``axi_clk`` registers no longer led the ``clk`` registers at the left end
+of the spine by more than half a buffer at SS. On the router's extraction
+of the final top the ``axi_clk`` registers arrive 3.7 ps after those
+``clk`` registers at SS and 8.7 ps after at FF. In the whole sign-off run of
+``milo_prf`` their mean arrival is 424.4 ps at SS, against a mean ``clk``
+arrival of 418.9 ps.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um
-wide at 5.4 um pitch. The block's sign-off analysis feeds each supply along
-those straps. Fed instead only where they cross a chip-level M8 grid with a
-strap of each supply every 20 um, the top-level drop stays at most 0.644%
-wherever that grid lies (four positions, 5 um apart, run record "Top supply
-grid, partition M4 fault and balanced clock trees"). Your M8 grid must be at
-least that dense over the block and connect to each M7 strap at each
-crossing. The block uses 3% of the supply (18.9 mV at 0.63 V), 1.5% inside
-each partition (1.170% measured) and 1.5% in the top-level grid (0.486%).
-The drop in the chip grid above M8 is not part of it. The analysis
-takes 1.5 mW for each of the 48 fakeregfile_128x64 and 3 mW for each of the
-two fakeram7_64x256 (estimates).
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 31 of each
+net, 0.544 um wide at 5.4 um pitch, each running the block's full height
+(y = 0.531 to 341.289 um). The first ``VSS`` strap is centred at
+x = 1.632 um and the first ``VDD`` strap at x = 2.272 um. Your grid must
+connect to every strap.
 
-Port budgets
-------------
+The block may use 3% of the supply (18.9 mV at 0.63 V), split between the
+levels since their drops add. The drop in the chip's grid above M8 is not
+part of it. The analyses take 1.5 mW for each of the 48 fakeregfile_128x64
+and 3 mW for each of the two fakeram7_64x256, so their figures are
+estimates.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Inside each ``prf_part``
+     - 1.5%
+     - 0.310%
+     - 0.304%
+     - whole sign-off run of ``prf_part``
+   * - ``milo_prf`` grid
+     - 1.5%
+     - 0.429%
+     - 0.489%
+     - whole sign-off run of ``milo_prf``
+   * - Block, worst rails added
+     - 3%
+     - 0.799%
+     -
+     - design targets check
+
+The sign-off analysis feeds each supply along the whole of the block's M7
+straps. ``make ir-feed`` feeds them instead only where they cross a chip
+M8 grid with one line of each net every 20 um (``VSS`` 10 um above
+``VDD``), at four positions of that grid 5 um apart. The top's drop stays
+at most 0.613% (``VSS``, the worst position), within its 1.5%. Your M8 grid
+must be at least that dense over the block and connect to each M7 strap at
+each crossing.
+
+The top's analysis draws each partition's current (87.9 mW a partition, from
+the partition's own sign-off run) at its supply pins. The partition's
+abstract states a pin on each M5 supply strap under each top M6 strap of its
+net that crosses it, 0.12 by 0.544 um, which gives 1,380 ``VDD`` and 1,840
+``VSS`` pins a partition. With this model the top's drop is the 0.429% and 0.489% above.
+With the router's own abstract, which states one pin a strap, the analysis
+draws the whole current at the partition's middle row, and ``make
+ir-pin-model`` gives 1.040% on ``VDD`` and 2.112% on ``VSS`` on the same
+layout, worst at ``u_part1``'s middle row. The accepted rule is that every
+partition supply pin lies under a via stack of a top M6 strap of its net.
+The top's grid and the partition's abstract take the straps from the same
+setting, and the hand-off checks that each pin lies on its routed strap. If
+you place the partition under another grid, its abstract must be written
+again for that grid's M6 straps.
+
+Timing budgets
+--------------
 
 The budgets hold in ``func`` and count from the mean clock arrival at the
 block's registers. Minimum input and output delays are 0 ps. The block
 assumes a BUFx4_ASAP7_75t_R driving each input and 4 fF on each output.
 
-.. list-table::
+.. list-table:: Port budgets of ``milo_prf``
    :header-rows: 1
 
    * - Ports
-     - Edge
      - Clock
      - Input delay
      - Output delay
    * - ``rn_in_valid``, ``rn_in_slot_valid``, ``rn_in_src1``,
        ``rn_in_src2``, ``rn_in_dst``, ``rn_in_dst_valid``,
        ``rn_in_branch``, ``rn_out_ready``
-     - left, within the spine
      - ``clk``
      - 445 ps
      -
    * - ``rn_in_ready``, ``rn_out_valid`` and the other ``rn_out`` fields
-     - left, within the spine
      - ``clk``
      -
      - 500 ps
    * - ``rt_*``, ``rs_*``
-     - left, within the spine
      - ``clk``
      - 555 ps
      -
    * - ``rdN_en``, ``rdN_addr``
-     - top (n = 0 to 3) or bottom (n = 4 to 7), over the partition that
-       serves the port
      - ``clk``
      - 500 ps
      -
    * - ``rdN_data``
-     - as ``rdN_addr``
      - ``clk``
      -
      - 555 ps
    * - ``wbN_valid``, ``wbN_tag``, ``wbN_data``
-     - right, within the spine
      - ``clk``
      - 610 ps
      -
    * - ``s_axi_*`` inputs, ``s_axi_aresetn``
-     - left, within the spine
      - ``axi_clk``
      - 890 ps of 2,222
      -
    * - ``s_axi_*`` outputs
-     - left, within the spine
      - ``axi_clk``
      -
      - 890 ps of 2,222
    * - ``rst_n``, ``scan_en``, ``scan_in``
-     - left, within the spine
      - ``clk``
      - 555 ps
      -
    * - ``scan_out``
-     - left, within the spine
      - ``clk``
      -
      - 555 ps
-   * - ``clk``, ``axi_clk``
-     - bottom centre
-     -
-     -
-     -
 
-In ``shift`` each port has 4.0 ns of its 10 ns period outside the block.
+In ``shift`` every port has 4.0 ns of its 10 ns period outside the block.
+
+Each partition budget is the top-level budget at the top's pin, or the
+launching register at the top, plus what the top adds up to the partition
+pin at SS, which is its port buffer, wire of 0.17 fF and 32 ohm per um, and
+the mismatch between the H-tree's taps. "milo-prf plan" (section Partition port
+budgets) derives each figure, and the partition's constraints state them.
+The partition assumes a BUFx4_ASAP7_75t_R on each input and 8 fF on each
+output.
+
+.. list-table:: Port budgets of ``prf_part``
+   :header-rows: 1
+
+   * - Ports
+     - Source at the top
+     - Input delay
+     - Output delay
+   * - ``rdN_en``, ``rdN_addr``
+     - 500 ps at the top's pin, a port buffer, up to 40 um of wire and 15 ps
+       of tap mismatch
+     - 560 ps
+     -
+   * - ``rdN_data``
+     - 555 ps at the top's pin, with the same additions
+     -
+     - 610 ps
+   * - ``wbN_valid``, ``wbN_tag``, ``wbN_data``
+     - W1 at the east end of the spine and about 230 um of buffered wire
+     - 650 ps
+     -
+   * - ``rst_n``
+     - the top's reset register at the depth of W1
+     - 650 ps
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 555 ps at the top's pin and up to 150 um of buffered wire
+     - 700 ps
+     - 700 ps
+   * - every port, ``shift``
+     - 4.0 ns at the top's pin and up to 150 um of buffered wire
+     - 4.5 ns
+     - 4.5 ns
+
+H-tree script
+-------------
+
+flow/htree.py writes the top's clock H-tree from the floorplan. It reads
+the floorplan's JSON (the partitions' places and orientations, the clock
+pins and the spine's edges), the design facts (the partition's clock pin),
+the ``[clock]`` and ``[clock.follower]`` tables of the top's settings (the
+cells, the tap offset, the layers, the wide-wire rule and the names) and the
+kit's cell LEFs. It writes the router's commands
+(``build/milo_prf/htree.tcl`` and ``htree_names.tcl``), which the top's
+clock-tree stage sources, and the tree's geometry (``htree.json``). "milo-prf
+plan" (section Clocks) gives the geometry of the final top.
+
+For another outline you change the top's floorplan settings and rebuild the
+floorplan. The script then runs again from the new floorplan (``make
+build/milo_prf/htree.tcl``, which the clock-tree stage also makes) and
+prints the root, each tap and the length of each arm. It stops when a clock
+port is not on the bottom edge, when it does not find four partitions
+placed R0 or MX, when a partition's clock pin does not lie on the spine's
+edge, or when the taps do not stand in two columns. The clock-tree stage
+then balances the spine's branch and ``axi_clk`` as in section `Clocks`_,
+so you check the flat timing check's clock figures against the limits
+again.
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``s_axi_aresetn`` (``axi_clk`` domain) are
+both active low and synchronous. The block has no reset synchronizer, so you
+must drive each reset from a register clocked by its own clock, within the
+port budgets above. Either reset can be asserted alone. While ``rst_n`` is
+low the debug port keeps running and answers reads of the core state with
+SLVERR, and while ``s_axi_aresetn`` is low the core and the register file
+keep running. No port accepts a transfer while the logic behind it is in
+reset. Inside the block the partitions take ``rst_n`` from a top-level
+register at the depth of W1. "milo-prf interface specification" (section
+Reset) gives each reset cycle.
 
 Scan
 ----
 
-.. list-table::
+Scan is full, and every clock gate takes ``scan_en`` on its test enable, so
+every gated clock runs while shifting. In ``shift`` you hold ``scan_en``
+high and run both clocks at 10 ns with aligned edges. In ``func``
+``scan_en`` must be low.
+
+.. list-table:: Scan chains
    :header-rows: 1
 
-   * - Port
-     - Use
-   * - ``scan_en``
-     - Low in functional operation, high to shift.
-   * - ``scan_in[30:0]``, ``scan_out[30:0]``
-     - Chains 0 to 23 belong to the partitions (chain 6P + k is chain k of
-       ``u_partP``), 24 to 29 to the top's ``clk`` logic and 30 to its
-       ``axi_clk`` logic.
+   * - Chains
+     - Flops
+     - Clock
+     - Owner
+   * - 0 to 23
+     - 431 each
+     - ``clk``
+     - partitions, chain 6P + k is chain k of ``u_partP``
+   * - 24 to 28
+     - 449 each
+     - ``clk``
+     - the top's spine
+   * - 29
+     - 445
+     - ``clk``
+     - the top's spine
+   * - 30
+     - 55
+     - ``axi_clk``
+     - the debug port
 
-.. list-table::
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the 31 chains hold
+13,089 flops. The scan flops (SDFHx1) have only an inverting output, and
+every chain has an odd number of flops, so ``scan_out`` gives the
+complement of the bits shifted in. The scan shift check simulated both final
+netlists in ``shift`` and shifted 64 bits through every chain with no
+error. The whole sign-off runs and the flat timing check time ``shift`` at
+SS and FF with every slack met.
+
+Estimates and what was not run
+------------------------------
+
+The SRAMs have typical Liberty views only. Every path into or out of one is
+timed on a typical view at all three corners, with a 10% derate, and is an
+estimate. No port of either level reaches an SRAM except through a
+register, so no input or output arc of the models is an estimate. A model's
+``minimum_period`` for ``clk`` is the period less the worst internal setup
+slack, and it is an estimate where an SRAM path sets it.
+
+.. list-table:: ``clk`` minimum period of the models
    :header-rows: 1
 
-   * - Mode
-     - ``scan_en``
-     - Clocks
-   * - ``func``
-     - 0
-     - ``clk`` at 1.111 ns, ``axi_clk`` at 2.222 ns
-   * - ``shift``
-     - 1
-     - both at 10 ns (100 MHz), with aligned edges
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``milo_prf``
+     - 1,051.4 ps, a register path (SRAM paths 5.1 ps more slack)
+     - 750.1 ps, from a restore register to ``u_ckpt_even`` (estimate)
+     - 617.2 ps, from ``u_ckpt_even``'s read data (estimate)
+   * - ``prf_part``
+     - 1,028.0 ps, a register path (SRAM paths 386.2 ps more slack)
+     - 691.9 ps, a register path (242.2 ps more)
+     - 511.9 ps, a register path (117.4 ps more)
 
-The scan flops (SDFHx1) have only an inverting output, so each flop of a
-chain inverts the data. The clock gates take ``scan_en`` on their test
-enable, so every gated clock runs while shifting. Each chain holds the flops
-of one clock domain. The planned chain lengths are about 430 flops in the
-partitions and about 420 in the top's ``clk`` chains. The lengths and order
-of the stitched chains come from the layout flow (planned).
+These figures rest on an abstract and are estimates as well:
+
+- The top's sign-off timing (setup +11.8 ps at SS, hold +12.8 ps at FF)
+  times the partitions on their models. The flat timing check over both
+  levels' netlists and extractions gives setup +6.53 ps at SS and hold
+  +1.25 ps at FF in ``func``, and ``shift`` met.
+- The top's IR drop rests on the partition's abstract pin model (section
+  `Power`_) and on the partition's power from its own run.
+- The top's LVS traces the partitions and the checkpoint SRAMs only to
+  their abstract pins. The kit has no LVS deck, so both levels' LVS traces
+  the GDS's metal and vias to the cells' pins and extracts no device.
+
+The sign-off DRC runs the flow's deck on a draw of the die's windows in each
+run, weighted towards the windows that hold cells. In the whole runs it
+checked 36 of the partition's 104 windows and 119 of the top's 595, and both
+passed. Further draws of the partition's windows on the same layout, all
+passing, cover 94 of its 104 windows together; the top's other
+windows had no DRC of the top's own (run record "DRC coverage of both
+levels"). Markers in rules that stock blocks break too (13,804 in
+nine rules in the partition, 117,720 in 13 rules in the top) are not
+judged. The kit has no antenna rules, and the abstracts carry no antenna
+values.
+
+The whole sign-off runs of both levels, in a clean checkout of commit
+18db62b with an empty build folder, gave SIGNOFF PASS: ``prf_part`` with 29
+checks passed and ``milo_prf`` with 30, and that build was the same byte for
+byte as the one behind these figures.
+
+Not run:
+
+- No sign-off run was made on the hand-off views themselves.
+- No model is written for ``shift``, so the models time ``func`` only, with
+  ``scan_en`` low.
+- The netlists, SPEF and SDC of the hand-off are byte copies. They are read
+  by the model timing sessions and by nothing else in ``make handoff``, and
+  the shift constraints are not read there at all.
+- The obstructions of the abstracts are not compared with anything.

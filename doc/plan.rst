@@ -6,8 +6,11 @@ server core. Each cycle it renames four operations from decode against a map
 of 32 architectural registers, performs eight reads and takes six 64-bit
 write-back results. It is built in ASAP7 for 900 MHz (1.111 ns) at the slow
 corner (SS, 0.63 V, 100 C) as one top level and four identical hardened
-partitions, with 50 SRAM macros and about 94,000 cells. What you can see at
-the ports and in the debug registers is specified in doc/interface.rst.
+partitions, with 50 SRAM macros. The requirements estimate about 94,000
+cells. The final layouts have 57,075 synthesized and 79,949 placed cells over
+both levels, counting each of the four partitions. What you can see at
+the ports and in the debug registers is specified in "milo-prf interface
+specification".
 
 The design
 ----------
@@ -145,6 +148,13 @@ the tail moves on with retires while the branch is in flight. R1 registers
 the checkpoint data and R2 writes it into the SRAMs. The oldest checkpoint
 in use is the checkpoint tail.
 
+The checkpoint head and tail carry a wrap bit above the 7-bit identifier
+(``CKPT_BITS + 1`` bits), and an in-use count goes with them. An assertion
+in the RTL holds the count equal to head minus tail and at most 128. With
+all 128 checkpoints in use the identifiers of head and tail are equal, as
+they are with none in use, and the wrap bits and the count tell the two
+cases apart.
+
 Retire
 ~~~~~~
 
@@ -184,8 +194,8 @@ The in-use test and the checkpoint-head move are made when the restore is
 accepted, in the cycle after the pin, and not when the SRAM data is applied.
 A restore that arrives one cycle after an older restore and names a branch
 that the older one squashed is then tested against the moved head, fails the
-test and has no effect. A rejected restore (void, in the terms of
-doc/interface.rst) cancels nothing. It discards no
+test and has no effect. A rejected restore (void, in the terms of the
+interface specification) cancels nothing. It discards no
 group, and it cancels neither a restore in progress nor a pending checkpoint
 write.
 
@@ -197,7 +207,7 @@ wrap bit to the committed head, which refills the list to
 An accepted restore or a flush discards the groups that have not yet left
 R2, cancels a pending checkpoint write and any restore still in progress,
 and holds ``rn_in_ready`` low until rename can use the new map. Of two
-requests the later wins. doc/interface.rst gives the transfers that are
+requests the later wins. The interface specification gives the transfers that are
 delivered or discarded in each cycle around a restore or flush.
 
 Write-back
@@ -288,7 +298,7 @@ Both resets are sampled. The reset travels with the data, so each pipeline
 stage takes its reset from a register at the same depth, and the partitions
 receive ``rst_n`` from the top at the depth of W1. During reset the RD clock
 gate is open so that a read returns zero. A reset of one domain leaves the
-other running. doc/interface.rst gives each reset cycle.
+other running. The interface specification gives each reset cycle.
 
 Floorplan
 ---------
@@ -306,10 +316,17 @@ read port's six macros face its own channel, which holds its RA, select and
 RD logic.
 
 The macros block M1 to M4, and M5 is vertical, so the two channels meet only
-through a band of about 25 um between the macros and the inner edge. W2, W3
-and the LVT are duplicated at the foot of each channel, so that only the 432
+through a band of 25 um between the macros and the inner edge. W2, W3 and
+the LVT are duplicated at the foot of each channel, so that only the 432
 write-back pin nets cross the band. The write-back pins sit at the middle of
 the inner edge, ordered by bit to match the macro pin order.
+
+The W2 registers of each copy are fenced in their half of the band, above a
+strip of rows 5.4 um high along the inner edge. That strip is outside the
+fences and holds the port and hold buffers of the write-back pins, between
+each pin and its W2 register, so that every write-back net crosses its
+channel mouth once. W3 and the LVT are left to the placer, because fenced in
+the band as well they overfilled the channel mouths.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -319,31 +336,43 @@ the inner edge, ordered by bit to match the macro pin order.
      - Result
    * - Macro area
      - 12 x 8.36 x 33.6 um
-     - 3,371 um2
-   * - Cell area (19,000 cells)
-     - estimate
-     - about 2,600 um2
+     - 3,370.8 um2
+   * - Cells and taps of the frozen design, routed on the earlier floorplan
+     - 1,785.7 + 64.2
+     - 1,849.9 um2
    * - Core at 54% utilization
-     - (3,371 + 2,600) / 0.54
-     - 11,057 um2
-   * - Height
-     - 3 x 33.6 (stack) + 25 (band) + about 4 (margin)
-     - about 130 um
-   * - Width
-     - 4 x 8.36 (columns, the middle two back to back) + 2 x 25.8
-       (channels, halos included)
-     - 85 um
-   * - Outline
-     - 85 x 130 um
-     - 11,050 um2, 54.0%
+     - (3,370.8 + 1,849.9) / 0.54
+     - 9,668 um2
+   * - Core height
+     - 3 x 33.6 (stack) + 25.02 (band, whole rows)
+     - 125.82 um
+   * - Largest die
+     - (9,668 / 125.82 + 2 x 0.432) by (125.82 + 2 x 0.54)
+     - 77.70 x 126.9 um, 9,860 um2
+   * - Core width
+     - whole sites (0.054 um) within that die
+     - 76.788 um
+   * - Channels
+     - (76.788 - 4 x 8.36) / 2
+     - 21.674 um
+   * - Die
+     - 77.652 x 126.9 um
+     - 9,854 um2
 
-Utilization counts cells, taps and macros over the core. This outline is a
-first estimate. The floorplan script sizes the partition from the
-synthesized netlist, with the core height set to the stack and the band in
-whole rows and the width set by the area at 54%, and the outline is fixed
-from it at RTL freeze. The band offers
-25 / 0.048 = 520 tracks on M4 and 25 / 0.036 = 694 on M2, 1,214 in all, for
-the 432 crossing nets (36%).
+Utilization is the area of the cells, taps and macros over the core area.
+The floorplan script takes the core height from the stack and the band in
+whole rows, the width from the largest die (``die_area`` in the partition's
+settings), and gives the channels what the macro columns leave. The run
+record "Partition outline at 54% utilization" derived this outline and the
+strip below the fences. The band offers 25 / 0.048 = 520 tracks on M4 and
+25 / 0.036 = 694 on M2, 1,214 in all, for the 432 crossing nets (36%).
+
+The outline goal of at most 9,860 um2 was set at RTL freeze from the frozen
+design's cells and taps as routed on the earlier floorplan. The final
+layout has other figures, because it was placed and routed again on the new
+outline. Its routed cells take 1,844.8 um2 and its taps 53.2 um2, so the
+partition stands at 54.5% utilization (54.0% without the taps), on a die of
+9,854 um2.
 
 Top
 ~~~
@@ -351,10 +380,11 @@ Top
 The partitions sit two by two with the spine across the middle. The top
 partitions are placed R0 and the bottom ones MX, so that each partition
 faces the spine with its inner edge. The vertical channels between the
-partitions are 12 um wide. Their rows would be about 8 um long after the
-macro halos, too short for well taps, so they hold no cells. A strip of
-top-level rows about 4 um high runs along the top and bottom edges for the
-read ports' buffers, since each top-level port needs a buffer.
+partitions are 11.772 um wide, since the partition origins lie on a 0.432 um
+grid. Their rows would be about 8 um long after the macro halos, too short
+for well taps, so they hold no cells. A strip of top-level rows 4.05 um high
+runs along the top and bottom edges for the read ports' buffers, since each
+top-level port needs a buffer.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -363,37 +393,76 @@ read ports' buffers, since each top-level port needs a buffer.
      - Arithmetic
      - Result
    * - Width
-     - 2 x 85 (partitions) + 12 (channel)
-     - 182 um
+     - 2 x 77.652 (partitions) + 11.772 (channel) + 2 x 0.432
+     - 167.94 um
+   * - Spine height
+     - 46.8 (checkpoint SRAMs) + 2 x 16 (rows and halo beside them), whole rows
+     - 78.84 um
    * - Height
-     - 2 x 130 (partitions) + 65 (spine) + 2 x 4 (strips)
-     - 333 um
+     - 2 x 126.9 (partitions) + 78.84 (spine) + 2 x 4.05 (strips) +
+       2 x 0.54
+     - 341.82 um
    * - Area
-     - 182 x 333
-     - 60,606 um2
+     - 167.94 x 341.82
+     - 57,405 um2
    * - Spine
-     - 182 x 65
-     - 11,830 um2
+     - 167.076 (core width) x 78.84
+     - 13,172 um2
    * - Checkpoint SRAMs
      - 2 x 33.25 x 46.8
      - 3,112 um2
    * - Spine rows left
-     - 11,830 - 3,112
-     - 8,718 um2
+     - 13,172 - 3,112
+     - 10,060 um2
 
-The spine holds, from left to right, the debug port and rename R0 and R2
-next to the left-edge pins, the rename core, the two checkpoint SRAMs, and
-W1 at the right end next to the write-back pins. The SRAMs face a shared
-channel (one MY, one R0), which holds the checkpoint write-data registers
-and the restore read path. The rename core reaches that channel over the
-first SRAM on M5 and M6. Rename and the debug port take about 1,850 um2 of
-cells (estimate). At 50% local density they need about 3,700 um2 of rows,
-which with the SRAMs and their halos fills about 7,200 um2, or 111 um of the
-spine's length. The remaining 70 um holds W1 and the write-back buffers. The
-clock root sits in rows near the spine centre.
+The spine runs from y = 131.49 to 210.33 um. From west to east it holds the
+pieces below. The first bank is mirrored (MY) and the second is R0, so that
+both face the channel between them, which holds the checkpoint write-data
+registers and the restore read path.
+
+.. list-table:: Spine from west to east
+   :header-rows: 1
+
+   * - Piece
+     - x (um)
+     - Width (um)
+   * - Debug port and rename, next to the left-edge pins
+     - 0.432 to 47.33
+     - 46.9
+   * - First checkpoint bank (``u_ckpt_even``, MY) with its halo
+     - 47.33 to 82.58
+     - 35.25
+   * - Clock root column
+     - 82.58 to 85.58
+     - 3.0
+   * - Checkpoint words and restore select
+     - 85.58 to 102.464
+     - 16.884
+   * - Second checkpoint bank (``u_ckpt_odd``, R0) with its halo
+     - 102.464 to 137.714
+     - 35.25
+   * - W1 and the write-back buffers
+     - 137.714 to 167.508
+     - 29.794
+
+The banks stand from y = 147.504 to 194.304 um. The two banks and their
+channel take more than the spine's east half, so the first bank ends west
+of the spine centre (x = 83.97 um), its halo 1.39 um short of it. The clock
+root stands in the column of rows 3 um wide at the west edge of the bank
+channel, which is 22 um wide between the banks. Above and below the first
+bank, 16 um of rows and halo carry the nets that cross the bank's column.
+These are the selected restore word, the write-back nets to the left
+partitions, the map bits to the checkpoint words and control. A count on
+the placed netlist gives about 1,560 net crossings, each write-back bit
+counted once per partition it reaches. With these rows the top routed with
+no router violation, and its global route left 3.8% of the die over what
+detailed routing can fill, the tightest area at 122%. W1 also uses the rows
+above and below the second bank. The speculative map and the two levels of
+logic in front of it stand in a strip against the first bank's halo. The run record "Top on the 54% partition" set the spine's
+height and the places of the banks and the root.
 
 The 432 write-back nets run along the spine from W1 to the partitions. On M6
-alone they take 432 of the spine's 65 / 0.064 = 1,015 tracks (43%).
+alone they take 432 of the spine's 78.84 / 0.064 = 1,231 tracks (35%).
 
 The top routes M2 to M7, and over the partitions it uses only M6 and M7.
 Partitions route M1 to M5 with pins on M3 and M5.
@@ -401,10 +470,11 @@ Partitions route M1 to M5 with pins on M3 and M5.
 Pins
 ~~~~
 
-The counts come from the port lists of ``milo_prf`` and ``prf_part``. At
-the top the capacity assumes one pin on every second track of the layers
-named. The partition pins alternate between M5 and M3 at a step of
-0.072 um, which gives 85 / 0.072 = 1,180 places along an edge.
+The counts come from the port lists of ``milo_prf`` and ``prf_part``. Pins
+alternate between two layers at a fixed step along an edge: M4 and M6 at
+0.096 um on the top's left and right edges, M5 and M3 at 0.072 um on the
+partition edges, and the top's read-port pins over the partition's own. The
+capacity is the edge's length over the step.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -413,93 +483,141 @@ named. The partition pins alternate between M5 and M3 at a step of
      - Ports
      - Pins
      - Length
-     - Layers (pitch)
+     - Layers (step)
      - Capacity
      - Use
    * - Top, left, within the spine
      - rename (224), retire (88), restore (9), debug (107 with
-       ``s_axi_aresetn``), ``rst_n``, scan (47)
-     - 476
-     - 65 um
-     - M4 (48 nm), M6 (64 nm)
-     - 677 + 507
-     - 40%
+       ``s_axi_aresetn``), ``rst_n``, scan (63)
+     - 492
+     - 78.84 um
+     - M4 and M6 (0.096 um)
+     - 821
+     - 60%
    * - Top, right, within the spine
      - write-back (6 x 72)
      - 432
-     - 65 um
-     - M4, M6
-     - 677 + 507
-     - 36%
+     - 78.84 um
+     - M4 and M6 (0.096 um)
+     - 821
+     - 53%
    * - Top, top edge, over each upper partition
      - two read ports (2 x 72)
      - 144
-     - 85 um
-     - M5 (48 nm), M7 (64 nm)
-     - 885 + 664
-     - 9%
+     - 77.652 um
+     - M5 and M3 (0.072 um)
+     - 1,078
+     - 13%
    * - Top, bottom edge, over each lower partition
      - two read ports
      - 144
-     - 85 um
-     - M5, M7
-     - 885 + 664
-     - 9%
+     - 77.652 um
+     - M5 and M3 (0.072 um)
+     - 1,078
+     - 13%
    * - Top, bottom centre
      - ``clk``, ``axi_clk``
      - 2
-     - 12 um
-     - M7
-     - 93
+     - 11.772 um
+     - M7 (0.128 um)
+     - 91
      - 2%
    * - Partition, outer edge
      - ``rd0``, ``rd1`` (2 x 72)
      - 144
-     - 85 um
-     - M5 and M3, 0.072 um step
-     - 1,180
-     - 12%
+     - 77.652 um
+     - M5 and M3 (0.072 um)
+     - 1,078
+     - 13%
    * - Partition, inner edge
-     - write-back (432), ``clk``, ``rst_n``, scan (9)
-     - 443
-     - 85 um
-     - M5 and M3, 0.072 um step
-     - 1,180
-     - 38%
+     - write-back (432), ``clk``, ``rst_n``, scan (13)
+     - 447
+     - 77.652 um
+     - M5 and M3 (0.072 um)
+     - 1,078
+     - 41%
 
-The top has 1,486 pins and a partition 587. The inner-edge pins of a
-partition take 443 x 0.072 = 32 um of the middle of the edge, and each read
-port's 72 pins take 5.2 um of the outer edge above its channel.
+The top has 1,502 signal pins and a partition 591. The inner-edge pins of a
+partition take 447 x 0.072 = 32.2 um of the middle of the edge, and each
+read port's 72 pins take 5.1 um of the outer edge above its channel. On the
+top's left edge the 492 pins take 47.1 um of the spine's 78.84 um.
 
 Clocks
 ------
 
-The core clock enters at the bottom centre and runs unbuffered on M7 up the
-bottom vertical channel, about 165 um from the port buffer in the bottom
-strip to a root buffer at the spine centre. From the root an H-tree on M6
-(horizontal) and M7 (vertical), at double width and spacing, reaches a tap
-at the centre of each partition's inner edge: 48.5 um across and 32.5 um up
-or down, 81 um per branch. A fifth branch feeds the tree of the spine and is
-delayed to match the partition taps. All branches have the same buffer
-count and matched wire. Below each tap the tree builder makes a shallow
-tree.
+The core clock enters at the bottom centre (x = 83.984 um) on M7. A port
+buffer in the bottom strip drives a trunk that runs on M7 up the bottom
+vertical channel to the root buffer in the root column of the spine. From
+the root an H-tree on M6 (horizontal) and M7 (vertical), at double width and
+spacing, reaches a tap buffer beside each partition's clock pin, in the
+spine row that touches the partition's inner edge. Each tap buffer stands
+5 um further from the spine centre than its pin. The offset was chosen to
+keep the right-hand arms over the second bank and off the bank channel,
+whose own nets need its M7 tracks. That reason applied to the previous
+outline and no longer holds on the 54% top. The offset stays at 5 um on
+every tap, which lengthens every arm equally and keeps the four arms equal.
+A fifth tap, for the spine's tree, stands on the H's bar at its west end,
+so that its wire from the root is the bar's arm. Below the spine's tap the
+tree builder makes a shallow tree, and each partition has its own tree
+below its clock pin.
+
+The H-tree script (flow/htree.py) places these cells from the floorplan. On
+the final top it gave the geometry below.
+
+.. list-table:: H-tree of the final top
+   :header-rows: 1
+
+   * - Element
+     - Cell
+     - Place (um)
+     - Wire
+   * - ``clk`` port
+     -
+     - x = 83.984, y = 0
+     -
+   * - Port buffer
+     - BUFx16f_ASAP7_75t_R
+     - in the bottom strip above the port
+     - trunk of 170.37 um to the root
+   * - Root
+     - BUFx24_ASAP7_75t_R
+     - centred at x = 83.988, y = 170.91
+     -
+   * - Partition taps
+     - BUFx12f_ASAP7_75t_R
+     - pins at x = 39.276 and 128.7, y = 131.49 and 210.33, buffers
+       centred at x = 34.276 and 133.7
+     - 89.13 um from the root to each (49.71 across, 39.42 up or down)
+   * - Spine tap
+     - BUFx12f_ASAP7_75t_R
+     - on the bar, centred at x = 34.276, y = 170.91
+     - 49.71 um from the root
+   * - ``axi_clk`` port buffer, root and tap
+     - the same cells as ``clk``'s
+     - one row above each of ``clk``'s, port at x = 84.112
+     - trunk of 170.49 um, arm of 49.71 um
 
 The spine's registers are balanced to the partitions' registers, not to
 the middle of the partitions' trees. The port budgets count from the mean
 clock arrival over all the block's registers, four fifths of which are in
 the partitions, so a spine ahead of them loses its lead on every port path
-that ends in it; and skew over both levels is least with the spine's
+that ends in it. Skew over both levels is also least with the spine's
 arrivals inside the partitions' spread. The partition's hand-off therefore
-states the mean latency of its registers from its clock pin at SS. The top
-delays the spine's branch ahead of its tap until the tap is no earlier
-than the mean partition tap, then delays the spine's tree below the tap
-until its registers come within 10 ps of the partitions' mean register
-arrival.
+states the mean latency of its registers from its clock pin at SS
+(243.4 ps on the final partition). The clock-tree stage delays the spine's
+branch ahead of its tap until the tap is no earlier than the mean partition
+tap. It then delays the spine's tree below the tap, one BUFx12f at a time
+(about 20 ps at SS), until its registers lead the partitions' mean register
+arrival by no more than half a step, 10 ps, on the placement's estimates.
+On the final top the spine's tap needed no delay, and the tree below it
+took five buffers. In the flat timing check the mean of the top's registers
+then lies 1.2 ps after the mean of the partitions' at SS (418.5 ps against
+417.35 ps).
 
 Skew is the spread of the clock arrivals at every flop and macro clock pin,
 taken from the routed and extracted netlists of both levels with the OCV
-derates off; the derates are a timing margin that setup and hold apply on
-top. The flat timing check reports the derated spread beside it.
+derates off, since the derates are a timing margin that setup and hold
+apply on top. The flat timing check reports the derated spread beside it.
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1
@@ -521,15 +639,35 @@ top. The flat timing check reports the derated spread beside it.
 
 The two tree budgets add to 250 + 300 = 550 ps, which leaves 45 ps of the
 595 ps cap as margin. They were first split 300 and 250. On the 54%
-partitions the H-tree reached the taps in 190 ps at SS and the partition's
-tree took 261 ps from its tap to its latest register, so 50 ps of the
-split moved below the taps (record "Top on the 54% partition"). Sign-off holds port registers within 5% of the period
-(55.6 ps) of their level's mean arrival, and the 50 ps budget keeps 5.6 ps
-from that limit. Neighbouring blocks balance to the same insertion delay,
-which is why the cap exists.
+partitions the H-tree reaches the taps in about 170 ps at SS and the
+partition's tree takes 261 ps from its tap to its latest register, so 50 ps
+of the split moved below the taps (record "Top on the 54% partition").
+Sign-off holds port registers within 5% of the period (55.6 ps) of their
+level's mean arrival, and the 50 ps budget keeps 5.6 ps from that limit.
+Neighbouring blocks balance to the same insertion delay, which is why the
+cap exists.
 
-``axi_clk`` enters beside ``clk`` and is carried by a small tree at the left
-end of the spine, balanced to the mean ``clk`` arrival there within 30 ps.
+A tap's arrival is the clock arrival at the output of its tap buffer. The
+clock-tree script measures the spine's tap at the same point. In the flat
+timing check of the final layouts the tap arrivals lie within 3.9 ps of each
+other at SS and 3.5 ps at FF.
+
+``axi_clk`` enters beside ``clk`` and runs alongside ``clk``'s path to the
+spine. Its port buffer, trunk, root, arm and tap are cells and wires of the
+same kinds as those of ``clk``'s spine branch, each one row above. The
+clock-tree stage builds ``axi_clk``'s tree below its tap and gives the
+branch as many delay buffers as the spine's branch took. It then adds
+buffers of the kind that the spine's tree uses most (BUFx12f_ASAP7_75t_SL)
+until the ``axi_clk`` registers no longer lead the ``clk`` registers at the
+left end of the spine by more than half a buffer at SS. On the final top
+that took nine buffers, and after routing the ``axi_clk`` registers arrive
+3.7 ps after those ``clk`` registers at SS and 8.7 ps after at FF (the
+router's extraction). The offset differs between the corners. The two
+clocks share no clock cell, so the paths between ``clk`` and ``axi_clk``
+carry the full OCV derate on both clock paths, and the sign-off timing and
+the flat timing check both apply it. With the 5% derates the worst of those
+paths in the flat timing check has +49.97 ps of setup at SS and +15.0 ps of
+hold at FF (group ``axi_clk``).
 
 Macro clock pins
 ~~~~~~~~~~~~~~~~
@@ -557,36 +695,60 @@ Power
 The partition grid has M1 and M2 rails and M5 straps over the rows and the
 macros alike, with an M4 and M5 ring around the core. M4 carries no straps
 over the rows, because they keep the rail vias from stacking up to M5. The
-M5 straps over each macro join its M4 supply pins, and the partition's
-supply pins are its M5 straps. Where an M5 strap runs along a register
-file's pin edge, the M4 to M5 via that the grid puts there would lie 37 nm
-from the register file's M4 signal pins, against 40 nm; the partition's last
-stage removes those vias, and each register file keeps a via to the next
-strap on every supply pin.
+M5 straps over each macro join its M4 supply pins. The M5 straps are
+0.12 um wide at 4.32 um pitch, which puts 18 of each net over the 76.788 um
+core. With the two vertical M5 sides of the core ring, each net has 20
+vertical M5 shapes, 40 in all, and the partition's supply pins lie on them.
+Where an M5 strap runs along a register file's pin edge, the M4 to
+M5 via that the grid puts there would lie 37 nm from the register file's M4
+signal pins, against 40 nm. The partition's last stage removes those vias,
+and each register file keeps a via to the next strap on every supply pin.
 
 The top grid is an M6 and M7 mesh that joins the partitions' M5 straps and
 the spine's grid, and the block's supply pins are on M7. Over the spine the
 M6 straps are 0.288 um wide at 10.8 um pitch. The M7 straps are 0.544 um
-wide at 5.4 um pitch, and the M6 to M7 cuts are spaced at 78 nm. M6 and M7
-wires are at most 0.64 um wide, and 0.544 um is the widest that the
-layers' width tables list.
+wide at 5.4 um pitch, 31 of each net over the block's width, and the M6 to
+M7 cuts are spaced at 78 nm. M6 and M7 wires are at most 0.64 um wide, and
+0.544 um is the widest that the layers' width tables list.
 
 Over each partition the M6 straps come in groups of seven every 5.4 um,
 0.544 um wide and 0.2 um apart (closer, the grid generator dropped every
 other strap): VDD centred on the partition's middle row, then VSS, VDD and
 VSS on each side. Only whole groups are laid, at least 0.5 um inside the
-partition, whose pins lie at its edges.
+partition, whose pins lie at its edges, which gives 23 groups over each
+partition.
 
-The partition's abstract states each of its M5 supply straps as 24 pins,
-one above the other over the same metal. The top-level analysis draws a
-hardened block's current at the centre of each pin shape. With one pin a
-strap the whole partition current (about 125 mA on each rail, 5.5 mA at each
-of 23 straps) entered at the partition's middle row and ran up 0.12 um M5
-(3.9 ohm per um) to the cuts of the nearest top straps, which the cuts of a
-0.544 um strap meet only at its centre: the drop was 10.3% with the first
-grid and 1.77% with this one. In the layout the partition's rows draw the
-current all along each strap, which the 24 pins state (run record "Top
-supply grid, partition M4 fault and balanced clock trees").
+The partition's abstract states each of these 40 M5 shapes as one pin under
+each top M6 strap of its net that crosses it, 0.12 by 0.544 um. That is where
+the top's grid lands a via stack, so each partition has 20 x 3 x 23 = 1,380
+VDD pins and 20 x 4 x 23 = 1,840 VSS pins. The top-level analysis draws a
+hardened block's current at the centre of each pin shape, and with these
+pins it draws each partition's current where the current enters the top's
+grid. The top's grid and the abstract take the straps from the same setting
+(``grid.partition_straps`` in the top's settings), and the hand-off checks
+that each of the 3,220 pins lies on the routed M5 metal of its net.
+
+The rule is that every supply pin of the partition lies under a via stack
+of a top M6 strap of its net. The router's own abstract states one pin a
+strap instead, and the analysis then draws a partition's whole current
+(87.9 mW, about 140 mA on each rail) at its middle row, from where it runs
+along 0.12 um of M5 (3.9 ohm per um) to the nearest cuts.
+
+.. list-table:: Top IR drop by partition pin model, final top
+   :header-rows: 1
+
+   * - Partition supply pins
+     - VDD
+     - VSS
+     - Run
+   * - One under each top M6 strap crossing (the rule)
+     - 0.429%
+     - 0.489%
+     - whole sign-off run of ``milo_prf``
+   * - One a strap, at the middle row
+     - 1.040%
+     - 2.112%
+     - ``make ir-pin-model``, worst at ``u_part1``'s middle row
 
 The static IR limit of 3% of the supply is split between the levels, since
 their drops add.
@@ -597,15 +759,19 @@ their drops add.
    * - Level
      - Share
      - Drop
+     - Final layouts, worst rail
    * - Inside each ``prf_part``
      - 1.5%
      - 9.45 mV
+     - 0.310% (whole sign-off run of ``prf_part``)
    * - ``milo_prf`` grid, from the feed points to the partition straps
      - 1.5%
      - 9.45 mV
+     - 0.489% (whole sign-off run of ``milo_prf``)
    * - Block
      - 3%
      - 18.9 mV
+     - 0.799% (design targets check)
 
 .. list-table:: Macro power (estimates)
    :header-rows: 1
@@ -626,20 +792,19 @@ their drops add.
 The sign-off analysis feeds each supply over the block's M7 supply pins,
 which is the sign-off command's default for a block. The first plan fed it
 only where the block's M7 straps cross a chip-level M8 strap grid of 20 um
-pitch, 16 or 17 M8 straps of each supply over the block's 333 um height,
-since a feed along every top strap shows too little of the drop in M7.
-``make ir-feed`` runs that model at four positions of the M8 grid, which
-the block does not know; its figure stands as an open item in
-signoff/pending (``ir_feed_model``). For the
-top-level analysis each hardened ``prf_part`` is loaded with the power of
-its own sign-off run, which is the sign-off command's default for a
-hardened block. A top-level IR run is not valid without those partition
-runs.
+pitch, since a feed along every top strap shows too little of the drop in
+M7. ``make ir-feed`` runs that model with each net's M8 lines every 20 um,
+VSS 10 um above VDD, at four positions of the grid 5 um apart, since the
+block does not know where the chip's grid lies. On the final top every
+position passed, the worst at 0.613% on VSS. For the top-level analysis
+each hardened ``prf_part`` is loaded with the power of its own sign-off
+run, which is the sign-off command's default for a hardened block. A
+top-level IR run is not valid without those partition runs.
 
 Timing budgets
 --------------
 
-The top-level port budgets are listed in doc/integration.rst. They count
+The top-level port budgets are listed in "milo-prf integration notes". They count
 from the mean clock arrival at the registers. What each leaves inside the
 block is the period less the outside share and the 35 ps setup uncertainty,
 before the 5% late derate on cells and nets.
@@ -743,19 +908,27 @@ constraints/prf_part.shift.sdc).
      - 650 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 555 ps at the top pin
-     - port buffer and about 100 ps of buffered wire (up to 150 um)
+     - port buffer and about 210 um of buffered wire
      - 700 ps
    * - all ports, ``shift``
      - 4.0 ns of 10 ns at the top pin
-     - port buffer and up to 150 um of buffered wire
+     - port buffer and about 210 um of buffered wire
      - 4.5 ns
 
 The 650 ps write-back budget leaves 1,111 - 650 - 35 = 426 ps from the pin
 to W2 at the foot of each channel. The partition's outputs see about 8 fF
 (up to 40 um of wire and a top-level buffer), and its inputs a BUFx4
-driver. Minimum delays are 0 ps at both levels. The hold margin that OCV
-takes on the uncommon H-tree branches (about 30 ps) shows only in the flat
-timing at FF, and a miss there is repaired at the partition input.
+driver. The scan wire runs about 210 um, from the top's left edge to the
+inner-edge pins of the right partitions. In ``shift`` the top's sign-off
+timing has +5,033 ps of setup slack at SS.
+
+Minimum delays are 0 ps at both levels, so neither level's own timing sees
+W1's lead on the partitions' registers or the hold margin that OCV takes on
+the uncommon H-tree branches of the write-back crossing (about 30 ps). Both
+show only in the flat timing check over both levels. On the final layouts
+its worst hold at FF is +1.25 ps, on ``wb4_valid`` into W1
+(``u_wb_in.w1_valid[4]``), and that margin is thin. A hold miss on the
+crossing is repaired at the partition input.
 
 Scan and clock gating
 ---------------------
@@ -857,13 +1030,16 @@ corrected. The design is neither padded nor cut.
      - 2,570
 
 The W2, W3 and LVT copies (2,400 flops) take 2,400 x 0.3645 = 875 um2 as
-SDFHx1 cells, 41% of the band's 25 x 85 = 2,125 um2.
+SDFHx1 cells, 46% of the band's 25.02 x 76.788 = 1,921 um2.
 
-Hold buffers must stay under 10% of cell area, which is 260 um2 of a
-partition's 2,600 um2. That is about 4,460 of the smallest HB cells
-(0.058 um2), or 4.6 per macro input. At five buffers an input the 960 inputs
-would take 280 um2 (10.8%), which is why the macro clocks hang earlier on
-the tree. SLVT cells must stay at most 28% of all cells.
+Hold buffers must stay under 10% of the routed cell area. In a partition,
+with 1,844.8 um2 of routed cells, that is 184 um2, about 3,180 of the
+smallest HB cells (0.058 um2) or 3.3 per macro input. At five buffers an
+input the 960 inputs would take 278 um2 (15.1%), which is why the macro
+clocks hang earlier on the tree. On the final layouts the partition's 1,967
+hold buffers take 121.5 um2, 6.59% of its cell area, and the hold buffers
+over both levels take 5.95% (design targets check). SLVT cells must stay at
+most 28% of all cells.
 
 Sizes at first synthesis
 ------------------------
@@ -903,18 +1079,14 @@ move a further 1,060 cells away). The partition is half its planned size at
 either value, so the planned size in this document is corrected: a
 partition is about 9,400 cells and 1,380 um2 of cells, and the block about
 57,000 cells, of which the partitions hold 37,400. The design is neither
-padded nor cut to reach the first estimate.
+padded nor cut to reach the first estimate. The final layouts were
+synthesized to 9,354 cells in a partition and 19,659 in the top.
 
-With 1,380 um2 of cells, 54% utilization would make the partition about
-70 um wide, with 18 um channels. A global route of that floorplan left
-29.5% of the die over its routing capacity, because the 432 write-back nets
-and the channel logic crowd the channel mouths. The floorplan therefore
-keeps channels of 28 um, the narrowest that routed (2.6% of the die over
-capacity, record "Partition channel width"), and the partition comes out at
-90.342 x 126.9 um and 45% utilization. The top follows at 193.158 x
-328.05 um, with a spine of 65.07 um, strips of 4.05 um and vertical
-channels of 11.61 um. The utilization target of 54% is not met and stands
-as an open item.
+With 1,380 um2 of cells, 54% utilization over the synthesized netlist would
+make the partition about 70 um wide, with channels of 18 um, and such a
+floorplan did not route. The outline is therefore taken at 54% over the
+routed cells, taps and macros of the frozen design, which gives channels of
+21.674 um (section "RTL freeze and fixed outlines").
 
 RTL freeze and fixed outlines
 -----------------------------
@@ -925,10 +1097,11 @@ as the plan. At freeze the bench's runs reach 100% of lines and branches,
 and the mutant bars are met on both levels (run record "Mutants and their
 survivors").
 
-The outlines are fixed as follows. The utilization target of 54% could not
-be reached (record "Partition channel width"), so the partition's width is
-set by the narrowest channels that route, and its utilization stands as an
-open item.
+The outlines are fixed as follows. The partition's outline is the one of
+section "Floorplan" at 54% utilization (run record "Partition outline at
+54% utilization"), and the top's follows from it (run record "Top on the
+54% partition"). The routed figures are those of the final layouts, from
+the design targets check and the whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -937,24 +1110,27 @@ open item.
      - Arithmetic
      - Result
    * - Partition core width
-     - 4 x 8.36 (columns) + 2 x 28.019 (channels)
-     - 89.478 um
+     - 4 x 8.36 (columns) + 2 x 21.674 (channels)
+     - 76.788 um
    * - Partition core height
      - 3 x 33.6 (stack) + 25.02 (band, whole rows)
      - 125.82 um
    * - Partition die
      - core + 2 x 0.432 by 2 x 0.54
-     - 90.342 x 126.9 um
+     - 77.652 x 126.9 um, 9,854 um2 (at most 9,860)
    * - Partition utilization, routed
-     - (1,785.7 cells + 64.2 taps + 3,370.8 macros) / 11,258.1 um2
-     - 46.4%
+     - (1,844.8 cells + 53.2 taps + 3,370.8 macros) / 9,661.5 um2
+     - 54.5% (54.0% without taps)
    * - Top width
-     - 2 x 90.342 (partitions) + 11.61 (channel) + 2 x 0.432
-     - 193.158 um
+     - 2 x 77.652 (partitions) + 11.772 (channel) + 2 x 0.432
+     - 167.94 um
    * - Top height
-     - 2 x 126.9 (partitions) + 71.01 (spine) + 2 x 4.05 (strips) +
+     - 2 x 126.9 (partitions) + 78.84 (spine) + 2 x 4.05 (strips) +
        2 x 0.54
-     - 333.99 um
+     - 341.82 um
+   * - Top die
+     - 167.94 x 341.82
+     - 57,405 um2
 
-The spine grew from the planned 65 um to 71.01 um, because the rows beside
-the checkpoint banks are 12 um high (record "Top placement, round two").
+The spine grew from the planned 65 um to 78.84 um, because the rows beside
+the first checkpoint bank are 16 um high.

@@ -184,8 +184,9 @@ took their figures: prf_part 29 passed (SIGNOFF PASS once the partition's
 figures were recorded), milo_prf 29 passed and ``record`` failed on the old
 figures. The top's DRC checked 119 of its 595 windows.
 
-Not run
--------
+Review
+------
 
-The design review of the changed floorplan and clocking has not been made
-yet in this round.
+The plan's revision for these layouts was reviewed from the requirements
+and the plan alone; its eleven findings and their resolution stand in the
+design review's table "Review of the 54% layouts". None changed the layout.
