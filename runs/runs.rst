@@ -157,3 +157,73 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 3,500
      - r11_grid_and_clock_balance
+   * - 54% outline, attempt 1 (chosen floorplan narrowed)
+     - ``prf_part``
+     - ECO round (372 router violations left)
+     - -89.2 at global route
+     - -204.4
+     - -87.3 (FF, global route)
+     - 543 edges in the reserve, none short
+     - 372
+     - 1,746
+     - r12_partition_outline
+   * - 54% outline, attempt 2 (W3 and bypass selects in the band)
+     - ``prf_part``
+     - global route (stopped, GRT-0116)
+     - +106.9 at the tree
+     - 0
+     -
+     - 568 edges short of tracks
+     -
+     -
+     - r12_partition_outline
+   * - 54% outline, attempt 3 (row strip for port and hold buffers)
+     - ``prf_part``
+     - GDS, whole sign-off (PASS after record)
+     - +97.2
+     - 0
+     - +6.1 (FF)
+     - 14 edges in the reserve, none short
+     - 0
+     - 1,845
+     - r12_partition_outline
+   * - top on the 54% partitions, 12 um beside the first bank
+     - ``milo_prf``
+     - GDS, sign-off timing (FAIL: slew, 9 pins)
+     - -6.4 (router)
+     - -10.2
+     - +12.0 (FF, router)
+     - 354 edges in the reserve, none short
+     - 0
+     -
+     - r14_top_on_the_54_partition
+   * - 16 um beside the first bank
+     - ``milo_prf``
+     - GDS, sign-off up to DRC (slack and slew passed)
+     - -0.7 (router)
+     - -0.7
+     - +13.8 (FF, router)
+     - none short
+     - 0
+     -
+     - r14_top_on_the_54_partition
+   * - repair without hold padding (trial)
+     - ``milo_prf``
+     - GDS (slew 0.477 ns on one net)
+     - -30.6 (router)
+     - -48.0
+     - +15.1 (FF, router)
+     - none short
+     - 0
+     -
+     - r14_top_on_the_54_partition
+   * - axi_clk on clk's path, spine within half a step, pins under M6
+     - ``milo_prf``
+     - GDS, whole sign-off (PASS after record); clean clone PASS
+     - +11.8 (flat +6.53)
+     - 0
+     - +12.8 (FF; flat +1.25)
+     - none short
+     - 0
+     - 3,526
+     - r14_top_on_the_54_partition
