@@ -29,7 +29,15 @@ LEC := eqcheck
 LEC_THREADS := 4
 LEC_WALL_S := 3600
 LEC_VERSION := $(shell $(LEC) --version 2>/dev/null)
-LEC_RUN = python3 tools/lec.py threads=$(LEC_THREADS) wall=$(LEC_WALL_S) $(addprefix lib=,$(SLOW_LIBS) $(MACRO_LIBS))
+# Placement's repair may take SLVT cells, which synthesis does not use
+LEC_VTS := LVT RVT SLVT
+LEC_LIBS := $(foreach vt,$(LEC_VTS), \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LEC_RUN = python3 tools/lec.py threads=$(LEC_THREADS) wall=$(LEC_WALL_S) $(addprefix lib=,$(LEC_LIBS) $(MACRO_LIBS))
 
 # Router
 # Without -exit a script that fails returns 0, so every stage runs with it.
