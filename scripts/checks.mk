@@ -44,7 +44,7 @@ checks:
 
 # The top's drop with the plan's first feed model, outside the checks above
 # since each grid origin is an IR run of the sign-off command of its own
-.PHONY: ir-feed ir-pin-model
+.PHONY: ir-feed ir-pin-model drc-whole
 checks-cases: scan-shift-case fourstate-case
 
 # Fast tests of the checks, each on a good and a bad input
@@ -172,3 +172,22 @@ ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
 	python3 scripts/ir_pin_model.py --config signoff/$(TOP).toml --macro $(PART) --lef $< --name $(TOP)_$(IR_PIN_MODEL)_pins \
 	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --work $(CHECKS)/ir_pin_model \
 	    --out $(BUILD)/signoff/$(TOP).ir_$(IR_PIN_MODEL) | tee $(CHECKS)/ir_pin_model.txt
+
+# The flow's DRC deck over each level's whole die, allowing markers only in
+# the rules that the level's whole sign-off run shows markers in. The
+# partition's took an hour on three threads; the top, six times its area,
+# was not run.
+DRC_WHOLE = python3 scripts/drc_whole_die.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --threads $(CHECK_THREADS)
+drc_whole = $(DRC_WHOLE) --gds $(BUILD)/$(1)/final.gds --top $(1) --reference $(BUILD)/signoff/$(1) \
+    --out $(CHECKS)/drc_whole_$(1) | tee $(CHECKS)/drc_whole_$(1).txt
+
+.PHONY: drc-whole-part drc-whole-top
+drc-whole: drc-whole-part drc-whole-top
+
+drc-whole-part:
+	@mkdir -p $(CHECKS)
+	$(call drc_whole,$(PART))
+
+drc-whole-top:
+	@mkdir -p $(CHECKS)
+	$(call drc_whole,$(TOP))

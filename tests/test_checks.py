@@ -333,3 +333,69 @@ def test_drc_windows_fail_on_gaps_and_bad_runs(tmp_path):
     assert f"no report {tmp_path / 'missing' / 'report.json'}" in output
     assert "not covered: c0r1 (0.000 6.000 8.333 12.000)" in output
     assert "drc_windows: FAIL drc_small: 5 failures" in output
+
+
+# Whole-die DRC
+
+def drc_case(*arguments):
+    code, _ = run("tests/cases/drc_whole_die_case.py", *arguments)
+    assert code == 0
+
+
+def drc_whole(gds, out, *references, extra=()):
+    arguments = ["--gds", gds, "--out", out, "--threads", 1, "--progress", 5, *extra]
+    arguments += [word for reference in references for word in ("--reference", reference)]
+    return run("scripts/drc_whole_die.py", *arguments)
+
+
+def test_drc_whole_die_passes_with_markers_in_stock_rules(tmp_path):
+    drc_case("--gds", tmp_path / "faults.gds", "--fault", "m2-width", "--fault", "m3-space",
+             "--run", tmp_path / "run", "--stock", "M2.W.1")
+    drc_case("--run", tmp_path / "other", "--stock", "M3.S.1")
+    code, output = drc_whole(tmp_path / "faults.gds", tmp_path / "out", tmp_path / "run", tmp_path / "other",
+                             extra=["--top", "drc_small"])
+    assert code == 0
+    assert "drc_small: die 0.1 0.2 1.9 1.948 um, 2 cells" in output
+    assert "stock rules: M2.W.1, M3.S.1" in output
+    assert "M2.W.1                          1  stock" in output
+    assert output.strip().splitlines()[-1].startswith("drc_whole_die: PASS drc_small: 2 markers, all in 2 stock rules")
+    assert (tmp_path / "out" / "violations.txt").read_text().startswith("M2.W.1 0.2 0.6 1.8 0.61\n")
+
+
+def test_drc_whole_die_fails_on_rules_outside_stock(tmp_path):
+    drc_case("--gds", tmp_path / "faults.gds", "--fault", "m2-width", "--fault", "m3-space",
+             "--run", tmp_path / "run", "--stock", "M4.S.5")
+    code, output = drc_whole(tmp_path / "faults.gds", tmp_path / "out", tmp_path / "run")
+    assert code == 1
+    assert "M2.W.1                          1  FAIL" in output
+    assert "failure: M2.W.1: 1 markers, outside the stock rules; first at 0.2000 0.6000 1.8000 0.6100" in output
+    assert "failure: M3.S.1: 1 markers, outside the stock rules; first at 1.0360 0.8000 1.0460 1.8000" in output
+    assert output.strip().splitlines()[-1] == "drc_whole_die: FAIL: 2 failures"
+
+
+def test_drc_whole_die_fails_when_it_cannot_run(tmp_path):
+    drc_case("--gds", tmp_path / "clean.gds", "--run", tmp_path / "run", "--stock", "M4.S.5")
+    drc_case("--run", tmp_path / "failed", "--stock", "M4.S.5", "--status", "fail")
+    code, output = drc_whole(tmp_path / "clean.gds", tmp_path / "bad_runs", tmp_path / "run", tmp_path / "failed", tmp_path / "missing")
+    assert code == 1
+    assert "drc status is fail, not pass, so the deck was not run" in output
+    assert f"no sign-off report {tmp_path / 'missing' / 'report.json'}" in output
+    assert "drc_whole_die: FAIL: 2 failures" in output
+
+    code, output = drc_whole(tmp_path / "missing.gds", tmp_path / "no_gds", tmp_path / "run")
+    assert code == 1
+    assert f"no GDS {tmp_path / 'missing.gds'}, so the deck was not run" in output
+
+    code, output = drc_whole(tmp_path / "clean.gds", tmp_path / "wrong_top", tmp_path / "run", extra=["--top", "prf_part"])
+    assert code == 1
+    assert "top cell drc_small, not prf_part" in output
+
+    code, output = drc_whole(tmp_path / "clean.gds", tmp_path / "slow", tmp_path / "run", extra=["--timeout", 0.5])
+    assert code == 1
+    assert "the deck ran over the time-out of 0.5 s and was stopped" in output
+
+    broken = tmp_path / "broken.drc"
+    broken.write_text('source($in_gds)\nraise "stopped"\n')
+    code, output = drc_whole(tmp_path / "clean.gds", tmp_path / "crash", tmp_path / "run", extra=["--deck", broken])
+    assert code == 1
+    assert "the deck did not finish (exit 1, no report)" in output
