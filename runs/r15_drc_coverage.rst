@@ -61,7 +61,42 @@ the partition's draws, covering the 595 windows would take about 90 runs,
 whole run on the final layout passed, with 119 windows. This stays open in
 the pending list with a reason starting "tool:".
 
-No check of the project's own stands in for the top's windows in this
-release. The flow's deck over the whole die of the partition, run outside
-the sign-off command as a trial, took about an hour on three threads; the
-top is about six times the area.
+Whole die
+---------
+
+As the project's own check beside the draws, ``make drc-whole-part``
+(scripts/drc_whole_die.py) runs the flow's deck over the partition's whole
+GDS and fails on any marker outside the rules that the level's passing whole
+sign-off run lists markers in. On the final partition it passed::
+
+  drc_whole_die: PASS prf_part: 1859 markers, all in 9 stock rules, after 3418 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers, counted once a cell variant
+   * - M4.S.5
+     - 1,788
+   * - M4.S.3
+     - 24
+   * - M4.S.4
+     - 12
+   * - V0.S.1
+     - 10
+   * - LIG.LISD.S.7
+     - 8
+   * - M1.S.2, V4.M5.AUX.2
+     - 6 each
+   * - LIG.S.4-5
+     - 4
+   * - V2.M3.AUX.2
+     - 1
+
+The deck ran 57 minutes on three threads, mostly on one core, and took
+5.6 GB. Its stock set holds only the rules that the reference run's windows
+broke, so a stock rule broken only elsewhere would fail it, which did not
+happen. The deck names one rule without a name and joins name and
+description for 18 others; the script maps them to the names that sign-off
+uses, and that mapping is seen only on the real run. On the top, about six
+times the area, the check was not run.

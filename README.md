@@ -73,11 +73,14 @@ Open, each in signoff/pending with its figure:
 - The partition's sign-off DRC checks a draw of 36 of its 104 windows a
   run, weighted towards the windows that hold cells. The passing draws on
   the final layout cover 94 of the 104 windows together; the rest
-  lie over the register files and at the die's edges.
+  lie over the register files and at the die's edges. The flow's deck over
+  the partition's whole die (`make drc-whole-part`, the project's own
+  check) passed, with markers only in the rules that stock blocks break.
 - The top's sign-off DRC checks 119 of its 595 windows a run, and a run
   takes 20 minutes, so covering the die by draws would take about 90 runs
   (a limit of the sign-off command, marked "tool:"). One whole run on the
-  final layout passed.
+  final layout passed; the whole-die deck, an hour on the partition, was
+  not run on the top.
 
 Weak points, recorded in the run records: flat hold is +1.25 ps at FF on
 the write-back valid inputs into W1, and the router pads hold on ends that
