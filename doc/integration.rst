@@ -69,10 +69,11 @@ written only when every check of that level has passed.
        which they source from the sign-off command's ``/opt/signoff/sdc.tcl``,
        so you need that file or your own reference point.
    * - H-tree script
-     - flow/htree.py and the ``[clock]`` tables of the top's settings, in
-       the repository
-     - Not copied into ``build/handoff``. Section `H-tree script`_ says how
-       you run it.
+     - ``htree.tcl``, ``htree.json``
+     - The router commands of the H-tree and its geometry for this outline,
+       as the clock-tree stage ran them, written by flow/htree.py from the
+       floorplan and the ``[clock]`` tables of the top's settings. Section
+       `H-tree script`_ says how you run it for another outline.
 
 Read each model with the 5% cell and net derates of the functional
 constraints in force. The models' setup and hold checks on inputs already

@@ -187,17 +187,19 @@ $(HANDOFF_CHECKS)/$(1)/models_read.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HA
 # Checksums of the views, written once every check has passed
 $(HANDOFF)/$(1)/$(1).sha256: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib) \
-    $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc \
+    $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc $(addprefix $(HANDOFF)/$(1)/,$(notdir $(2))) \
     $(HANDOFF_CHECKS)/$(1)/pins.diff $(HANDOFF_CHECKS)/$(1)/model_timing.csv $(HANDOFF_CHECKS)/$(1)/models_read.txt
 	cd $(HANDOFF)/$(1) && sha256sum $(1).gds $(1).v $(1).lef \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).spef $(1)_$(corner).lib) $(1).func.sdc $(1).shift.sdc > $$(@F).partial
+	    $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).spef $(1)_$(corner).lib) $(1).func.sdc $(1).shift.sdc $(notdir $(2)) > $$(@F).partial
 	mv $$@.partial $$@
 	@cat $$@
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_model,$(corner))))
 $(eval $(call handoff_level,$(PART),$(BUILD)/$(PART)/$(PART).lef))
-$(eval $(call handoff_level,$(TOP),))
+# The top's hand-off holds the H-tree commands and geometry that the clock-tree
+# stage ran, which flow/htree.py writes from the floorplan
+$(eval $(call handoff_level,$(TOP),$(BUILD)/$(TOP)/htree.tcl $(BUILD)/$(TOP)/htree.json))
 
 # The partition's models against its routed timing on the sign-off
 # extraction, whose difference from its own extraction is stated, not checked
