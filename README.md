@@ -22,7 +22,7 @@ sign-off runs (SIGNOFF PASS for both), the project's checks and the
 hand-off views, and exited 0. `signoff run --release` then gave
 SIGNOFF PASS for `prf_part` (29 checks passed) and `milo_prf` (30 passed);
 their summary lines stand in signoff/reports/. CI (`bash .ci/run`) passed
-on a fresh clone of commit 4f567b3 in 275 s. Two items stay open, on the
+on fresh clones of commits 4f567b3 (275 s) and 0aac482 (266 s). Two items stay open, on the
 coverage of the sign-off DRC, below.
 
 ## Targets and results
