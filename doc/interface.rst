@@ -380,8 +380,7 @@ flush, so one naming a checkpoint from before the flush is void.
 Rules for the back end
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block's behaviour is defined when the back end keeps these rules, and
-the testbench keeps them:
+The block's behaviour is defined when the back end keeps these rules:
 
 - Slots retire in program order, each renamed slot once at most, with the
   ``rt_dst``, ``rt_pdst``, ``rt_old_pdst`` and ``rt_ckpt`` (as
@@ -396,6 +395,13 @@ the testbench keeps them:
 - After a flush in cycle t, retires in cycles after t concern only groups
   that transfer at ``rn_out`` after cycle t+1. The retire of cycle t itself
   acts before the flush.
+
+One case outside these rules is defined as well: a restore that names an
+identifier in the cycle in which rename hands it out (see the last row of
+`Concurrent events`_). The back end cannot know the identifier then, so it
+meets this case only by naming an identifier that it has not received. The
+testbench keeps the rules in its random traffic and breaks them only in
+directed tests of that case.
 
 Concurrent events
 ~~~~~~~~~~~~~~~~~
@@ -442,6 +448,18 @@ Concurrent events
        of them can be restored.
    * - Debug read and a state update at the sampling edge
      - The read returns the value from before that edge.
+   * - Restore accepted in the first cycle in which a group is offered at
+       ``rn_out`` (the cycle after its rename)
+     - Of the group's checkpoints, the one whose identifier has the same
+       lowest bit as ``rs_ckpt`` is never saved, and its identifier keeps
+       the values saved for it before (undefined if none since the last
+       core reset). The group's other checkpoint is saved as usual. Under
+       the rules this cannot be seen, because the restore frees the
+       unsaved checkpoint unless it names it, and naming it means naming
+       the identifier in the cycle in which rename hands it out. A restore
+       requested so is accepted, because the checkpoint is in use by then,
+       and it applies those earlier values, as does every later restore of
+       the identifier before rename hands it out again.
 
 Exhaustion
 ~~~~~~~~~~

@@ -138,6 +138,7 @@ class MiloPrfModel:
         self.retire_reg = None
         self.request_reg = None
         self.restore_pending = None
+        self.fresh_saves = []
         self.hold_1 = False
         self.hold_2 = False
         self.core_in_reset = False
@@ -240,16 +241,30 @@ class MiloPrfModel:
         new_ckpt_head = state.ckpt_head
         new_ckpt_tail = (state.ckpt_tail + frees) % 256
         new_checkpoints = dict(state.checkpoints)
+        fresh_saves = []
         if renames:
             _, spec_map, head, ckpt_next, saves = renamed
             new_spec_map = spec_map
             new_head = head
             new_ckpt_head = ckpt_next
             for ident, saved_map, saved_head in saves:
+                fresh_saves.append((ident, state.checkpoints.get(ident)))
                 new_checkpoints[ident] = (saved_map, saved_head)
+
+        # a restore accepted now leaves unsaved the last group's checkpoint with its lowest bit
+        if accepted is not None:
+            for ident, older in self.fresh_saves:
+                if ident % 2 != accepted % 2:
+                    continue
+                if older is None:
+                    new_checkpoints.pop(ident, None)
+                else:
+                    new_checkpoints[ident] = older
 
         # restore data of a restore accepted in the previous cycle
         if self.restore_pending is not None and not discard:
+            if self.restore_pending not in state.checkpoints:
+                raise ValueError(f"checkpoint {self.restore_pending} was never saved, so its restore is undefined")
             saved_map, saved_head = state.checkpoints[self.restore_pending]
             new_spec_map = list(saved_map)
             new_head = saved_head.copy()
@@ -315,6 +330,7 @@ class MiloPrfModel:
         state.ckpt_tail = new_ckpt_tail
         state.checkpoints = new_checkpoints
         self.restore_pending = accepted
+        self.fresh_saves = fresh_saves
         acted = discard
         self.r0, self.skid, self.r2 = r0, skid, r2
         self.rn_in_ready = inputs.rst_n and skid is None and not acted and not self.hold_1
@@ -332,6 +348,7 @@ class MiloPrfModel:
         if self.core_in_reset:
             state.reset()
             self.restore_pending = None
+            self.fresh_saves = []
             self.hold_1 = self.hold_2 = False
         if not inputs.rst_n:
             self.r0 = self.skid = self.r2 = None

@@ -1,10 +1,14 @@
 Top mutant survivors
 ====================
 
-The top's mutant check left three survivors. None of them changes an output
-of ``milo_prf`` while the back end keeps its rules, so no test was added and
-the testbench is unchanged. The reasoning below is read against the RTL and
-backed by simulation, not by a proof.
+The top's mutant check left three survivors. Survivor 10 cannot change an
+output of ``milo_prf``. Survivors 91 and 106 change outputs only after a
+restore that breaks the back-end rules, which the specification first left
+undefined. The specification now defines that case (interface
+specification, section "Concurrent events", last row), the ``restore``
+test checks it, and both mutants are caught (section "Tests of the
+defined case" below). The reasoning on survivor 10 is read against the RTL
+and backed by simulation, not by a proof.
 
 .. list-table::
    :header-rows: 1
@@ -17,10 +21,12 @@ backed by simulation, not by a proof.
      - No output changes, in functional mode or with ``scan_en`` high
    * - 91 (control)
      - ``even_pending`` stuck at 1 in ``even_write`` (``rn_ckpt_ctrl.sv`` line 163)
-     - No output changes under the back-end rules
+     - No output changes under the back-end rules; caught by ``test=restore``
+       once the case outside them was defined
    * - 106 (control)
      - ``odd_pending`` register stuck at 1 (``rn_ckpt_ctrl.sv`` line 148)
-     - No output changes under the back-end rules
+     - No output changes under the back-end rules; caught by ``test=restore``
+       once the case outside them was defined
 
 Survivor 10
 -----------
@@ -123,12 +129,10 @@ difference:
 
 In the first row the RTL maps r3 to 34 and r4 to 4, the word of the branch
 that last held checkpoint 2, and the mutant maps r3 to 3 and r4 to 34, which
-is G's. The specification leaves this case undefined and the testbench keeps
-the rules, so a test that expects the old word would pin behaviour that is
-not specified. No such test was added.
+is G's.
 
-Runs
-----
+Runs before the new step
+------------------------
 
 The twelve bench runs pass on the RTL and on scratch copies with each of
 the three mutations, in the four-state simulator. The sign-off runs below
@@ -152,3 +156,57 @@ The mutant verdicts are those of the previous run, and only the run that
 caught a mutant differs for five of them. The partition's lock check
 failed in that run because its limits file did not yet hold the die-area
 goal (at most 9,860 um2); the goal was copied in afterwards.
+
+Tests of the defined case
+-------------------------
+
+The specification had left this case undefined, although it is meant to
+give the outcome wherever requests meet on one resource, and here the
+restore's bank read meets the group's checkpoint write. Its last row of
+"Concurrent events" now states the outcome: when a restore is accepted in
+the first cycle in which a group is offered at ``rn_out``, the group's
+checkpoint in the restored identifier's bank (its lowest bit) is never
+saved and keeps the values saved before, and the other one is saved. A
+flush in that cycle stops no save. The reference model and the bench's own
+model follow the row, and the model's unit tests grew from 10 to 19.
+
+The ``restore`` test has a new step of 14 directed cases, each ending with
+a flush to return within the rules, and it fails unless all 14 happen as
+planned. Six name the checkpoint of the group renamed in the request's
+cycle (even and odd identifiers, one branch, first of two and second of
+two). Four let a legal restore of an older identifier meet a group's first
+cycle at ``rn_out``, in the same bank and in the other, and read the
+checkpoint back later through a restore in the cycle of its next hand-out.
+Two hold the group at ``rn_out`` so that it is discarded, and two put a
+flush in that cycle. Some lines the run printed::
+
+  [1295] restore: older restore, same bank: Z took 94 (even) as 92 was restored, and a restore in G2's rename cycle maps r7 and r0 to p11 and p23, E's save (E p11 and p23, Z p57 and p11)
+  [1411] restore: older restore, other bank: Z took 100 (even) as 99 was restored, and a restore in G2's rename cycle maps r24 and r7 to p24 and p97, Z's save (E p97 and p57, Z p24 and p97)
+  [2092] restore: restores of an unsaved checkpoint: 14, 14 of 14 cases as planned
+
+The cases were run in the simulator on scratch copies as well. Each fails
+on mutant 91 (the even same-bank case and the even held case) or 106 (the
+odd ones), on a model that saves every checkpoint, on one that reverts only
+the named identifier, and on an RTL copy that blocks both banks' writes on
+any restore or flush; all pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, with the new step
+     - Result
+   * - Top, ``--only design,bench,coverage``
+     - design 14 of 14, bench 16 of 16 (twelve runs pass), lines 551 of
+       551 and branches 199 of 199; ``test=restore`` runs 2,615 cycles,
+       against 1,453 before
+   * - Top, ``--only mutants``
+     - all 29 of 30 and control 20 of 20 caught; 91 and 106 caught by
+       ``test=restore``; survivor 10 only
+   * - Partition, ``--only design,bench``
+     - design 14 of 14, bench 15 of 15
+
+The cases run at one seed, so each runs once at fixed identifiers (92 to
+115). A void restore or a core reset in the cycle after a rename is not
+aimed at, and after a core reset the bench fails a restore of an
+identifier not saved since, which the specification calls undefined,
+rather than checking it.

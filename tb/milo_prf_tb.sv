@@ -341,6 +341,8 @@ module milo_prf_tb;
   localparam int RQ_FLUSH = 3;
   localparam int RQ_BOTH = 4;
   localparam int RQ_JUNK = 5;
+  localparam int RQ_UNSAVED = 6;
+  localparam int RQ_NAMED = 7;
 
   function automatic logic [6:0] field7(logic [27:0] bus, int slot);
     return bus[7*slot +: 7];
@@ -393,17 +395,22 @@ module milo_prf_tb;
   op_t        be_live [$];
   longint     be_seq;
   longint     be_drop_until;
+  longint     be_cut_cycle;
+  logic [6:0] be_cut_id;
 
   function automatic void be_reset();
     be_live.delete();
     be_drop_until = -1;
+    be_cut_cycle = -1;
   endfunction
 
   function automatic void be_receive(stage_t g);
     op_t op;
+    bit  cut;
     if (cycle <= be_drop_until) return;
+    cut = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (g.renamed.slot_valid[i]) begin
+      if (g.renamed.slot_valid[i] && !cut) begin
         op.seq = be_seq++;
         op.dst_valid = g.raw.dst_valid[i];
         op.dst = field5(g.raw.dst, i);
@@ -414,6 +421,8 @@ module milo_prf_tb;
         op.received = cycle;
         be_live.push_back(op);
       end
+      // keep a restored branch's own group up to the branch
+      if (cycle == be_cut_cycle && g.renamed.ckpt_valid[i] && field7(g.renamed.ckpt, i) == be_cut_id) cut = 1'b1;
     end
   endfunction
 
@@ -448,6 +457,12 @@ module milo_prf_tb;
   logic [7:0]  m_ck_tail;
   logic [6:0]  m_ck_map [128][32];
   logic [7:0]  m_ck_list [128];
+  bit          m_ck_defined [128];
+  int          m_ck_taken;
+  logic [6:0]  m_ck_taken_id [2];
+  logic [6:0]  m_ck_prior_map [2][32];
+  logic [7:0]  m_ck_prior_list [2];
+  bit          m_ck_prior_defined [2];
   stage_t      m_r0;
   stage_t      m_skid;
   stage_t      m_r2;
@@ -473,6 +488,8 @@ module milo_prf_tb;
   longint n_restores;
   longint n_restores_void;
   longint n_restores_cancelled;
+  longint n_restores_unsaved;
+  longint n_ckpt_unsaved;
   longint n_flushes;
   longint n_wait_free [5];
   longint n_wait_free_push [4];
@@ -513,6 +530,8 @@ module milo_prf_tb;
     m_chead = 8'h00;
     m_ck_head = 8'h00;
     m_ck_tail = 8'h00;
+    m_ck_taken = 0;
+    for (int k = 0; k < 128; k++) m_ck_defined[k] = 1'b0;
     m_r0.valid = 1'b0;
     m_skid.valid = 1'b0;
     m_r2.valid = 1'b0;
@@ -546,13 +565,20 @@ module milo_prf_tb;
         if (g.branch[i] && taken < 2) begin
           r.ckpt_valid[i] = 1'b1;
           r.ckpt[7*i +: 7] = m_ck_head[6:0];
+          // keep the older save, for a restore accepted in the next cycle
+          m_ck_taken_id[taken] = m_ck_head[6:0];
+          m_ck_prior_defined[taken] = m_ck_defined[m_ck_head[6:0]];
+          m_ck_prior_list[taken] = m_ck_list[m_ck_head[6:0]];
+          for (int a = 0; a < 32; a++) m_ck_prior_map[taken][a] = m_ck_map[m_ck_head[6:0]][a];
           for (int a = 0; a < 32; a++) m_ck_map[m_ck_head[6:0]][a] = m_smap[a];
           m_ck_list[m_ck_head[6:0]] = m_head;
+          m_ck_defined[m_ck_head[6:0]] = 1'b1;
           m_ck_head = m_ck_head + 8'd1;
           taken++;
         end
       end
     end
+    m_ck_taken = taken;
     return r;
   endfunction
 
@@ -641,6 +667,9 @@ module milo_prf_tb;
   bit         cmd_force_retire;
   int         cmd_in;
   int         cmd_out;
+  bit         cmd_group_valid;
+  group_in_t  cmd_group;
+  longint     cmd_since;
   int         core_reset_left;
 
   // Values driven in the running cycle
@@ -815,6 +844,24 @@ module milo_prf_tb;
         rs_ckpt = cmd_id;
         rt = be_pick_retire(be_live.size(), cmd_force_retire);
       end
+      RQ_UNSAVED: begin
+        // The branch is in the group renamed now, so every operation received
+        // so far is older. Its group can transfer in the next cycle.
+        be_cut_cycle = cycle + 1;
+        be_cut_id = cmd_id;
+        rs_valid = 1'b1;
+        rs_ckpt = cmd_id;
+        rt = be_pick_retire(be_live.size(), cmd_force_retire);
+      end
+      RQ_NAMED: begin
+        // The back end never received this branch. Everything it received
+        // from cmd_since on is younger.
+        while (be_live.size() > 0 && be_live[be_live.size() - 1].received >= cmd_since) void'(be_live.pop_back());
+        be_drop_until = cycle + 1;
+        rs_valid = 1'b1;
+        rs_ckpt = cmd_id;
+        rt = be_pick_retire(be_live.size(), cmd_force_retire);
+      end
       default: begin
         rt = be_pick_retire(be_live.size(), cmd_force_retire);
       end
@@ -847,7 +894,11 @@ module milo_prf_tb;
     drive_back_end();
 
     // offer a group
-    if (!offer_valid || !keep_offer || chance(10)) begin
+    if (cmd_group_valid) begin
+      offer = cmd_group;
+      offer_valid = 1'b1;
+      cmd_group_valid = 1'b0;
+    end else if (!offer_valid || !keep_offer || chance(10)) begin
       offer = random_group(shape);
       offer_valid = 1'b1;
     end
@@ -873,6 +924,7 @@ module milo_prf_tb;
   group_out_t smp_out;
   logic [511:0] smp_rd_data;
   bit         smp_in_fire;
+  longint     smp_number;
 
   // Check the cycle and step the model
   task automatic sample_cycle();
@@ -886,6 +938,7 @@ module milo_prf_tb;
     bit         restore_taken;
     bit         discard;
     bit         apply_now;
+    bit         named_own;
     int         free_now;
     logic [7:0] tail_start;
     group_in_t  taken_in;
@@ -900,6 +953,7 @@ module milo_prf_tb;
     pred_ready = m_known && !m_in_reset && !m_skid.valid && cycle > m_hold_until;
     pred_valid = m_known && !m_in_reset && m_r2.valid;
     pred_out = pred_valid ? m_r2.renamed : '0;
+    smp_number = pred_valid ? m_r2.number : -1;
 
     // compare the rename ports with the model
     if (m_known) begin
@@ -960,8 +1014,27 @@ module milo_prf_tb;
     discard = flush_acts || restore_taken;
     apply_now = m_apply_valid && !discard;
 
+    // A restore accepted in the cycle after a rename leaves that group's
+    // checkpoint with the restore's lowest bit unsaved, so it keeps the older
+    // save. A flush leaves both saved.
+    named_own = 1'b0;
+    for (int k = 0; k < m_ck_taken; k++) begin
+      if (restore_taken && m_ck_taken_id[k][0] == m_rq_id[0]) begin
+        for (int a = 0; a < 32; a++) m_ck_map[m_ck_taken_id[k]][a] = m_ck_prior_map[k][a];
+        m_ck_list[m_ck_taken_id[k]] = m_ck_prior_list[k];
+        m_ck_defined[m_ck_taken_id[k]] = m_ck_prior_defined[k];
+        n_ckpt_unsaved++;
+        if (m_ck_taken_id[k] == m_rq_id) named_own = 1'b1;
+      end
+    end
+    m_ck_taken = 0;
+    if (named_own) n_restores_unsaved++;
+    if (m_rq_valid && m_rq_kind == RQ_UNSAVED && !named_own)
+      fail($sformatf("bench: restore of checkpoint %0d did not name a checkpoint of the group renamed in its own cycle", m_rq_id));
+
     // the bench's own requests must meet the model as intended
-    if (m_rq_valid && m_rq_kind == RQ_LIVE && !restore_taken) fail($sformatf("bench: restore of live checkpoint %0d found it free", m_rq_id));
+    if (m_rq_valid && (m_rq_kind == RQ_LIVE || m_rq_kind == RQ_NAMED) && !restore_taken)
+      fail($sformatf("bench: restore of live checkpoint %0d found it free", m_rq_id));
     if (m_rq_valid && m_rq_kind == RQ_VOID && restore_taken) fail($sformatf("bench: void restore of checkpoint %0d found it in use", m_rq_id));
     if (apply_now && rename_go) fail("model: a group renames in the cycle a restore applies");
     if (restore_taken) begin
@@ -1029,6 +1102,7 @@ module milo_prf_tb;
       m_apply_valid = 1'b1;
       m_apply_id = m_rq_id;
     end else if (apply_now) begin
+      if (!m_ck_defined[m_apply_id]) fail($sformatf("bench: restore of checkpoint %0d applies values that no earlier branch saved", m_apply_id));
       for (int a = 0; a < 32; a++) m_smap[a] = m_ck_map[m_apply_id][a];
       m_head = m_ck_list[m_apply_id];
       m_apply_valid = 1'b0;
@@ -1183,6 +1257,9 @@ module milo_prf_tb;
   logic [1:0] ax_resp;
   logic [31:0] ax_data;
   logic [31:0] ax_care;
+  logic [11:0] ax_last_addr;
+  logic [31:0] ax_last_data;
+  logic [1:0]  ax_last_resp;
   int         axi_reset_left;
   bit         ax_pin_reset;
   bit         ax_reg_reset;
@@ -1327,7 +1404,12 @@ module milo_prf_tb;
           if (ax_expected && (s_axi_rresp !== ax_resp || ((s_axi_rdata ^ ax_data) & ax_care) !== 32'd0))
             fail($sformatf("debug port: read of %03x gave %0d/%08x, expected %0d/%08x (mask %08x)", ax.addr, s_axi_rresp, s_axi_rdata,
                            ax_resp, ax_data, ax_care));
-          if (s_axi_rready) ax_state = AX_IDLE;
+          if (s_axi_rready) begin
+            ax_last_addr = ax.addr;
+            ax_last_data = s_axi_rdata;
+            ax_last_resp = s_axi_rresp;
+            ax_state = AX_IDLE;
+          end
           if (axi_cycle - ax_ar_cycle > 60) begin
             fail("debug port: read data not returned");
             ax_state = AX_IDLE;
@@ -1784,6 +1866,507 @@ module milo_prf_tb;
     axi_wait();
   endtask
 
+  // Offer one group at rn_in in the first cycle in which nothing is ahead of
+  // it or holds it, and return its number
+  task automatic send_group(group_in_t g, output longint number);
+    int guard;
+    guard = 0;
+    @(posedge clk);
+    while (!(m_known && !m_in_reset && !m_r0.valid && !m_skid.valid && !m_rq_valid && !m_apply_valid && cycle > m_hold_until)
+           && guard < 100) begin
+      @(posedge clk);
+      guard++;
+    end
+    number = m_groups;
+    cmd_group = g;
+    cmd_group_valid = 1'b1;
+    cmd_in = 1;
+    @(sampled);
+    if (!smp_in_fire) fail($sformatf("bench: group %0d did not transfer at rn_in", number));
+  endtask
+
+  // Wait for a group at rn_out and return its fields
+  task automatic take_output(longint number, output group_out_t out);
+    int guard;
+    guard = 0;
+    do begin
+      @(sampled);
+      guard++;
+    end while (!(smp_valid === 1'b1 && smp_number == number) && guard < 100);
+    if (guard >= 100) fail($sformatf("bench: group %0d never reached rn_out", number));
+    out = smp_out;
+  endtask
+
+  task automatic debug_word(logic [11:0] addr, output logic [31:0] data);
+    axi_wait();
+    axi_queue.push_back(read_request(addr, 0));
+    axi_wait();
+    if (ax_last_addr !== addr || ax_last_resp !== 2'd0) fail($sformatf("bench: debug read of %03x not answered OKAY", addr));
+    data = ax_last_data;
+  endtask
+
+  function automatic bit sources_are(group_out_t out, logic [6:0] first, logic [6:0] second, string what);
+    if (field7(out.psrc1, 0) === first && field7(out.psrc2, 0) === second) return 1'b1;
+    fail($sformatf("restore: %s read p%0d and p%0d, expected p%0d and p%0d", what, field7(out.psrc1, 0), field7(out.psrc2, 0), first,
+                   second));
+    return 1'b0;
+  endfunction
+
+  function automatic group_in_t one_slot(int src1, int src2, int dst, bit dst_valid);
+    group_in_t g;
+    g = random_group(SHAPE_RANDOM);
+    g.slot_valid = 4'b0001;
+    g.src1[4:0] = 5'(src1);
+    g.src2[4:0] = 5'(src2);
+    g.dst[4:0] = 5'(dst);
+    g.dst_valid = {3'b000, dst_valid};
+    g.branch = 4'b0000;
+    return g;
+  endfunction
+
+  // A group that writes dst in slot 0 and has its branch in slot 1, and with
+  // two branches writes dst2 in slot 2 and has the second branch in slot 3
+  function automatic group_in_t branch_group(int branches, int src1, int src2, int dst, int dst2);
+    group_in_t g;
+    g = one_slot(src1, src2, dst, 1'b1);
+    g.slot_valid = (branches == 2) ? 4'hf : 4'h3;
+    g.branch = (branches == 2) ? 4'b1010 : 4'b0010;
+    g.dst[14:10] = 5'(dst2);
+    g.dst_valid[2] = (branches == 2);
+    return g;
+  endfunction
+
+  function automatic void distinct_registers(output int regs [5]);
+    int  count;
+    int  pick;
+    bit  fresh;
+    count = 0;
+    while (count < 5) begin
+      pick = below(32);
+      fresh = 1'b1;
+      for (int j = 0; j < count; j++) if (regs[j] == pick) fresh = 1'b0;
+      if (fresh) begin
+        regs[count] = pick;
+        count++;
+      end
+    end
+  endfunction
+
+  // Restore requested in the cycle in which group G is renamed, naming the
+  // checkpoint that G takes first (which 0) or second (which 1). Branch E took
+  // the same identifier before, and a restore of the branch ahead of E sent
+  // rename back to it. E writes a and G writes b ahead of their branches, so
+  // the two saves differ in both. Both the first restore and a second one,
+  // made after group H has sat at rn_out, must apply E's save. The state is
+  // outside the back-end rules afterwards, so the case ends with a flush.
+  task automatic unsaved_restore(int branches, int which, bit odd, output bit done);
+    int          regs [5];
+    int          lead;
+    int          start_errors;
+    int          sat;
+    longint      number;
+    longint      g_number;
+    longint      unsaved;
+    logic [6:0]  lead_id;
+    logic [6:0]  id;
+    logic [6:0]  old_a;
+    logic [6:0]  old_b;
+    logic [6:0]  new_a;
+    logic [6:0]  new_b;
+    logic [31:0] word;
+    group_in_t   g;
+    group_out_t  e_out;
+    group_out_t  g_out;
+    group_out_t  out;
+    string       text;
+    done = 1'b0;
+    drain();
+    rt_pct = 0;
+    start_errors = errors;
+
+    // pick a, b, the second destinations and H's destination apart
+    distinct_registers(regs);
+
+    // the group ahead takes one or two checkpoints, so that G's named one has the wanted parity
+    lead = ((int'(m_ck_head[6:0]) + 1 + which) % 2 == int'(odd)) ? 1 : 2;
+    lead_id = m_ck_head[6:0] + 7'(lead - 1);
+    g = one_slot(below(32), below(32), 0, 1'b0);
+    g.slot_valid = (lead == 2) ? 4'b0011 : 4'b0001;
+    g.branch = g.slot_valid;
+    send_group(g, number);
+
+    // E takes the identifiers, then rename goes back to them
+    send_group(branch_group(branches, below(32), below(32), regs[0], regs[3]), number);
+    take_output(number, e_out);
+    @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = lead_id;
+
+    // G, with the restore requested in its rename cycle
+    send_group(branch_group(branches, regs[0], regs[1], regs[1], regs[2]), g_number);
+    @(posedge clk);
+    if (!(m_r0.valid && m_r0.number == g_number && !m_r2.valid && !m_rq_valid && !m_apply_valid)) begin
+      fail("bench: the group for the early restore is not renamed in the planned cycle");
+      return;
+    end
+    id = m_ck_head[6:0] + 7'(which);
+    cmd_kind = RQ_UNSAVED;
+    cmd_id = id;
+    cmd_out = 1;
+    @(sampled);
+    if (!(m_r2.valid && m_r2.number == g_number && m_r2.renamed.ckpt_valid[2*which+1] && field7(m_r2.renamed.ckpt, 2*which+1) == id))
+      fail($sformatf("bench: checkpoint %0d was not taken in the cycle of its restore", id));
+    if (!m_ck_defined[id]) fail($sformatf("bench: checkpoint %0d has no earlier save", id));
+
+    // the restore is accepted while G transfers at rn_out
+    unsaved = n_restores_unsaved;
+    @(posedge clk);
+    cmd_out = 1;
+    @(sampled);
+    if (n_restores_unsaved != unsaved + 1) fail($sformatf("bench: the restore of checkpoint %0d was not accepted for its own group", id));
+    if (!(smp_valid === 1'b1 && smp_number == g_number && rn_out_ready)) fail("bench: the group did not transfer as its restore was accepted");
+    g_out = smp_out;
+    old_a = field7(e_out.pdst, 0);
+    old_b = field7(g_out.old_pdst, 0);
+    new_a = field7(g_out.psrc1, 0);
+    new_b = field7(g_out.pdst, 0);
+    if (old_a == new_a || old_b == new_b) fail("bench: the saves of E and G do not differ in a and b");
+
+    // H reads a and b and sits at rn_out for three cycles
+    send_group(one_slot(regs[0], regs[1], regs[4], 1'b1), number);
+    out_ready_pct = 0;
+    take_output(number, out);
+    sat = 1;
+    repeat (2) begin
+      @(sampled);
+      if (smp_valid === 1'b1 && smp_number == number) sat++;
+    end
+    out_ready_pct = 100;
+    if (sat < 3) fail($sformatf("bench: H sat at rn_out for %0d cycles, not 3", sat));
+    void'(sources_are(out, old_a, old_b, "the group after the first restore"));
+
+    // the second restore of the same identifier, and K reading a and b
+    @(posedge clk);
+    @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = id;
+    send_group(one_slot(regs[0], regs[1], 0, 1'b0), number);
+    take_output(number, out);
+    void'(sources_are(out, old_a, old_b, "the group after the second restore"));
+    text = $sformatf("%0s, checkpoint %0d (%0s): r%0d and r%0d read p%0d and p%0d after both restores (E saved p%0d and p%0d, G p%0d and p%0d)",
+                     branches == 1 ? "one branch" : (which == 0 ? "first of two" : "second of two"), id, odd ? "odd" : "even",
+                     regs[0], regs[1], field7(out.psrc1, 0), field7(out.psrc2, 0), old_a, old_b, new_a, new_b);
+    debug_word(12'(4 * regs[0]), word);
+    if (word[6:0] !== old_a) fail($sformatf("restore: speculative map entry %0d reads p%0d, expected p%0d", regs[0], word[6:0], old_a));
+    debug_word(12'(4 * regs[1]), word);
+    if (word[6:0] !== old_b) fail($sformatf("restore: speculative map entry %0d reads p%0d, expected p%0d", regs[1], word[6:0], old_b));
+
+    // the first checkpoint of two is saved as usual when the second is named
+    if (branches == 2 && which == 1) begin
+      @(posedge clk);
+      cmd_kind = RQ_LIVE;
+      cmd_id = id - 7'd1;
+      send_group(one_slot(regs[0], regs[1], 0, 1'b0), number);
+      take_output(number, out);
+      void'(sources_are(out, new_a, new_b, "the group after a restore of the other checkpoint"));
+      text = {text, $sformatf(", checkpoint %0d then gives p%0d and p%0d", id - 7'd1, field7(out.psrc1, 0), field7(out.psrc2, 0))};
+    end
+    note(text);
+
+    // back within the rules
+    @(posedge clk);
+    cmd_kind = RQ_FLUSH;
+    cycles(6);
+    done = (errors == start_errors);
+  endtask
+
+  // A group that writes c in slot 0, with its branches after it
+  function automatic group_in_t write_then_branches(int c, int branches);
+    group_in_t g;
+    g = one_slot(below(32), below(32), c, 1'b1);
+    g.slot_valid = (branches == 2) ? 4'b0111 : 4'b0011;
+    g.branch = (branches == 2) ? 4'b0110 : 4'b0010;
+    return g;
+  endfunction
+
+  // Send a group of n branches without destinations, and return its last checkpoint
+  task automatic branch_only(int n, output logic [6:0] last);
+    group_in_t  g;
+    group_out_t out;
+    longint     number;
+    g = one_slot(below(32), below(32), 0, 1'b0);
+    g.slot_valid = (n == 2) ? 4'b0011 : 4'b0001;
+    g.branch = g.slot_valid;
+    send_group(g, number);
+    take_output(number, out);
+    last = field7(out.ckpt, n - 1);
+  endtask
+
+  // Lead groups, the last with count checkpoints, so that the identifier
+  // after them has the lowest bit next_odd
+  task automatic lead_to(int count, bit next_odd, output logic [6:0] first, output logic [6:0] last);
+    logic [6:0] pad;
+    if ((int'(m_ck_head[6:0]) + count) % 2 != int'(next_odd)) branch_only(1, pad);
+    branch_only(count, last);
+    first = last - 7'(count - 1);
+  endtask
+
+  // Start from an empty pipeline with the free-list head moved on by one to
+  // four registers, and pick the registers of the case
+  task automatic start_case(output int regs [5]);
+    group_in_t g;
+    longint    number;
+    drain();
+    g = random_group(SHAPE_RANDOM);
+    g.slot_valid = 4'hf;
+    g.dst_valid = 4'(between(1, 15));
+    g.branch = 4'h0;
+    send_group(g, number);
+    drain();
+    rt_pct = 0;
+    distinct_registers(regs);
+  endtask
+
+  // Send a group and make a request in its rename cycle; ready is
+  // rn_out_ready in the next cycle, in which the group is first offered.
+  // Returns the group, whether the request acted in that cycle and how many
+  // of the group's checkpoints the model left unsaved.
+  task automatic request_at_rename(group_in_t g, int kind, logic [6:0] id, bit ready, output group_out_t out, output bit acted,
+                                   output int unsaved);
+    longint number;
+    longint actions;
+    longint dropped;
+    send_group(g, number);
+    @(posedge clk);
+    if (!(m_r0.valid && m_r0.number == number && !m_r2.valid && !m_rq_valid && !m_apply_valid))
+      fail($sformatf("bench: group %0d is not renamed in the planned cycle", number));
+    cmd_kind = kind;
+    cmd_id = id;
+    @(sampled);
+    actions = n_restores + n_flushes;
+    dropped = n_ckpt_unsaved;
+    @(posedge clk);
+    cmd_out = ready;
+    @(sampled);
+    if (!(smp_valid === 1'b1 && smp_number == number)) fail($sformatf("bench: group %0d is not offered after its rename", number));
+    out = smp_out;
+    acted = (n_restores + n_flushes == actions + 1);
+    unsaved = int'(n_ckpt_unsaved - dropped);
+  endtask
+
+  // A group that reads a and b, and writes dst unless it is negative
+  task automatic read_pair(int a, int b, int dst, output group_out_t out);
+    longint number;
+    send_group(one_slot(a, b, dst < 0 ? 0 : dst, dst >= 0), number);
+    take_output(number, out);
+  endtask
+
+  task automatic debug_pair(int a, int b, logic [6:0] want_a, logic [6:0] want_b);
+    logic [31:0] word;
+    debug_word(12'(4 * a), word);
+    if (word[6:0] !== want_a) fail($sformatf("restore: speculative map entry %0d reads p%0d, expected p%0d", a, word[6:0], want_a));
+    debug_word(12'(4 * b), word);
+    if (word[6:0] !== want_b) fail($sformatf("restore: speculative map entry %0d reads p%0d, expected p%0d", b, word[6:0], want_b));
+  endtask
+
+  task automatic end_case(int start_errors, output bit done);
+    @(posedge clk);
+    cmd_kind = RQ_FLUSH;
+    cycles(6);
+    done = (errors == start_errors);
+  endtask
+
+  // E takes x and is squashed, then Z takes x as a restore of the older
+  // branch y is requested. With y in x's bank, x keeps E's save, otherwise it
+  // takes Z's. G2, the next group to take x, has a restore of x requested as
+  // it renames, and that restore shows which save x holds.
+  task automatic older_restore(bit same_bank, bit odd, output bit done);
+    int          regs [5];
+    int          start_errors;
+    int          unsaved;
+    bit          acted;
+    longint      number;
+    longint      named;
+    logic [6:0]  y;
+    logic [6:0]  last;
+    logic [6:0]  x;
+    logic [6:0]  id;
+    logic [6:0]  want_a;
+    logic [6:0]  want_b;
+    group_out_t  e_out;
+    group_out_t  z_out;
+    group_out_t  out;
+    start_errors = errors;
+    start_case(regs);
+
+    // take y, and x - 1 for the same bank, then let E take x
+    lead_to(same_bank ? 2 : 1, odd, y, last);
+    x = last + 7'd1;
+    send_group(branch_group(1, regs[0], regs[1], regs[0], 0), number);
+    take_output(number, e_out);
+    if (field7(e_out.ckpt, 1) != x) fail($sformatf("bench: E took checkpoint %0d, not %0d", field7(e_out.ckpt, 1), x));
+    @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = last;
+
+    // rename Z as the restore of y is requested
+    request_at_rename(branch_group(1, regs[0], regs[1], regs[1], 0), RQ_LIVE, y, odd, z_out, acted, unsaved);
+    if (field7(z_out.ckpt, 1) != x) fail($sformatf("bench: Z took checkpoint %0d, not %0d", field7(z_out.ckpt, 1), x));
+    if (!acted) fail($sformatf("bench: the restore of %0d was not accepted as Z was first offered", y));
+    if (unsaved != (same_bank ? 1 : 0)) fail($sformatf("bench: the model left %0d checkpoints of Z unsaved", unsaved));
+    if (field7(e_out.pdst, 0) == field7(z_out.psrc1, 0) || field7(e_out.psrc2, 0) == field7(z_out.pdst, 0))
+      fail("bench: the saves of E and Z do not differ in a and b");
+    want_a = same_bank ? field7(e_out.pdst, 0) : field7(z_out.psrc1, 0);
+    want_b = same_bank ? field7(e_out.psrc2, 0) : field7(z_out.pdst, 0);
+
+    // pass a group through R2 before G2, reading a and b as y saved them
+    read_pair(regs[0], regs[1], -1, out);
+    void'(sources_are(out, field7(e_out.psrc1, 0), field7(e_out.psrc2, 0), "the group after the restore of the older branch"));
+
+    // rename G2 onto x, after a group that takes x - 1 or as its second checkpoint
+    if (same_bank && !odd) branch_only(1, id);
+    named = n_restores_unsaved;
+    request_at_rename(write_then_branches(regs[2], (same_bank == odd) ? 2 : 1), RQ_UNSAVED, x, 1'b1, out, acted, unsaved);
+    if (!acted || n_restores_unsaved != named + 1) fail($sformatf("bench: the restore of %0d was not accepted for G2", x));
+    read_pair(regs[0], regs[1], regs[4], out);
+    void'(sources_are(out, want_a, want_b, "the group after the restore in G2's rename cycle"));
+    debug_pair(regs[0], regs[1], want_a, want_b);
+    note($sformatf("older restore, %0s bank: Z took %0d (%0s) as %0d was restored, and a restore in G2's rename cycle maps r%0d and r%0d to p%0d and p%0d, %0s save (E p%0d and p%0d, Z p%0d and p%0d)",
+                   same_bank ? "same" : "other", x, odd ? "odd" : "even", y, regs[0], regs[1], field7(out.psrc1, 0), field7(out.psrc2, 0),
+                   same_bank ? "E's" : "Z's", field7(e_out.pdst, 0), field7(e_out.psrc2, 0), field7(z_out.psrc1, 0), field7(z_out.pdst, 0)));
+    end_case(start_errors, done);
+  endtask
+
+  // G takes x and is held at rn_out while the restore of x, requested in its
+  // rename cycle, is accepted, so it is discarded and the back end never sees
+  // x. That restore and a later one apply E's save, and with two branches
+  // G's first checkpoint holds G's own.
+  task automatic held_restore(int branches, bit odd, output bit done);
+    int          regs [5];
+    int          start_errors;
+    int          unsaved;
+    bit          acted;
+    longint      number;
+    longint      named;
+    longint      accepted;
+    logic [6:0]  first;
+    logic [6:0]  last;
+    logic [6:0]  x;
+    group_out_t  e_out;
+    group_out_t  g_out;
+    group_out_t  out;
+    string       text;
+    start_errors = errors;
+    start_case(regs);
+
+    // let E take x, then send rename back to it
+    lead_to(branches, odd ^ (branches == 2), first, last);
+    x = last + 7'(branches);
+    send_group(branch_group(branches, regs[0], regs[1], regs[0], regs[2]), number);
+    take_output(number, e_out);
+    @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = last;
+
+    // hold G at rn_out as its restore is accepted
+    named = n_restores_unsaved;
+    request_at_rename(branch_group(branches, regs[0], regs[1], regs[1], regs[3]), RQ_UNSAVED, x, 1'b0, g_out, acted, unsaved);
+    accepted = cycle;
+    if (field7(g_out.ckpt, 2 * branches - 1) != x) fail($sformatf("bench: G took checkpoint %0d, not %0d", field7(g_out.ckpt, 2 * branches - 1), x));
+    if (!acted || n_restores_unsaved != named + 1 || unsaved != 1 || rn_out_ready !== 1'b0)
+      fail($sformatf("bench: the restore of %0d was not accepted with G held", x));
+    if (field7(e_out.pdst, 0) == field7(g_out.psrc1, 0) || field7(e_out.psrc2, 0) == field7(g_out.pdst, 0))
+      fail("bench: the saves of E and G do not differ in a and b");
+
+    // read a and b after the first restore and after a later one
+    read_pair(regs[0], regs[1], regs[4], out);
+    void'(sources_are(out, field7(e_out.pdst, 0), field7(e_out.psrc2, 0), "the group after the restore of the held group"));
+    @(posedge clk);
+    cmd_kind = RQ_NAMED;
+    cmd_id = x;
+    cmd_since = accepted + 1;
+    read_pair(regs[0], regs[1], -1, out);
+    void'(sources_are(out, field7(e_out.pdst, 0), field7(e_out.psrc2, 0), "the group after a later restore of the held group's checkpoint"));
+    debug_pair(regs[0], regs[1], field7(e_out.pdst, 0), field7(e_out.psrc2, 0));
+    text = $sformatf("held group, %0s, checkpoint %0d (%0s): r%0d and r%0d map to p%0d and p%0d after both restores (E saved p%0d and p%0d, G p%0d and p%0d)",
+                     branches == 2 ? "two branches" : "one branch", x, odd ? "odd" : "even", regs[0], regs[1], field7(out.psrc1, 0), field7(out.psrc2, 0),
+                     field7(e_out.pdst, 0), field7(e_out.psrc2, 0), field7(g_out.psrc1, 0), field7(g_out.pdst, 0));
+
+    // restore G's other checkpoint
+    if (branches == 2) begin
+      @(posedge clk);
+      cmd_kind = RQ_NAMED;
+      cmd_id = x - 7'd1;
+      cmd_since = accepted + 1;
+      read_pair(regs[0], regs[1], -1, out);
+      void'(sources_are(out, field7(g_out.psrc1, 0), field7(g_out.pdst, 0), "the group after a restore of the held group's first checkpoint"));
+      text = {text, $sformatf(", checkpoint %0d then gives p%0d and p%0d", x - 7'd1, field7(out.psrc1, 0), field7(out.psrc2, 0))};
+    end
+    note(text);
+    end_case(start_errors, done);
+  endtask
+
+  // A flush acts in the cycle after G's rename, and G's checkpoints are saved
+  // all the same. Once rename has handed out every other identifier, G3 takes
+  // x, and a restore in its rename cycle applies G's save, not E's.
+  task automatic flush_after_rename(int branches, bit odd, output bit done);
+    int          regs [5];
+    int          start_errors;
+    int          guard;
+    int          unsaved;
+    bit          acted;
+    longint      number;
+    longint      named;
+    logic [6:0]  first;
+    logic [6:0]  last;
+    logic [6:0]  x;
+    logic [6:0]  id;
+    group_out_t  e_out;
+    group_out_t  g_out;
+    group_out_t  out;
+    start_errors = errors;
+    start_case(regs);
+
+    // let E take x, then send rename back to it
+    lead_to(branches, odd ^ (branches == 2), first, last);
+    x = last + 7'(branches);
+    send_group(branch_group(branches, regs[0], regs[1], regs[0], regs[2]), number);
+    take_output(number, e_out);
+    @(posedge clk);
+    cmd_kind = RQ_LIVE;
+    cmd_id = last;
+
+    // flush as G renames
+    request_at_rename(branch_group(branches, regs[0], regs[1], regs[1], regs[3]), RQ_FLUSH, 0, odd, g_out, acted, unsaved);
+    if (field7(g_out.ckpt, 2 * branches - 1) != x) fail($sformatf("bench: G took checkpoint %0d, not %0d", field7(g_out.ckpt, 2 * branches - 1), x));
+    if (!acted || unsaved != 0) fail("bench: the flush did not act as G was first offered");
+    if (field7(e_out.pdst, 0) == field7(g_out.psrc1, 0) || field7(e_out.psrc2, 0) == field7(g_out.pdst, 0))
+      fail("bench: the saves of E and G do not differ in a and b");
+
+    // hand out the other identifiers, retiring on the way
+    rt_pct = 100;
+    rt_min_age = 1;
+    guard = 0;
+    while (m_ck_head[6:0] != x && guard < 200) begin
+      branch_only((7'(x - m_ck_head[6:0]) >= 7'd2) ? 2 : 1, id);
+      guard++;
+    end
+    rt_pct = 0;
+    if (m_ck_head[6:0] != x) fail($sformatf("bench: rename did not come back to checkpoint %0d", x));
+
+    // rename G3 onto x as its restore is requested
+    named = n_restores_unsaved;
+    request_at_rename(write_then_branches(regs[2], 1), RQ_UNSAVED, x, 1'b1, out, acted, unsaved);
+    if (!acted || n_restores_unsaved != named + 1) fail($sformatf("bench: the restore of %0d was not accepted for G3", x));
+    read_pair(regs[0], regs[1], regs[4], out);
+    void'(sources_are(out, field7(g_out.psrc1, 0), field7(g_out.pdst, 0), "the group after the restore in G3's rename cycle"));
+    debug_pair(regs[0], regs[1], field7(g_out.psrc1, 0), field7(g_out.pdst, 0));
+    note($sformatf("flush after a rename, %0s, checkpoint %0d (%0s): after %0d groups a restore in G3's rename cycle maps r%0d and r%0d to p%0d and p%0d, G's save (E saved p%0d and p%0d)",
+                   branches == 2 ? "two branches" : "one branch", x, odd ? "odd" : "even", guard, regs[0], regs[1], field7(out.psrc1, 0),
+                   field7(out.psrc2, 0), field7(e_out.pdst, 0), field7(e_out.psrc2, 0)));
+    end_case(start_errors, done);
+  endtask
+
   task automatic run_restore();
     logic [6:0] older;
     logic [6:0] younger;
@@ -1792,6 +2375,9 @@ module milo_prf_tb;
     longint voids;
     longint windows;
     longint telling;
+    longint unsaved;
+    int passed;
+    bit done;
     int guard;
     note("restores in random traffic until the free list has wrapped");
     rf_mode_next = 1;
@@ -1843,6 +2429,26 @@ module milo_prf_tb;
       cycles(8);
     end
     if (n_restores_void - voids < 3) fail("restore: a restore of a squashed branch was not void");
+
+    note("restores naming a checkpoint in the cycle that rename hands it out");
+    unsaved = n_restores_unsaved;
+    passed = 0;
+    for (int k = 0; k < 6; k++) begin
+      unsaved_restore(k < 2 ? 1 : 2, k < 4 ? 0 : 1, k[0], done);
+      if (done) passed++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      older_restore(k < 2, k[0], done);
+      if (done) passed++;
+    end
+    for (int k = 0; k < 2; k++) begin
+      held_restore(k + 1, !k[0], done);
+      if (done) passed++;
+      flush_after_rename(2 - k, k[0], done);
+      if (done) passed++;
+    end
+    note($sformatf("restores of an unsaved checkpoint: %0d, %0d of 14 cases as planned", n_restores_unsaved - unsaved, passed));
+    if (n_restores_unsaved - unsaved != 14 || passed != 14) fail("restore: not every case of a restore in its checkpoint's rename cycle ran as planned");
 
     note("restores under back-pressure");
     traffic(90, 50, SHAPE_RANDOM, 60, 6, 0);
@@ -2247,6 +2853,8 @@ module milo_prf_tb;
     n_restores = 0;
     n_restores_void = 0;
     n_restores_cancelled = 0;
+    n_restores_unsaved = 0;
+    n_ckpt_unsaved = 0;
     n_flushes = 0;
     for (int k = 0; k < 5; k++) n_wait_free[k] = 0;
     for (int k = 0; k < 4; k++) n_wait_free_push[k] = 0;
@@ -2272,6 +2880,8 @@ module milo_prf_tb;
     cmd_force_retire = 1'b0;
     cmd_in = -1;
     cmd_out = -1;
+    cmd_group_valid = 1'b0;
+    cmd_since = 0;
     core_reset_left = 8;
     drv_rst_n = 1'b0;
     drv_kind = RQ_NONE;
