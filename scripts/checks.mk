@@ -174,10 +174,12 @@ ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
 	    --out $(BUILD)/signoff/$(TOP).ir_$(IR_PIN_MODEL) | tee $(CHECKS)/ir_pin_model.txt
 
 # The flow's DRC deck over each level's whole die, allowing markers only in
-# the rules that the level's whole sign-off run shows markers in. The
-# partition's took an hour on three threads; the top, six times its area,
-# was not run.
-DRC_WHOLE = python3 scripts/drc_whole_die.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --threads $(CHECK_THREADS)
+# the rules that the level's whole sign-off run shows markers in. The deck
+# runs flat in tiles of 20 um with 1 um of halo, side by side, because its
+# hierarchical run took an hour on the partition and had not passed a
+# tenth of its rules on the top after half an hour.
+DRC_WHOLE = python3 scripts/drc_whole_die.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+    --tile 20 --halo 1 --jobs $(CHECK_THREADS)
 drc_whole = $(DRC_WHOLE) --gds $(BUILD)/$(1)/final.gds --top $(1) --reference $(BUILD)/signoff/$(1) \
     --out $(CHECKS)/drc_whole_$(1) | tee $(CHECKS)/drc_whole_$(1).txt
 

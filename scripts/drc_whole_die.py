@@ -11,6 +11,7 @@ import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ProcessPoolExecutor, as_completed
 from pathlib import Path
 
 # The deck sets threads(8) itself and takes no variable for it. This prolog
@@ -23,6 +24,17 @@ module ThreadPin
   end
 end
 DRC::DRCEngine.prepend(ThreadPin)
+"""
+
+# In tiles, the deck runs flat, so that every marker has its place in the
+# tile's top cell frame or in a cell placed there
+FLAT_PIN = """\
+module FlatPin
+  def deep
+    flat
+  end
+end
+DRC::DRCEngine.prepend(FlatPin)
 """
 
 
@@ -218,6 +230,126 @@ def describe(box, cell, cells, top):
             f"{placed.left:.4f} {placed.bottom:.4f} {placed.right:.4f} {placed.top:.4f}")
 
 
+def tile_boxes(box, size, halo):
+    """Each tile's name, core and clip box in um; cores cover the die once"""
+    import math
+    width = box[2] - box[0]
+    height = box[3] - box[1]
+    columns = max(1, math.ceil(round(width / size, 6)))
+    rows = max(1, math.ceil(round(height / size, 6)))
+    step_x = width / columns
+    step_y = height / rows
+    tiles = []
+    for row in range(rows):
+        for column in range(columns):
+            core = (box[0] + column * step_x, box[1] + row * step_y,
+                    box[2] if column == columns - 1 else box[0] + (column + 1) * step_x,
+                    box[3] if row == rows - 1 else box[1] + (row + 1) * step_y)
+            clip = (max(box[0], core[0] - halo), max(box[1], core[1] - halo),
+                    min(box[2], core[2] + halo), min(box[3], core[3] + halo))
+            tiles.append((f"c{column}r{row}", core, clip, column == columns - 1, row == rows - 1))
+    return tiles
+
+
+def in_core(x, y, core, last_column, last_row):
+    """A point lies in one tile's core only; the die's far edges belong to the last tiles"""
+    inside_x = core[0] <= x < core[2] or (last_column and x == core[2])
+    inside_y = core[1] <= y < core[3] or (last_row and y == core[3])
+    return inside_x and inside_y
+
+
+def run_tile(task):
+    """Clip one tile, run the deck flat on it and keep the markers whose centre lies in its core"""
+    import klayout.db
+    name, core, clip, last_column, last_row = task["tile"]
+    folder = Path(task["folder"])
+    folder.mkdir(parents=True, exist_ok=True)
+    layout = klayout.db.Layout()
+    layout.read(task["gds"])
+    top = layout.cell(task["top"])
+    clip_index = layout.clip(top.cell_index(), klayout.db.DBox(*clip))
+    clip_cell = layout.cell(clip_index)
+    options = klayout.db.SaveLayoutOptions()
+    options.select_cell(clip_index)
+    tile_gds = folder / f"{name}.gds"
+    layout.write(str(tile_gds), options)
+
+    database = folder / f"{name}.lyrdb"
+    log_path = folder / f"{name}.log"
+    command = [task["klayout"], "-b", "-rm", task["thread_prolog"], "-rm", task["flat_prolog"], "-rd", "threads=1",
+               "-r", task["deck"], "-rd", f"in_gds={tile_gds.resolve()}", "-rd", f"report_file={database.resolve()}"]
+    code, seconds = run_deck(command, log_path, task["timeout"], float("inf"))
+    tail = log_path.read_text(errors="replace").splitlines()[-20:]
+    if code != 0 or not database.is_file() or not any("Writing report database" in line for line in tail):
+        raise Failure(f"tile {name}: the deck did not finish (exit {code}{'' if database.is_file() else ', no report'}), log {log_path}")
+    report_top, rules, markers, _ = read_markers(database)
+    if report_top != clip_cell.name:
+        raise Failure(f"tile {name}: {database} reports on cell {report_top or 'none'}, not {clip_cell.name}")
+    if not rules:
+        raise Failure(f"tile {name}: {database} lists no rule, so the deck did not run")
+
+    # Place each marker of a cell at every placement of that cell in the tile
+    placements = {clip_cell.name: [klayout.db.DCplxTrans()]}
+    for cell_name in {cell for _, _, cell in markers} - set(placements):
+        cell = layout.cell(cell_name)
+        if cell is None:
+            raise Failure(f"tile {name}: a marker lies in cell {cell_name}, which the tile does not hold")
+        iterator = clip_cell.begin_instances_rec()
+        iterator.targets = [cell.cell_index()]
+        placements[cell_name] = [item.dtrans() * item.inst_dtrans() for item in iterator.each()
+                                 if item.inst_cell().cell_index() == cell.cell_index()]
+        if not placements[cell_name]:
+            raise Failure(f"tile {name}: a marker lies in cell {cell_name}, which is not placed in the tile")
+    kept = []
+    for rule, box, cell in markers:
+        if box is None:
+            raise Failure(f"tile {name}: a {rule} marker has no box")
+        for trans in placements[cell]:
+            placed = trans * klayout.db.DBox(*box)
+            if in_core(placed.center().x, placed.center().y, core, last_column, last_row):
+                kept.append((rule, (placed.left, placed.bottom, placed.right, placed.top), task["top"]))
+                break
+    return {"tile": name, "seconds": seconds, "rules": rules, "kept": kept, "all": len(markers)}
+
+
+def run_tiles(arguments, name, box, out, prologs):
+    """The deck over every tile of the die, the jobs side by side; gives the rules and the markers kept"""
+    tiles = tile_boxes(box, arguments.tile, arguments.halo)
+    folder = out / "tiles"
+    folder.mkdir(exist_ok=True)
+    say(f"{len(tiles)} tiles of at most {arguments.tile:g} um with {arguments.halo:g} um of halo, {arguments.jobs} at a time, "
+        "each run flat on one thread")
+    tasks = [{"tile": tile, "folder": str(folder), "gds": str(Path(arguments.gds).resolve()), "top": name,
+              "klayout": arguments.klayout, "deck": arguments.deck, "timeout": arguments.timeout,
+              "thread_prolog": str(prologs[0].resolve()), "flat_prolog": str(prologs[1].resolve())} for tile in tiles]
+    rules = None
+    kept = []
+    failures = []
+    start = time.monotonic()
+    with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {pool.submit(run_tile, task): task["tile"][0] for task in tasks}
+        for done, future in enumerate(as_completed(futures), 1):
+            tile = futures[future]
+            try:
+                result = future.result()
+            except Failure as failure:
+                failures.append(str(failure))
+                say(f"tile {tile} failed ({done} of {len(tiles)}): {failure}")
+                continue
+            except Exception as error:
+                failures.append(f"tile {tile}: crash: {type(error).__name__}: {error}")
+                say(f"tile {tile} crashed ({done} of {len(tiles)}): {error}")
+                continue
+            if rules is None:
+                rules = result["rules"]
+            elif result["rules"] != rules:
+                failures.append(f"tile {tile} ran other rules than the first tile")
+            kept += result["kept"]
+            say(f"tile {tile} done ({done} of {len(tiles)}) in {result['seconds']:.0f} s: "
+                f"{len(result['kept'])} of its {result['all']} markers lie in its core, {time.monotonic() - start:.0f} s in all")
+    return rules or [], kept, failures, time.monotonic() - start, len(tiles)
+
+
 def main():
     parser = argparse.ArgumentParser(description="The flow's KLayout deck on a level's whole GDS, judged against the rules "
                                                  "that passing sign-off runs of the level show markers in.")
@@ -231,6 +363,9 @@ def main():
     parser.add_argument("--timeout", type=float, default=4 * 3600, help="seconds the deck may take")
     parser.add_argument("--progress", type=float, default=60, help="seconds between progress lines")
     parser.add_argument("--show", type=int, default=5, help="boxes printed for each rule that fails")
+    parser.add_argument("--tile", type=float, default=0, help="run the deck flat in tiles of at most this side in um (0: the whole die at once)")
+    parser.add_argument("--halo", type=float, default=1.0, help="layout around each tile that the deck reads, in um")
+    parser.add_argument("--jobs", type=int, default=4, help="tiles run at once")
     parser.add_argument("--out", required=True, help="folder for the report, log and marker list")
     arguments = parser.parse_args()
 
@@ -283,38 +418,52 @@ def main():
     summary["stock"] = sorted(stock)
     say(f"stock rules: {', '.join(sorted(stock)) or 'none'}")
 
-    # Run the deck on the whole GDS
-    database = out / "drc.lyrdb"
-    log_path = out / "drc.log"
+    # Run the deck on the whole GDS, or flat in tiles
     prolog = out / "thread_pin.rb"
     prolog.write_text(THREAD_PIN)
-    command = [arguments.klayout, "-b", "-rm", str(prolog.resolve()), "-rd", f"threads={arguments.threads}", "-r", arguments.deck,
-               "-rd", f"in_gds={Path(arguments.gds).resolve()}", "-rd", f"report_file={database.resolve()}"]
-    (out / "drc.cmd").write_text(" ".join(command) + "\n")
-    say(f"running {' '.join(command)}")
-    try:
-        code, seconds = run_deck(command, log_path, arguments.timeout, arguments.progress)
-    except Failure as failure:
-        fail([str(failure)])
-    except OSError as error:
-        fail([f"KLayout could not start: {error}"])
-    summary["seconds"] = round(seconds, 1)
-    say(f"deck exit {code} after {seconds:.0f} s")
+    if arguments.tile > 0:
+        if arguments.halo < 0 or arguments.jobs < 1:
+            fail([f"--halo {arguments.halo:g} or --jobs {arguments.jobs} is out of range, so the deck was not run"])
+        flat_prolog = out / "flat_pin.rb"
+        flat_prolog.write_text(FLAT_PIN)
+        rules, markers, failures, seconds, tiles = run_tiles(arguments, name, box, out, (prolog, flat_prolog))
+        cells = {}
+        summary.update(seconds=round(seconds, 1), tile=arguments.tile, halo=arguments.halo, tiles=tiles)
+        if failures:
+            fail(failures)
+        if not rules:
+            fail(["no tile listed a rule, so the deck did not run"])
+        say(f"{tiles} tiles ran in {seconds:.0f} s")
+    else:
+        database = out / "drc.lyrdb"
+        log_path = out / "drc.log"
+        command = [arguments.klayout, "-b", "-rm", str(prolog.resolve()), "-rd", f"threads={arguments.threads}", "-r", arguments.deck,
+                   "-rd", f"in_gds={Path(arguments.gds).resolve()}", "-rd", f"report_file={database.resolve()}"]
+        (out / "drc.cmd").write_text(" ".join(command) + "\n")
+        say(f"running {' '.join(command)}")
+        try:
+            code, seconds = run_deck(command, log_path, arguments.timeout, arguments.progress)
+        except Failure as failure:
+            fail([str(failure)])
+        except OSError as error:
+            fail([f"KLayout could not start: {error}"])
+        summary["seconds"] = round(seconds, 1)
+        say(f"deck exit {code} after {seconds:.0f} s")
 
-    # Check that the deck ran to the end
-    tail = log_path.read_text(errors="replace").splitlines()[-20:]
-    if code != 0 or not database.is_file() or not any("Writing report database" in line for line in tail):
-        for line in tail[-8:]:
-            say(f"  log: {line}")
-        fail([f"the deck did not finish (exit {code}{'' if database.is_file() else ', no report'}), log {log_path}"])
-    try:
-        report_top, rules, markers, cells = read_markers(database)
-    except Failure as failure:
-        fail([str(failure)])
-    if report_top != name:
-        fail([f"{database} reports on cell {report_top or 'none'}, not {name}"])
-    if not rules:
-        fail([f"{database} lists no rule, so the deck did not run"])
+        # Check that the deck ran to the end
+        tail = log_path.read_text(errors="replace").splitlines()[-20:]
+        if code != 0 or not database.is_file() or not any("Writing report database" in line for line in tail):
+            for line in tail[-8:]:
+                say(f"  log: {line}")
+            fail([f"the deck did not finish (exit {code}{'' if database.is_file() else ', no report'}), log {log_path}"])
+        try:
+            report_top, rules, markers, cells = read_markers(database)
+        except Failure as failure:
+            fail([str(failure)])
+        if report_top != name:
+            fail([f"{database} reports on cell {report_top or 'none'}, not {name}"])
+        if not rules:
+            fail([f"{database} lists no rule, so the deck did not run"])
     counts = {}
     boxes = {}
     for rule, box, cell in markers:
@@ -330,8 +479,9 @@ def main():
             listing.write(f"{rule} {place}{'' if cell == name else ' ' + cell}\n")
 
     # Judge each rule's markers
-    say(f"{len(rules)} rules ran, {sum(counts.values())} markers in {len(counts)} rules "
-        "(a marker inside a cell counts once, not once a placement)")
+    counting = ("a marker counts once, at the first of its cell's placements that lies in a tile's core" if arguments.tile > 0
+                else "a marker inside a cell counts once, not once a placement")
+    say(f"{len(rules)} rules ran, {sum(counts.values())} markers in {len(counts)} rules ({counting})")
     failures = []
     for rule in rules:
         if rule not in counts:

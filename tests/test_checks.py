@@ -399,3 +399,34 @@ def test_drc_whole_die_fails_when_it_cannot_run(tmp_path):
     code, output = drc_whole(tmp_path / "clean.gds", tmp_path / "crash", tmp_path / "run", extra=["--deck", broken])
     assert code == 1
     assert "the deck did not finish (exit 1, no report)" in output
+
+
+def test_drc_whole_die_tiles_keep_each_marker(tmp_path):
+    drc_case("--gds", tmp_path / "faults.gds", "--fault", "m2-width", "--fault", "m3-space",
+             "--run", tmp_path / "run", "--stock", "M2.W.1", "--stock", "M3.S.1")
+    code, output = drc_whole(tmp_path / "faults.gds", tmp_path / "out", tmp_path / "run",
+                             extra=["--tile", 1.0, "--halo", 0.3, "--jobs", 2])
+    assert code == 0
+    assert "4 tiles of at most 1 um with 0.3 um of halo, 2 at a time" in output
+    assert "M3.S.1                          1  stock" in output
+    # the narrow M2 wire crosses the tiles' edge, so each tile keeps its part
+    assert "M2.W.1                          2  stock" in output
+    assert output.strip().splitlines()[-1].startswith("drc_whole_die: PASS drc_small: 3 markers, all in 2 stock rules")
+
+
+def test_drc_whole_die_tiles_fail_on_markers_in_placed_cells(tmp_path):
+    drc_case("--gds", tmp_path / "faults.gds", "--fault", "m2-width-in-cell", "--run", tmp_path / "run", "--stock", "M4.S.5")
+    code, output = drc_whole(tmp_path / "faults.gds", tmp_path / "out", tmp_path / "run",
+                             extra=["--tile", 1.0, "--halo", 0.3, "--jobs", 2])
+    assert code == 1
+    # flat, the fault in the cell shows once at each of its two placements
+    assert "M2.W.1                          2  FAIL" in output
+    assert "failure: M2.W.1: 2 markers, outside the stock rules; first at 0.2000 0.3000 0.7000 0.3100; 0.2000 0.5000 0.7000 0.5100" in output
+
+    broken = tmp_path / "broken.drc"
+    broken.write_text('source($in_gds)\nraise "stopped"\n')
+    code, output = drc_whole(tmp_path / "faults.gds", tmp_path / "crash", tmp_path / "run",
+                             extra=["--tile", 1.0, "--halo", 0.3, "--deck", broken])
+    assert code == 1
+    assert "tile c0r0: the deck did not finish (exit 1, no report)" in output
+    assert "drc_whole_die: FAIL: 4 failures" in output

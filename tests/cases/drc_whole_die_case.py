@@ -16,7 +16,7 @@ M4 = (40, 0)
 def main():
     parser = argparse.ArgumentParser(description="Write a 2 x 2 um GDS with chosen DRC faults, and a sign-off run folder.")
     parser.add_argument("--gds", help="GDS to write")
-    parser.add_argument("--fault", action="append", default=[], choices=["m2-width", "m3-space"])
+    parser.add_argument("--fault", action="append", default=[], choices=["m2-width", "m3-space", "m2-width-in-cell"])
     parser.add_argument("--run", help="sign-off run folder to write")
     parser.add_argument("--stock", action="append", default=[], help="rule that the run's violations.txt lists")
     parser.add_argument("--status", default="pass", help="status of the run's drc check")
@@ -38,6 +38,8 @@ def main():
         # Add the faults
         if "m2-width" in arguments.fault:
             top.shapes(layout.layer(*M2)).insert(klayout.db.DBox(0.2, 0.6, 1.8, 0.61))
+        if "m2-width-in-cell" in arguments.fault:
+            wire.shapes(layout.layer(*M2)).insert(klayout.db.DBox(0, 0.1, 0.5, 0.11))
         if "m3-space" in arguments.fault:
             top.shapes(layout.layer(*M3)).insert(klayout.db.DBox(1.0, 0.8, 1.036, 1.8))
             top.shapes(layout.layer(*M3)).insert(klayout.db.DBox(1.046, 0.8, 1.082, 1.8))
