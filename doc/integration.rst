@@ -674,13 +674,13 @@ These figures rest on an abstract and are estimates as well:
 The sign-off DRC runs the flow's deck on a draw of the die's windows in each
 run, weighted towards the windows that hold cells. In the whole runs it
 checked 36 of the partition's 104 windows and 119 of the top's 595, and both
-passed. Further draws of the partition's windows on the same layout, all
-passing, cover 94 of its 104 windows together, and the flow's deck over
-the partition's whole die passed with markers only in the rules that stock
-blocks break. The top's other windows had no DRC of the top's own (run
-record "DRC coverage of both levels"). Markers in rules that stock blocks break too (13,804 in
-nine rules in the partition, 117,720 in 13 rules in the top) are not
-judged. The kit has no antenna rules, and the abstracts carry no antenna
+passed. Further draws on the same layouts, all passing, cover 102 of the
+partition's 104 windows together and 190 of the top's 595. The project's
+own check runs the same deck over each level's whole die, flat in tiles of
+20 um (``make drc-whole``), and it passed on both levels with markers only
+in the rules that the level's whole sign-off run lists, which are rules
+that stock blocks break too (run record "DRC coverage of both levels").
+Those markers are not judged. The kit has no antenna rules, and the abstracts carry no antenna
 values.
 
 The whole sign-off runs of both levels, in a clean checkout of commit

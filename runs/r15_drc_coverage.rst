@@ -100,3 +100,88 @@ happen. The deck names one rule without a name and joins name and
 description for 18 others; the script maps them to the names that sign-off
 uses, and that mapping is seen only on the real run. On the top, about six
 times the area, the check was not run.
+
+Second round
+------------
+
+The layouts are the same as above (partition GDS sha256 b8616772, top
+726cdb44). Every draw below passed.
+
+On the partition, seeds 21 to 52 ran, three at a time on three cores each,
+about six minutes a run. The union over the whole run and seeds 1 to 52,
+53 runs, is 102 of 104 windows. The last 18 draws added none. The two
+windows left, c0r0 and c0r1, are the two lowest at the die's left edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs, in this order
+     - Windows covered together
+   * - as above, and seeds 19 to 25
+     - 98 of 104
+   * - and seeds 26 to 28
+     - 100
+   * - and seeds 29 to 34
+     - 102
+   * - and seeds 35 to 52
+     - 102
+
+The top's row was tried again with seeds 1 and 2, 15.5 minutes each on
+four cores. They added 44 and 27 windows to the whole run's 119, for 190 of
+595. The windows that come up lie mostly in the spine, where the top's own
+cells are: 92 to 99 of each run's 119 lie in the nine window rows that the
+spine spans. Over the partitions, which the top's placement holds as four
+blocks, each run drew 20 to 27 of 442 windows, so covering them would take
+over a hundred more runs. The row stays open with the reason
+"tool:".
+
+Whole die in tiles
+------------------
+
+The deck over the top's whole die, run hierarchically as on the partition,
+had written 43 of its 272 rule outputs after half an hour, against the
+partition's whole run in 57 minutes, and was stopped. The check now clips
+the die into tiles of at most 20 um, each with 1 um of the layout around it,
+runs the deck flat on each tile on one thread, several tiles side by side,
+and keeps a marker when its centre lies in its tile's core. Cut shapes at a
+clip's edge break width and enclosure rules there, and those markers lie in
+the halo and are dropped. A rule that reads further than the halo (the
+deck's latch-up rule reads 30 um) can only gain markers from the cut, so
+the tiles can fail a clean layout but not pass a faulty one. A marker that
+crosses a tile edge counts in each tile that holds a part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Time
+     - Result
+   * - ``prf_part``, hierarchical (above)
+     - 1
+     - 3,418 s on three threads
+     - PASS, markers in 9 stock rules
+   * - ``prf_part``, tiles
+     - 28
+     - 296 s, six at a time
+     - PASS, markers in the same 9 rules
+   * - ``milo_prf``, tiles
+     - 162
+     - 1,765 s, six at a time
+     - PASS, 404,297 markers in 13 stock rules
+
+On the partition both runs list markers in the same nine rules. The three
+M4 rules, whose markers lie in the partition's own cell, have the same
+counts in both (1,788, 24 and 12). The rules inside library cells count
+once a cell in the hierarchical run and once a placement in the tiles. The
+top's markers lie in the 13 rules that its whole sign-off run lists::
+
+  drc_whole_die: 162 tiles ran in 1765 s
+  drc_whole_die: PASS milo_prf: 404297 markers, all in 13 stock rules, after 1765 s
+
+So every window of both levels has now been checked by the flow's deck,
+with no marker outside the stock rules: the partition's 102 windows by
+sign-off draws and all 104 by the tiles, and the top's 595 by the tiles
+and 190 of them by sign-off draws as well. The sign-off draws themselves
+still leave 2 windows of the partition and 405 of the top unchecked, and
+those stay in the pending list.

@@ -68,26 +68,32 @@ clock figures over both levels, the scan shift simulation through all 31
 chains on the final netlists, the four-state run, every design target, and
 the hand-off views with their checks (doc/integration.rst).
 
-Open, each in signoff/pending with its figure:
+Open, each in signoff/pending with its figure, both marked "tool:"
+because the sign-off command draws its DRC windows with weight on the
+windows that hold cells:
 
-- The partition's sign-off DRC checks a draw of 36 of its 104 windows a
-  run, weighted towards the windows that hold cells. The passing draws on
-  the final layout cover 94 of the 104 windows together; the rest
-  lie over the register files and at the die's edges. The flow's deck over
-  the partition's whole die (`make drc-whole-part`, the project's own
-  check) passed, with markers only in the rules that stock blocks break.
-- The top's sign-off DRC checks 119 of its 595 windows a run, and a run
-  takes 20 minutes, so covering the die by draws would take about 90 runs
-  (a limit of the sign-off command, marked "tool:"). One whole run on the
-  final layout passed; the whole-die deck, an hour on the partition, was
-  not run on the top.
+- The partition's sign-off DRC checks 36 of its 104 windows a run. 53
+  passing runs on the final layout cover 102 windows together, and the two
+  lowest at the left edge were never drawn.
+- The top's sign-off DRC checks 119 of its 595 windows a run, most of them
+  in the spine. Three passing runs cover 190 windows, and the 442 over the
+  partitions would take over a hundred more runs of 15 minutes.
+
+The project's own check stands in for both. It runs the same deck flat over
+each level's whole die in tiles of 20 um (`make drc-whole`), and it passed
+on both levels with markers only in the rules that stock blocks break
+(runs/r15_drc_coverage).
 
 Weak points, recorded in the run records: flat hold is +1.25 ps at FF on
-the write-back valid inputs into W1, and the router pads hold on ends that
-it sees as narrow, which on the final top added 604 buffers in one round
-(runs/r14_top_on_the_54_partition). The partition's clock tree on the 54%
-floorplan takes 261 ps from its tap, and the plan's split of the 550 ps
-tree budget moved from 300/250 to 250/300 ps.
+the write-back valid inputs into W1, and that path rests on a buffer of the
+router's hold padding, which on the final top added 604 buffers in one
+round (runs/r14_top_on_the_54_partition). The spine's clock tree is
+balanced against the partitions' at SS, and at FF its registers arrive
+12 to 14 ps after theirs (runs/r16_clock_balance_across_corners). The
+partition's clock tree on the 54% floorplan takes 261 ps from its tap, and
+the plan's split of the 550 ps tree budget moved from 300/250 to
+250/300 ps. The top's mutant check leaves one survivor, a clock gate's scan
+enable inverted, which changes no output (runs/r13_top_mutant_survivors).
 
 ## Building
 
@@ -106,6 +112,7 @@ of your choice.
 | `make checks` | The project's own checks on the built layouts: scan shift at both levels, the four-state run, the design targets and flat timing with the clock figures over both levels |
 | `make handoff` | The hand-off views of both levels (doc/integration.rst), with their checks; `make handoff-cases` shows each check failing on a bad input |
 | `make ir-feed`, `make ir-pin-model` | The top's IR drop fed at a chip-level M8 grid, and with the partition's supply pins stated one a strap (outside `make signoff`) |
+| `make drc-whole` | The flow's DRC deck over each level's whole die, flat in tiles of 20 um, judged against the rules of the level's whole sign-off run (outside `make signoff`, about 35 minutes on six cores) |
 | `make model` | The Murphi models (outside CI) |
 
 tools/ holds everything that names the tools themselves.
