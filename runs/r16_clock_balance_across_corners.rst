@@ -6,7 +6,7 @@ SS only (record "Top on the 54% partition"). This record reads the flat
 check's clock figures of the final layouts (commit 2068773, ``make checks``
 in the build of the release) at both corners, to state the margin that the
 balance leaves and why flat hold at FF is thinner than the top's own hold.
-No layout was changed.
+The final layouts were not changed.
 
 Register arrivals by group
 --------------------------
@@ -37,6 +37,39 @@ write-back entry at the right edge, and the kit's single set of extraction
 rules gives a wire the same resistance and capacitance at both corners,
 while cell delay shrinks. The split of each tree's delay into wire and
 cells was not measured.
+
+The cell flavour is not the cause. The spine's trees are built mostly of
+SLVT buffers (96 BUFx12f and 43 BUFx6f of SLVT in the final top), the
+partition's mostly of RVT. A trial rebuilt the top's clock-tree stage with
+the spine's trees limited to one flavour, in a scratch build, and read the
+offsets at the end of the stage, on its placement estimates, at both
+corners (a scratch script, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine's tree buffers
+     - Delay buffers for balance
+     - Spine after partitions, SS
+     - Spine after partitions, FF
+   * - the router's choice, mostly SLVT (final top)
+     - 5
+     - 13.4 ps
+     - 23.2 ps
+   * - LVT only
+     - 3
+     - 10.9 ps
+     - 22.7 ps
+   * - RVT only
+     - 0
+     - 63.8 ps (already too late)
+     -
+
+With LVT the offset grew from SS to FF by 11.8 ps, against 9.8 ps with the
+router's choice, so the trial was not carried further. The partitions'
+figures in this table take each partition's mean latency from its timing
+view, which is written without the tap's slew and reads about 15 ps early
+at both corners, so the offsets here are higher than the flat check's.
 
 What it costs
 -------------
