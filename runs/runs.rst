@@ -227,3 +227,23 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 3,526
      - r14_top_on_the_54_partition
+   * - whole-die DRC in tiles (28 tiles, 296 s)
+     - ``prf_part``
+     - final GDS, project's DRC check
+     -
+     -
+     -
+     -
+     - 0 outside the stock rules
+     -
+     - r15_drc_coverage
+   * - whole-die DRC in tiles (162 tiles, 1,765 s)
+     - ``milo_prf``
+     - final GDS, project's DRC check
+     -
+     -
+     -
+     -
+     - 0 outside the stock rules
+     -
+     - r15_drc_coverage

@@ -15,15 +15,19 @@ The picture shows the routed top, 167.9 x 341.8 um, with the four
 partitions as blocks around the spine; doc/images/prf_part_routed.png shows
 the routed partition, 77.7 x 126.9 um.
 
-**Release 1.0.** Both levels are signed off. In a clean checkout of commit
-18db62b with an empty build folder, `make signoff` rebuilt both levels to
-GDS byte for byte as the build behind the figures below, ran their whole
-sign-off runs (SIGNOFF PASS for both), the project's checks and the
-hand-off views, and exited 0. `signoff run --release` then gave
-SIGNOFF PASS for `prf_part` (29 checks passed) and `milo_prf` (30 passed);
-their summary lines stand in signoff/reports/. CI (`bash .ci/run`) passed
-on fresh clones of commits 4f567b3 (275 s) and 0aac482 (266 s). Two items stay open, on the
-coverage of the sign-off DRC, below.
+**Release 1.0.** Both levels are signed off. Release 1.0 was made at
+commit dea31c7 from a clean checkout of commit 18db62b. Since then the
+interface specification defines one more concurrent case (a restore that
+meets a group's first cycle at `rn_out`), the testbench checks it, and the
+whole-die DRC check runs in tiles on both levels; the RTL and the layouts
+are unchanged. In a clean checkout of commit 1ea4c2f with an empty build
+folder, `make signoff` rebuilt both levels to GDS byte for byte as the
+build behind the figures below, ran their whole sign-off runs (SIGNOFF
+PASS for both), the project's checks and the hand-off views, and exited 0.
+`signoff run --release` then gave SIGNOFF PASS for `prf_part` (29 checks
+passed) and `milo_prf` (30 passed); their summary lines stand in
+signoff/reports/. Two items stay open, on the coverage of the sign-off
+DRC, below.
 
 ## Targets and results
 
