@@ -26,8 +26,9 @@ build behind the figures below, ran their whole sign-off runs (SIGNOFF
 PASS for both), the project's checks and the hand-off views, and exited 0.
 `signoff run --release` then gave SIGNOFF PASS for `prf_part` (29 checks
 passed) and `milo_prf` (30 passed); their summary lines stand in
-signoff/reports/. Two items stay open, on the coverage of the sign-off
-DRC, below.
+signoff/reports/. CI (`bash .ci/run`, with an empty HOME) passed on a
+fresh clone of commit 84697ac in 307 s. Two items stay open, on the
+coverage of the sign-off DRC, below.
 
 ## Targets and results
 
