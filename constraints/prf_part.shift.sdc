@@ -3,6 +3,8 @@
 # Partition budgets
 # Every top-level port has 4.0 ns of its 10 ns outside the block in shift. The top adds its port buffer and
 # up to about 150 um of buffered wire to the partition pin, so the partition takes 4.5 ns in and out.
+# The min budgets are those of the functional mode, since the top's earliest arrivals at the partition pins are
+# the same in both modes (record "Partition min budgets").
 
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -37,7 +39,12 @@ set core [at_mean_arrival clk]
 # Every port
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max 4500 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min 45 [get_ports wb*]
+set_input_delay {*}$core -min 60 [get_ports rst_n]
+set_input_delay {*}$core -min -30 [get_ports {rd*_en rd*_addr*}]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min -15 [get_ports scan_in*]
 set outputs [all_outputs]
 set_output_delay {*}$core -max 4500 $outputs
-set_output_delay {*}$core -min 0 $outputs
+set_output_delay {*}$core -min -35 [get_ports rd*_data*]
+set_output_delay {*}$core -min -15 [get_ports scan_out*]

@@ -93,7 +93,7 @@ puts "[llength $tree_nets] tree nets ahead of the clock gates"
 # so each channel's six macros get a tree of their own below one buffer,
 # built by the tree builder, and the buffer is fed from the port or the early
 # tree net that brings the channel nearest its lead.
-set macro_clock_lead 45
+set macro_clock_lead 65
 set macro_root_cell BUFx4f_ASAP7_75t_R
 set mean [mean_clock_arrival clk slow]
 puts "mean register arrival at SS [format %.1f $mean] ps, macro clock target [format %.1f [expr {$mean - $macro_clock_lead}]] ps"
@@ -247,7 +247,7 @@ detailed_placement
 
 # Repair the remaining hold misses at both corners
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10 -hold_missed_only
 keep_hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_placement.rpt

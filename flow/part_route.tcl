@@ -78,7 +78,7 @@ if {$step == "global"} {
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10 -hold_missed_only
   keep_hold_cells
   detailed_placement
   end_eco $to $before $limits

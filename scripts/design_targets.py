@@ -156,7 +156,7 @@ def main():
     parser.add_argument("--netlist", help="the level's netlist, which must hold the same cells as the DEF")
     parser.add_argument("--partition-def", help="at the top, the partition's DEF, counted once for each of its instances")
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and partition LEF files")
-    parser.add_argument("--hold-name", default=r"^hold\d+$", help="instance names of the router's hold buffers")
+    parser.add_argument("--hold-name", default=r"^hold(_port(_driver)?_)?\d+$", help="instance names of the router's hold buffers and of the port hold cells and their drivers")
     parser.add_argument("--hold-master", default=r"^HB\d", help="masters of the delay cells")
     parser.add_argument("--hold-limit", type=float, default=10.0, help="percent of cell area, under which hold buffers must stay")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="percent of cells, at most")

@@ -37,7 +37,7 @@ reason = "the flops are swapped to scan flops after the floorplan and stitched b
 [[timing.port]]
 name = "wb*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.045, 0.650]
 
 [[timing.port]]
 name = "rd*"
@@ -48,13 +48,23 @@ output_ns = [0.0, 0.610]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.060, 0.650]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "wb*"
+modes = ["shift"]
+input_ns = [0.045, 4.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.060, 4.5]
 
 [[timing.port]]
 name = "*"
