@@ -52,10 +52,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # The partitions' registers sit at each tap's arrival plus the mean latency
-# that the partition's hand-off states from its clock pin at SS
-proc partition_register_latency {} {
+# that the partition's hand-off states from its clock pin at each corner
+proc partition_register_latency {corner} {
   set lib [lsearch -inline $::env(MACRO_LIBS) *_slow.lib]
-  set facts [string map {_slow.lib _slow_clock.txt} $lib]
+  set facts [string map [list _slow.lib _${corner}_clock.txt] $lib]
   set in [open $facts]
   set text [read $in]
   close $in
@@ -66,8 +66,8 @@ proc partition_register_latency {} {
 }
 set tap_box [[$block findInst $htree_spine_tap_net] getBBox]
 set tap_xy [list [expr {[$tap_box xMin] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
-proc partition_taps {} {
-  lmap pin $::htree_partition_pins { clock_arrival [get_pins $pin] slow }
+proc partition_taps {{corner slow}} {
+  lmap pin $::htree_partition_pins { clock_arrival [get_pins $pin] $corner }
 }
 
 # The two delays below stop on the estimates of placement, which differ
@@ -98,30 +98,152 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay the spine's tree below its tap while the mean of its registers leads
-# the partitions' mean register arrival at SS by more than spine_match, half
-# a step. The budgets of the ports count from the mean arrival over all the
-# block's registers, four fifths of which are the partitions', so a spine
-# ahead of them loses that lead on every port path; and skew over both
-# levels is least with the spine inside the partitions' spread. With a
-# target of 20 ps the routed spine of the 54% partitions stood 16 ps ahead,
-# and a rename input path missed setup in flat timing by 1.4 ps.
-set spine_match 10
-set partition_latency [partition_register_latency]
+# Delay the spine's tree until the mean of its registers meets the
+# partitions' mean register arrival at SS and at FF. The budgets of the
+# ports count from the mean arrival over all the block's registers, four
+# fifths of which are the partitions', so a spine ahead of them loses that
+# lead on every port path, and one behind them takes it from hold.
+#
+# The spine's own tree keeps more of its SS delay at FF than the partitions'
+# trees do (release 1.0: 63% against 54%), so a spine balanced with buffers
+# alone stood 12 to 14 ps behind the partitions at FF. The delays are
+# therefore a mix: buffers after the tap, which drive its tree, and delay
+# cells ahead of the tap, which drive only its input and keep less of their
+# SS delay at FF. Each kind's step is measured once at both corners, the
+# mix whose summed steps leave the larger of the two corners' misses least
+# is built, and the result is measured again.
+#
+# Each target allows for the routes, which moved the spine's registers
+# against the partitions' by the amount given. In release 1.0 the stage's
+# estimate put the spine 13.4 ps after the partitions at SS and 23.2 ps at
+# FF; flat timing of the routed layout put it within 2.6 ps at SS and 12.3
+# to 14.4 ps after them at FF (record "Clock balance across corners"): the
+# estimate reads the spine about 12 ps later at SS and 10 ps later at FF
+# than it routes.
+set spine_targets {slow -12 fast -10}
+# Cell, place (after the tap or ahead of it) and most copies
+set spine_steps {
+  BUFx12f_ASAP7_75t_R after 8
+  HB1xp67_ASAP7_75t_R ahead 3
+  HB2xp67_ASAP7_75t_R ahead 2
+  HB4xp67_ASAP7_75t_R ahead 2
+}
+set partition_latency [dict create slow [partition_register_latency slow] fast [partition_register_latency fast]]
 set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
-for {set round 0} {$round < 6} {incr round} {
-  set partition_mean [expr {[lindex [spread [partition_taps]] 0] + $partition_latency}]
-  set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
-  set gap [expr {$partition_mean - $spine_mean}]
-  puts "spine registers lead the partitions' registers by [format %.1f $gap] ps at SS (partition latency [format %.1f $partition_latency] ps)"
-  if {$gap <= $spine_match} {
-    break
+proc spine_gaps {} {
+  lmap corner {slow fast} {
+    set partition_mean [expr {[lindex [spread [partition_taps $corner]] 0] + [dict get $::partition_latency $corner]}]
+    set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] $corner]]] 0]
+    expr {$partition_mean - $spine_mean}
   }
-  unset_dont_touch [get_cells $htree_spine_tap_net]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $htree_spine_tap_net -location $tap_xy -buffer_name spine_clock_delay -net_name spine_clock_delay
-  set_dont_touch [get_cells $htree_spine_tap_net]
+}
+proc spine_miss {gaps} {
+  lassign $gaps slow fast
+  tcl::mathfunc::max [expr {abs($slow - [dict get $::spine_targets slow])}] [expr {abs($fast - [dict get $::spine_targets fast])}]
+}
+# Each insertion, trials too, gets names of its own: a name used before
+# stops insert_buffer
+set spine_delay_count 0
+proc add_spine_delay {cell place} {
+  incr ::spine_delay_count
+  set names [list -buffer_name spine_clock_delay_$::spine_delay_count -net_name spine_clock_delay_net_$::spine_delay_count]
+  unset_dont_touch [get_cells $::htree_spine_tap_net]
+  if {$place == "after"} {
+    set inst [insert_buffer -buffer_cell $cell -net $::htree_spine_tap_net -location $::tap_xy {*}$names]
+  } else {
+    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $::htree_spine_tap_net/A] -location $::tap_xy {*}$names]
+  }
+  set_dont_touch [get_cells $::htree_spine_tap_net]
+  estimate_parasitics -placement
+  return [get_full_name $inst]
+}
+# Take a trial's cell out again. Of its two nets, the one that keeps the
+# tap's name or lies ahead of the cell stays: the other net's pins join it,
+# and the other net goes. (insert_buffer -net gives the new name to the net
+# on the driver's side.)
+proc remove_spine_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[$output getName] == $::htree_spine_tap_net} {
+    set keep $output
+    set drop $input
+  } else {
+    set keep $input
+    set drop $output
+  }
+  unset_dont_touch [get_cells $::htree_spine_tap_net]
+  foreach iterm [$drop getITerms] {
+    if {[$iterm getInst] != $inst} {
+      $iterm disconnect
+      $iterm connect $keep
+    }
+  }
+  set_dont_touch [get_cells $::htree_spine_tap_net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $drop
+  if {[$block findNet $::htree_spine_tap_net] == "NULL"} {
+    error "spine balance: net $::htree_spine_tap_net lost with $name"
+  }
   estimate_parasitics -placement
 }
+set start [spine_gaps]
+puts "spine registers lead the partitions' registers by [format %.1f [lindex $start 0]] ps at SS and [format %.1f [lindex $start 1]] ps at FF, without delays"
+
+# One step of each kind
+set steps {}
+foreach {cell place most} $spine_steps {
+  set name [add_spine_delay $cell $place]
+  set trial [spine_gaps]
+  remove_spine_delay $name
+  set step [lmap before $start after $trial { expr {$before - $after} }]
+  puts "  one $cell $place the tap: [format %.1f [lindex $step 0]] ps at SS and [format %.1f [lindex $step 1]] ps at FF"
+  lappend steps [list $cell $place $most $step]
+}
+
+# Every mix within the counts, by its summed steps
+set mixes {{}}
+foreach entry $steps {
+  set most [lindex $entry 2]
+  set grown {}
+  foreach mix $mixes {
+    for {set count 0} {$count <= $most} {incr count} {
+      lappend grown [concat $mix $count]
+    }
+  }
+  set mixes $grown
+}
+set best ""
+foreach mix $mixes {
+  set gaps $start
+  foreach count $mix entry $steps {
+    set gaps [lmap gap $gaps step [lindex $entry 3] { expr {$gap - $count * $step} }]
+  }
+  set cells [tcl::mathop::+ {*}$mix]
+  if {$best == "" || [spine_miss $gaps] < [lindex $best 1] - 0.5 ||
+      ([spine_miss $gaps] < [lindex $best 1] + 0.5 && $cells < [lindex $best 2])} {
+    set best [list $mix [spine_miss $gaps] $cells $gaps]
+  }
+}
+puts "spine mix [lindex $best 0] predicts [format %.1f [lindex $best 3 0]] and [format %.1f [lindex $best 3 1]] ps"
+
+# Build the mix: delays ahead of the tap first, then those after it
+set spine_delays {}
+foreach place {ahead after} {
+  foreach count [lindex $best 0] entry $steps {
+    if {[lindex $entry 1] != $place} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      add_spine_delay [lindex $entry 0] $place
+      lappend spine_delays [lrange $entry 0 1]
+    }
+  }
+}
+set gaps [spine_gaps]
+puts "spine registers lead the partitions' registers by [format %.1f [lindex $gaps 0]] ps at SS and [format %.1f [lindex $gaps 1]] ps at FF"
+puts "spine balanced with [llength $spine_delays] delays: $spine_delays"
 
 # Hang the banks on the register tree, earlier than the registers, below one
 # buffer between their clock pins. A later bank clock would add its offset to
@@ -198,12 +320,18 @@ for {set index 0} {$index < [count_cells spine_tap_delay*]} {incr index} {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $htree_follower_tap_net/A] -location $follower_xy \
     -buffer_name axi_clk_tap_delay -net_name axi_clk_tap_delay
 }
-for {set index 0} {$index < [count_cells spine_clock_delay*]} {incr index} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $htree_follower_tap_net -location $follower_xy \
-    -buffer_name axi_clk_delay -net_name axi_clk_delay
+foreach delay $spine_delays {
+  lassign $delay cell place
+  if {$place == "after"} {
+    insert_buffer -buffer_cell $cell -net $htree_follower_tap_net -location $follower_xy \
+      -buffer_name axi_clk_delay -net_name axi_clk_delay
+  } else {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $htree_follower_tap_net/A] -location $follower_xy \
+      -buffer_name axi_clk_ahead_delay -net_name axi_clk_ahead_delay
+  }
 }
 set_dont_touch [get_cells $htree_follower_tap_net]
-puts "axi_clk branch: [count_cells axi_clk_tap_delay*] delay buffers ahead of its tap and [count_cells axi_clk_delay*] behind it"
+puts "axi_clk branch: [count_cells axi_clk_tap_delay*] delay buffers and [count_cells axi_clk_ahead_delay*] delay cells ahead of its tap, [count_cells axi_clk_delay*] buffers behind it"
 
 # The cells between a tap and a register's clock pin, from the register up
 proc clock_path {iterm tap} {
@@ -300,11 +428,15 @@ report_clock_latency -corner fast -digits 1
 report_stage clock_tree_built
 
 # Repair slew, setup and then hold at both corners. The global routes read
-# hold up to 11 ps worse at FF than these estimates, hence the margin.
+# hold up to 11 ps worse at FF than these estimates, hence the margin. The
+# repair pads no end that meets the margin: its own allowance grows with the
+# skew between launch and capture, and a partition's timing view launches at
+# the partition's clock pin, about 170 ps ahead of the registers behind it,
+# so the allowance padded ends that flat timing passes with room.
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_placement.rpt

@@ -108,9 +108,9 @@ $(TOP)_ENV += THREADS=$(TOP_LAYOUT_THREADS)
 # Top clock tree and global route. The H-tree's commands come from the
 # floorplan, and the stages read the partition's fast view beside its slow one.
 TOP_FAST_VIEWS := $(subst _slow.lib,_fast.lib,$(filter %_slow.lib,$(TOP_MACRO_VIEWS)))
-# The partition's hand-off also states its mean register latency, which the
-# top's clock tree balances the spine to
-TOP_PART_CLOCK := $(subst _slow.lib,_slow_clock.txt,$(filter %_slow.lib,$(TOP_MACRO_VIEWS)))
+# The partition's hand-off also states its mean register latency at each
+# corner, which the top's clock tree balances the spine to at SS and at FF
+TOP_PART_CLOCK := $(foreach corner,slow fast,$(subst _slow.lib,_$(corner)_clock.txt,$(filter %_slow.lib,$(TOP_MACRO_VIEWS))))
 TOP_BACKEND := flow/top_corners.tcl $(TOP_FAST_VIEWS) $(TOP_PART_CLOCK)
 
 $(BUILD)/$(TOP)/htree.stamp: $(BUILD)/$(TOP)/floorplan_plan.json FORCE
@@ -222,7 +222,7 @@ $(eval $(call part_view,typical,TT))
 $(eval $(call part_view,fast,FF))
 
 else
-$(BUILD)/$(PART)/$(PART).lef $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_slow_clock.txt: $(BUILD)/$(PART)/views.txt ;
+$(BUILD)/$(PART)/$(PART).lef $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_slow_clock.txt $(BUILD)/$(PART)/$(PART)_fast_clock.txt: $(BUILD)/$(PART)/views.txt ;
 endif
 
 # The check must fail on a placed partition with one macro turned R180

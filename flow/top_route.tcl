@@ -27,7 +27,10 @@ if {$step == "detail"} {
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 5
+  # Hold to a margin of 8 ps: the flat target of 5 ps and 3 ps for the top's
+  # timing of the partitions by their views, which flat timing may read
+  # lower. No padding at ends that meet it (see the clock-tree stage).
+  repair_timing -hold -hold_margin 8 -hold_missed_only
   detailed_placement
   end_eco $to $before $limits
 }
