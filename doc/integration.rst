@@ -177,7 +177,16 @@ positive value means that the model is optimistic.
      - -0.7 to +0.1
      - -0.4 to +0.1
 
-The top's model is optimistic on the setup of ``rt_ckpt[0]``,
+The figures in this section are those of release 1.0. The flow after
+release 1.0 changes both causes below: each model now carries the delay of
+the full adder's carry-to-sum arc on the ports whose paths pass it, the
+partition's models are written from wires extracted as sign-off extracts
+them (equal to the sign-off extraction in every net at SS, TT and FF in a
+build of this flow), and the hand-off check holds every port to 2 ps with
+no named exception. The hand-off check has not yet been run on a whole
+build of that flow, so no renewed figure stands here.
+
+In release 1.0, the top's model is optimistic on the setup of ``rt_ckpt[0]``,
 ``rt_ckpt[1]``, ``rt_ckpt[2]`` and ``rn_in_dst_valid[1]``, by 10.3 to
 16.8 ps at SS and up to 10.6 ps at TT and 7.1 ps at FF. Their routed path
 passes a full adder from its carry output to its sum output, an arc inside

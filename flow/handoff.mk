@@ -22,20 +22,15 @@ HANDOFF_TYPICAL_ONLY := fakeregfile_128x64 fakeram7_64x256
 # Largest difference in ps between a model's port slack and the routed one
 HANDOFF_TOLERANCE := 2
 
-# Ports whose routed setup path runs from a full adder's carry output to its
-# sum output, an arc inside the cell that the model leaves out, so that the
-# model is 5 to 17 ps optimistic on them
-HANDOFF_FULL_ADDER := full adder carry-to-sum arc inside its path, left out of the model
-HANDOFF_EXPLAINED_$(TOP) := rt_ckpt[0] rt_ckpt[1] rt_ckpt[2] rn_in_dst_valid[1]
-
 .PHONY: handoff handoff-part handoff-top
 
 handoff: handoff-part handoff-top
-handoff-part: $(HANDOFF)/$(PART)/$(PART).sha256 $(HANDOFF_CHECKS)/$(PART)/model_timing_signoff.csv
+handoff-part: $(HANDOFF)/$(PART)/$(PART).sha256 $(HANDOFF_CHECKS)/$(PART)/model_timing_signoff.csv $(HANDOFF_CHECKS)/$(PART)/parasitics.txt
 handoff-top: $(HANDOFF)/$(TOP)/$(TOP).sha256
 
-# Macro views of each level. The partition's models were written from its
-# own extraction, and the top's from the sign-off extraction.
+# Macro views of each level. Both levels' models are written from wires
+# extracted as sign-off extracts them: the top's from the sign-off
+# extraction itself, the partition's in its layout flow, before sign-off.
 $(PART)_HANDOFF_LEFS := $(PART_MACRO_LEFS)
 $(TOP)_HANDOFF_LEFS := $(TOP_MACRO_LEFS)
 $(PART)_handoff_libs = $(PART_MACRO_VIEWS)
@@ -68,8 +63,11 @@ $($(TOP)_$(1)_MODEL): $(HANDOFF_WORK)/$(TOP)/model_$(1).stamp
 	@mkdir -p $(HANDOFF_WORK)/$(TOP)/logs
 	$(call handoff_env,$(TOP)) MACRO_LIBS="$(call $(TOP)_handoff_libs,$(1))" VIEW=$(1) \
 	    DATABASE=$(BUILD)/$(TOP)/final.odb PARASITICS=$(call $(TOP)_model_spef,$(1)) \
-	    VIEW_SDC=$(HANDOFF_WORK)/$(TOP)/views.sdc VIEW_FILE=$$@ \
+	    VIEW_SDC=$(HANDOFF_WORK)/$(TOP)/views.sdc VIEW_FILE=$(HANDOFF_WORK)/$(TOP)/$(TOP)_$(1)_written.lib \
+	    ARC_DELAYS=$(HANDOFF_WORK)/$(TOP)/$(TOP)_$(1)_arcs.txt \
 	    $$(PNR) flow/top_views.tcl 2>&1 | tee $(HANDOFF_WORK)/$(TOP)/logs/model_$(1).log
+	$(HANDOFF_SCRIPT) arcs --model $(HANDOFF_WORK)/$(TOP)/$(TOP)_$(1)_written.lib \
+	    --delays $(HANDOFF_WORK)/$(TOP)/$(TOP)_$(1)_arcs.txt --out $$@
 endef
 
 # Ports and internal paths that reach a typical-only macro view: level, corner
@@ -172,7 +170,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(corner),
 $(HANDOFF_CHECKS)/$(1)/model_timing.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/routed_$(corner).txt) scripts/handoff.py
 	$(HANDOFF_SCRIPT) compare $(foreach corner,$(HANDOFF_CORNERS),--corner $(HANDOFF_KIT_$(corner)) \
 	    --routed $(HANDOFF_CHECKS)/$(1)/routed_$(corner).txt --model $(HANDOFF_CHECKS)/$(1)/routed_model_$(corner).txt) \
-	    --tolerance $(HANDOFF_TOLERANCE) $(foreach port,$(HANDOFF_EXPLAINED_$(1)),--explained '$(port)=$(HANDOFF_FULL_ADDER)') --out $$@.partial
+	    --tolerance $(HANDOFF_TOLERANCE) --out $$@.partial
 	mv $$@.partial $$@
 
 # Every model reads in the router's timer too
@@ -202,17 +200,28 @@ $(eval $(call handoff_level,$(PART),$(BUILD)/$(PART)/$(PART).lef))
 $(eval $(call handoff_level,$(TOP),$(BUILD)/$(TOP)/htree.tcl $(BUILD)/$(TOP)/htree.json))
 
 # The partition's models against its routed timing on the sign-off
-# extraction, whose difference from its own extraction is stated, not checked
+# extraction, within the same bound as against the extraction they were
+# written from
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(PART),$(corner),$(BUILD)/signoff/$(PART)/parasitics/$(HANDOFF_KIT_$(corner)).spef,signoff)))
+
+# The wires that the partition's models were written from must equal the
+# sign-off extraction, net for net, at every corner
+$(HANDOFF_CHECKS)/$(PART)/parasitics.txt: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(PART)/$(PART).$(corner).spef \
+    $(BUILD)/signoff/$(PART)/parasitics/$(HANDOFF_KIT_$(corner)).spef) scripts/handoff.py
+	@mkdir -p $(@D)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SCRIPT) parasitics --ours $(BUILD)/$(PART)/$(PART).$(corner).spef \
+	    --signoff $(BUILD)/signoff/$(PART)/parasitics/$(HANDOFF_KIT_$(corner)).spef | tee -a $@.partial &&) true
+	mv $@.partial $@
 
 $(HANDOFF_CHECKS)/$(PART)/model_timing_signoff.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(PART)/signoff_$(corner).txt) scripts/handoff.py
 	$(HANDOFF_SCRIPT) compare $(foreach corner,$(HANDOFF_CORNERS),--corner $(HANDOFF_KIT_$(corner)) \
 	    --routed $(HANDOFF_CHECKS)/$(PART)/signoff_$(corner).txt --model $(HANDOFF_CHECKS)/$(PART)/signoff_model_$(corner).txt) \
-	    --tolerance $(HANDOFF_TOLERANCE) --report-only --out $@.partial
+	    --tolerance $(HANDOFF_TOLERANCE) --out $@.partial
 	mv $@.partial $@
 
 # The checks must fail on bad inputs: an abstract with one pin moved by
-# 1 um, a partition supply pin moved 1 um off its strap, the fast model
+# 1 um, a partition supply pin moved 1 um off its strap, the partition's
+# wires with one capacitance 1% higher, the fast model
 # against the slow routed timing, a model cut short, and the port tracing
 # must find the ports that a port buffer serves
 HANDOFF_CASES := $(HANDOFF_CHECKS)/cases
@@ -225,6 +234,9 @@ handoff-cases: $(HANDOFF)/$(TOP)/$(TOP).sha256 $(HANDOFF)/$(PART)/$(PART).sha256
 	! diff $(HANDOFF_CASES)/moved_pin.txt $(HANDOFF_CHECKS)/$(TOP)/pins_def.txt
 	awk 'NR == 1 { $$5 += 1; $$7 += 1 } { print }' $(HANDOFF_CHECKS)/$(PART)/supply_lef.txt > $(HANDOFF_CASES)/moved_supply.txt
 	! $(HANDOFF_SCRIPT) within --inner $(HANDOFF_CASES)/moved_supply.txt --outer $(HANDOFF_CHECKS)/$(PART)/supply_def.txt
+	awk '!done && $$1 == "*CAP" { print; getline; $$NF = $$NF * 1.01; done = 1 } { print }' \
+	    $(BUILD)/$(PART)/$(PART).slow.spef > $(HANDOFF_CASES)/changed_cap.spef
+	! $(HANDOFF_SCRIPT) parasitics --ours $(HANDOFF_CASES)/changed_cap.spef --signoff $(BUILD)/signoff/$(PART)/parasitics/SS.spef
 	! $(HANDOFF_SCRIPT) compare --corner SS --routed $(HANDOFF_CHECKS)/$(TOP)/routed_slow.txt \
 	    --model $(HANDOFF_CHECKS)/$(TOP)/routed_model_fast.txt --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_CASES)/wrong_corner.csv
 	head -c 100000 $(HANDOFF)/$(TOP)/$(TOP)_slow.lib > $(HANDOFF_CASES)/cut.lib

@@ -60,13 +60,23 @@ $(PART_DIR)/top_straps.stamp: FORCE
 $(PART_TOP_STRAPS): $(PART_DIR)/top_straps.stamp
 	python3 flow/floorplan.py --settings flow/$(TOP).toml --partition-straps $@
 
-$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) flow/part_views.tcl flow/partition_straps.tcl $(LAYOUT_COMMON)
+$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) FORCE
+	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) \
+	    flow/part_views.tcl flow/partition_straps.tcl scripts/handoff.py $(LAYOUT_COMMON)
 
+# The wires are extracted by OpenROAD from the DEF, as sign-off extracts
+# them, since the router's own extraction differs from it. Each model then
+# gets the delay of the arcs that its writer leaves out.
 $(PART_ROUTED_VIEWS): $(PART_DIR)/views.stamp
-	for view in lef slow typical fast; do \
-	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) TOP_STRAPS=$(PART_TOP_STRAPS) \
+	$(PART_BACKEND_ENV) VIEW=lef VIEW_DIR=$(PART_DIR) TOP_STRAPS=$(PART_TOP_STRAPS) \
+	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_lef.log
+	$(PART_BACKEND_ENV) VIEW=parasitics VIEW_DIR=$(PART_DIR) DEF=$(PART_DIR)/final.def \
+	    openroad -no_init -exit flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_parasitics.log
+	for view in slow typical fast; do \
+	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) \
 	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_$$view.log; \
+	  python3 scripts/handoff.py arcs --model $(PART_DIR)/$(PART)_$${view}_written.lib \
+	    --delays $(PART_DIR)/$(PART)_$${view}_arcs.txt --out $(PART_DIR)/$(PART)_$$view.lib; \
 	done
 	cp $(PART_SDC) $(PART_DIR)/$(PART).func.sdc
 	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART)_$(corner)_clock.txt $(PART).$(corner).spef) \

@@ -37,5 +37,52 @@ if {$view == "lef"} {
   report_checks -path_delay max -digits 1 > $build/reports/views_${view}_setup.rpt
   report_checks -path_delay min -digits 1 > $build/reports/views_${view}_hold.rpt
   write_timing_model -library_name ${level}_$view -cell_name $level $::env(VIEW_FILE)
-  puts "wrote $::env(VIEW_FILE) at $kit_corner"
+
+  # List the delay that the model misses on each port. write_timing_model
+  # leaves out the arcs between two outputs of a cell (a full adder's carry
+  # to its sum), so each port's slack is taken with and without them.
+  proc port_slacks {ports} {
+    set slacks {}
+    foreach port $ports {
+      dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    return $slacks
+  }
+  set ports [concat [all_inputs -no_clocks] [all_outputs]]
+  set with_arcs [port_slacks $ports]
+  set output_arcs 0
+  foreach lib_cell [get_lib_cells */*] {
+    set pairs {}
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      set from [$arc_set from]
+      set to [$arc_set to]
+      if {$from ne "NULL" && $to ne "NULL" && [get_property $from direction] == "output" && [get_property $to direction] == "output"} {
+        lappend pairs [list [get_name $from] [get_name $to]]
+      }
+    }
+    if {![llength $pairs]} {
+      continue
+    }
+    set cells [get_cells -quiet -filter "ref_name == [get_name $lib_cell]" *]
+    foreach pair [lsort -unique $pairs] {
+      if {[llength $cells]} {
+        set_disable_timing -from [lindex $pair 0] -to [lindex $pair 1] $cells
+        incr output_arcs [llength $cells]
+      }
+    }
+  }
+  set without_arcs [port_slacks $ports]
+  set out [open $::env(ARC_DELAYS) w]
+  puts $out "# Slack in ps that $level's ports lose at $kit_corner to $output_arcs arcs between cell outputs: port setup hold"
+  dict for {port slacks} $with_arcs {
+    set missed {}
+    foreach with $slacks without [dict get $without_arcs $port] {
+      lappend missed [expr {[string is double -strict $with] && [string is double -strict $without] && abs($with) < 1e20 && abs($without) < 1e20 ? $without - $with : 0}]
+    }
+    if {[lindex $missed 0] > 0.05 || [lindex $missed 1] > 0.05} {
+      puts $out "$port [format %.2f [lindex $missed 0]] [format %.2f [lindex $missed 1]]"
+    }
+  }
+  close $out
+  puts "wrote $::env(VIEW_FILE) and $::env(ARC_DELAYS) at $kit_corner"
 }

@@ -57,6 +57,20 @@ def compress(names):
     return words
 
 
+def liberty_comment(sentences):
+    """A Liberty comment holding the sentences, wrapped at 76 columns."""
+    wrapped = []
+    line = ""
+    for word in " ".join(sentences).split():
+        if line and len(line) + len(word) + 1 > 76:
+            wrapped.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    wrapped.append(line)
+    return "/*\n" + "".join(f" * {part}\n" for part in wrapped) + " */\n"
+
+
 def mark_model(args):
     """Copy a Liberty model with a note on the arcs that typical-only macro views time."""
     macros, clocks, ports, worst, through = {}, [], [], {}, {}
@@ -104,18 +118,138 @@ def mark_model(args):
                         f"and the worst path through one has {margin:.1f} ps more slack.")
         elif blocks:
             note.append(f"The minimum_period of {clock} also stands for the paths inside {', '.join(blocks)}.")
-    wrapped = []
-    line = ""
-    for word in " ".join(note).split():
-        if line and len(line) + len(word) + 1 > 76:
-            wrapped.append(line)
-            line = word
-        else:
-            line = f"{line} {word}" if line else word
-    wrapped.append(line)
-    comment = "/*\n" + "".join(f" * {part}\n" for part in wrapped) + " */\n"
-    pathlib.Path(args.out).write_text(comment + text)
+    pathlib.Path(args.out).write_text(liberty_comment(note) + text)
     print(f"handoff: wrote {args.out}, marked as an estimate (clocks: {' '.join(clocks) or 'none'}, ports: {len(ports)})")
+
+
+PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{')
+GROUP = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+TABLE = re.compile(r"^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(")
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def read_arc_delays(path):
+    """Slack in ps that each port loses to arcs the model leaves out: {port: (setup, hold)}."""
+    delays = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            sys.exit(f"handoff: unread line in {path}: {line}")
+        delays[words[0]] = (float(words[1]), float(words[2]))
+    return delays
+
+
+def shift_group(lines, direction, delays):
+    """Add the missed delay to the tables of one timing group. Return the check it served, or None."""
+    text = "".join(lines)
+    kind = re.search(r"timing_type\s*:\s*(\w+)", text)
+    kind = kind.group(1) if kind else "combinational"
+    setup, hold = delays
+    if direction == "input" and kind.startswith("setup"):
+        check, delta = "setup", setup
+    elif direction == "input" and kind.startswith("hold"):
+        check, delta = "hold", hold
+    elif direction == "output" and kind in ("rising_edge", "falling_edge"):
+        # The early arc is the group with an sdf_cond, and it gets earlier
+        check, delta = ("hold", -hold) if "sdf_cond" in text else ("setup", setup)
+    else:
+        return None, lines
+    shifted = []
+    table = values = False
+    for line in lines:
+        if TABLE.match(line):
+            table, values = True, False
+        if table and "values" in line:
+            values = True
+        if table and values:
+            line = re.sub(r'"([^"]*)"', lambda quoted: '"' + NUMBER.sub(
+                lambda number: f"{float(number.group()) + delta:.2f}".rstrip("0").rstrip("."), quoted.group(1)) + '"', line)
+            if ");" in line:
+                table = values = False
+        shifted.append(line)
+    return check, shifted
+
+
+def add_arc_delays(args):
+    """Copy a Liberty model with the delay of the arcs that its writer left out added to its port arcs."""
+    delays = read_arc_delays(args.delays)
+    text = pathlib.Path(args.model).read_text()
+    if not delays:
+        pathlib.Path(args.out).write_text(text)
+        print(f"handoff: {args.out} misses no delay on any port")
+        return
+    out, group, served = [], None, {}
+    pin = direction = None
+    depth = pin_depth = group_depth = 0
+    for line in text.splitlines(keepends=True):
+        before = depth
+        depth += line.count("{") - line.count("}")
+        match = PIN.match(line)
+        if match and pin is None:
+            pin, pin_depth, direction = match.group(1), before, None
+        if pin in delays and group is None and GROUP.match(line):
+            group, group_depth = [], before
+        if pin in delays and direction is None:
+            found = re.search(r"direction\s*:\s*(\w+)", line)
+            direction = found.group(1) if found else None
+        if group is not None:
+            group.append(line)
+            if depth == group_depth:
+                check, lines = shift_group(group, direction, delays[pin])
+                if check:
+                    served.setdefault(pin, set()).add(check)
+                out += lines
+                group = None
+            continue
+        out.append(line)
+        if pin is not None and depth == pin_depth:
+            pin = None
+
+    # Every missed delay must land on an arc of its port
+    missing = []
+    for port, (setup, hold) in sorted(delays.items()):
+        for check, delta in (("setup", setup), ("hold", hold)):
+            if abs(delta) >= 0.05 and check not in served.get(port, set()):
+                missing.append(f"{port} {check}")
+    if missing:
+        sys.exit(f"handoff: {args.model} has no arc to carry the missed delay of {', '.join(missing[:5])}")
+
+    listed = " ".join(f"{port} {setup:.1f} {hold:.1f}" for port, (setup, hold) in sorted(delays.items()))
+    note = ["The arcs of these ports hold the delay of arcs between two outputs of a cell (a full adder's",
+            "carry to its sum), which the model writer leaves out. Port, setup and hold in ps:", f"{listed}."]
+    pathlib.Path(args.out).write_text(liberty_comment(note) + "".join(out))
+    print(f"handoff: wrote {args.out} with the missed delay of {len(delays)} ports: {listed}")
+
+
+def spef_body(path):
+    """The lines of a SPEF file without its date, and the net each line belongs to."""
+    names, lines, net = {}, [], "header"
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("*DATE"):
+            continue
+        words = line.split()
+        if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+            names[words[0]] = words[1]
+        if line.startswith("*D_NET"):
+            net = names.get(words[1], words[1])
+        lines.append((line, net))
+    return lines
+
+
+def same_parasitics(args):
+    """The extraction that a model was written from must equal the sign-off extraction."""
+    ours, theirs = spef_body(args.ours), spef_body(args.signoff)
+    if not any(line.startswith("*D_NET") for line, _ in theirs):
+        sys.exit(f"handoff: {args.signoff} holds no net")
+    differing = [ours_net for (ours_line, ours_net), (theirs_line, _) in zip(ours, theirs) if ours_line != theirs_line]
+    if differing or len(ours) != len(theirs):
+        nets = list(dict.fromkeys(differing))
+        print(f"handoff: {len(differing)} lines differ, in nets {' '.join(nets[:5])}; {len(ours)} lines against {len(theirs)}")
+        sys.exit(f"handoff: {args.ours} is not the sign-off extraction {args.signoff}")
+    nets = sum(line.startswith("*D_NET") for line, _ in ours)
+    print(f"handoff: {args.ours} equals the sign-off extraction in all {nets} nets")
 
 
 def read_slacks(path):
@@ -134,10 +268,6 @@ def compare(args):
         sys.exit("handoff: give one routed and one model file for each corner")
     rows = []
     failed = False
-    explained = {}
-    for entry in args.explained:
-        port, _, reason = entry.partition("=")
-        explained[port] = reason
     for corner, routed_path, model_path in zip(args.corner, args.routed, args.model):
         routed, model = read_slacks(routed_path), read_slacks(model_path)
         timed = [port for port, values in routed.items() if values[1] is not None or values[2] is not None]
@@ -168,14 +298,10 @@ def compare(args):
                 high = max(pairs)
                 largest = max(pairs, key=lambda pair: abs(pair[0]))
                 over = [pair for pair in pairs if abs(pair[0]) > args.tolerance]
-                for difference, port, ours, theirs in over:
-                    if port in explained:
-                        print(f"handoff: {corner} {kind} {check}: {port} differs by {difference:+.1f} ps, {explained[port]}")
-                unexplained = [pair for pair in over if pair[1] not in explained]
                 rows.append((corner, kind, check, len(pairs), worst_routed, worst_model, low[0], high[0], largest[1], len(over), len(one_sided)))
-                if unexplained or one_sided:
+                if over or one_sided:
                     failed = True
-                    for difference, port, ours, theirs in unexplained[:5]:
+                    for difference, port, ours, theirs in sorted(over, key=lambda pair: -abs(pair[0]))[:5]:
                         print(f"handoff: {corner} {kind} {check}: {port} differs by {difference:+.1f} ps")
                     for port in one_sided[:5]:
                         print(f"handoff: {corner} {kind} {check}: {port} is timed on one side only")
@@ -188,10 +314,9 @@ def compare(args):
         lines.append(f"{corner},{kind},{check},{count},{worst_routed:.1f},{worst_model:.1f},{low:+.1f},{high:+.1f},{port},{over},{one_sided}")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if failed and not args.report_only:
+    if failed:
         sys.exit(f"handoff: the model differs from the routed timing by more than {args.tolerance:g} ps, times other ports or times none")
-    if not failed:
-        print(f"handoff: every timed port is within {args.tolerance:g} ps of the routed timing, or differs for the reason stated")
+    print(f"handoff: every timed port is within {args.tolerance:g} ps of the routed timing")
 
 
 def read_shapes(path):
@@ -249,10 +374,19 @@ def main():
     table.add_argument("--routed", action="append", required=True)
     table.add_argument("--model", action="append", required=True)
     table.add_argument("--tolerance", type=float, required=True, help="ps")
-    table.add_argument("--report-only", action="store_true", help="state the differences without failing")
-    table.add_argument("--explained", action="append", default=[], help="PORT=REASON: a port whose difference is known and stated")
     table.add_argument("--out", required=True)
     table.set_defaults(run=compare)
+
+    arcs = commands.add_parser("arcs", help="copy a Liberty model with the delay that its writer left out added to its port arcs")
+    arcs.add_argument("--model", required=True)
+    arcs.add_argument("--delays", required=True, help="port, setup and hold slack in ps lost to arcs the model leaves out")
+    arcs.add_argument("--out", required=True)
+    arcs.set_defaults(run=add_arc_delays)
+
+    parasitics = commands.add_parser("parasitics", help="check that a model's extraction equals the sign-off extraction")
+    parasitics.add_argument("--ours", required=True, help="SPEF that the model was written from")
+    parasitics.add_argument("--signoff", required=True, help="SPEF of the sign-off run")
+    parasitics.set_defaults(run=same_parasitics)
 
     within = commands.add_parser("within", help="check that the abstract's supply pins lie on the routed supply shapes")
     within.add_argument("--inner", required=True, help="supply pin shapes of the abstract")
