@@ -32,20 +32,25 @@ TOP_CHECK_DEF ?= $(call check_file,$(TOP),def)
 FLAT_PART_NETLIST ?= $(BUILD)/signoff/$(PART)/layout/final.v
 FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(TOP)/layout/final.v
 FLAT_CORNERS := SS FF
+# The routed DEFs name the nets that have no parasitics, each of which must be
+# a constant or a net without wire
+FLAT_PART_DEF ?= $(BUILD)/signoff/$(PART)/layout/final.def
+FLAT_TOP_DEF ?= $(BUILD)/signoff/$(TOP)/layout/final.def
 flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
 
 .PHONY: checks checks-cases checks-test check-sim-command check-timer-command scan-shift-part scan-shift-top scan-shift-case \
-    fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry
+    fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry flat-timing-case \
+    power-breakdown power-breakdown-part power-breakdown-top
 
 # Each check runs even when one before it fails, and any failure fails
-CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing
+CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing power-breakdown
 checks:
 	status=0; for target in $(CHECKS_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
 # The top's drop with the plan's first feed model, outside the checks above
 # since each grid origin is an IR run of the sign-off command of its own
 .PHONY: ir-feed ir-pin-model drc-whole
-checks-cases: scan-shift-case fourstate-case
+checks-cases: scan-shift-case fourstate-case flat-timing-case
 
 # Fast tests of the checks, each on a good and a bad input
 checks-test:
@@ -132,7 +137,29 @@ flat-timing:
 	@mkdir -p $(CHECKS)
 	$(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
 	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+	    --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PART_DEF) \
 	    --propagated $(FLAT_CLOCK) --out $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.txt
+
+# The check must fail when the partition's SS parasitics lose one wired net
+flat-timing-case:
+	@mkdir -p $(CHECKS)/flat_timing_case
+	python3 tests/cases/flat_spef_cut.py --spef $(BUILD)/signoff/$(PART)/parasitics/SS.spef --out $(CHECKS)/flat_timing_case -- \
+	    $(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
+	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+	    --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PART_DEF) \
+	    --propagated $(FLAT_CLOCK) --out $(CHECKS)/flat_timing_case/check
+
+# Each level's sign-off power split into macros, flops, clock tree, hold
+# buffers and other logic
+power_breakdown = python3 scripts/power_breakdown.py --signoff $(BUILD)/signoff/$(1) --config signoff/$(1).toml \
+    --netlist $(BUILD)/signoff/$(1)/layout/final.v --csv $(CHECKS)/power_$(1).csv | tee $(CHECKS)/power_$(1).txt
+power-breakdown: power-breakdown-part power-breakdown-top
+power-breakdown-part:
+	@mkdir -p $(CHECKS)
+	$(call power_breakdown,$(PART))
+power-breakdown-top:
+	@mkdir -p $(CHECKS)
+	$(call power_breakdown,$(TOP))
 
 # Dry run before routing, on the placed netlists with parasitics estimated from placement and ideal clocks
 FLAT_DRY := $(CHECKS)/flat_timing_dry

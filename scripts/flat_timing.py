@@ -78,6 +78,114 @@ def clock_figures(text):
     return figures
 
 
+DRIVER = re.compile(r"^flat_driver: (\S+) net (\S+) level (\S+) cell (\S+) logic ([01X]) source (\S+) loads (\d+) first (\S+)$")
+UNKNOWN = re.compile(r"^flat_driver: (\S+) unknown$")
+WIRE_WORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
+SHOWN = 100
+
+
+def drivers(text):
+    found = {}
+    for line in text.splitlines():
+        match = DRIVER.match(line)
+        if match:
+            name, net, level, cell, logic, source, loads, first = match.groups()
+            found[name] = {"net": net, "level": level, "cell": cell, "logic": logic, "source": source,
+                           "loads": int(loads), "first": first}
+        elif UNKNOWN.match(line):
+            found[UNKNOWN.match(line).group(1)] = {"unknown": True}
+    return found
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Nets of a DEF by name: the line each starts on, its wire statements and its first line
+def def_nets(path, wanted):
+    nets = {}
+    inside = False
+    current = None
+
+    def close():
+        if current is None:
+            return
+        depth = 0
+        wires = 0
+        for word in " ".join(current["lines"]).split():
+            if word == "(":
+                depth += 1
+            elif word == ")":
+                depth -= 1
+            elif depth == 0 and word in WIRE_WORDS:
+                wires += 1
+        nets[current["name"]] = {"line": current["line"], "wires": wires, "text": " ".join(current["lines"][0].split())}
+
+    with open(path, errors="replace") as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not inside:
+                inside = len(words) > 0 and words[0] == "NETS"
+                continue
+            if words[:2] == ["END", "NETS"]:
+                close()
+                break
+            if words and words[0] == "-":
+                close()
+                current = None
+                if len(words) > 1 and plain(words[1]) in wanted:
+                    current = {"name": plain(words[1]), "line": number, "lines": [line]}
+            elif current is not None:
+                current["lines"].append(line)
+    return nets if inside else None
+
+
+# Level of a driver's net and its name in that level's DEF
+def level_net(driver):
+    if driver["level"] == "top":
+        return "top", plain(driver["net"])
+    return "partition", plain(driver["net"].removeprefix(driver["level"] + "/"))
+
+
+def quoted(text, size=160):
+    return text if len(text) <= size else text[:size] + " ..."
+
+
+# Class of a driver without parasitics: a constant, a net without wire, or a failure
+def driver_class(name, driver, layouts):
+    if driver.get("unknown"):
+        return None, f"{name}: the timer found no pin or net of this name, so its class cannot be decided"
+    net = driver["net"]
+    if driver["source"] != "-":
+        holder = {"tie": f"{driver['cell']} holds it at {driver['logic']} (its Liberty function is {driver['logic']})",
+                  "case": f"a case setting holds it at {driver['logic']}",
+                  "propagated": f"constant inputs hold it at {driver['logic']}"}[driver["source"]]
+        return "constant", f"{name} net {net}: {holder}"
+    what = "input port" if driver["cell"] == "port" else driver["cell"]
+    if driver["loads"] == 0:
+        loads = f"{what} with no load in the netlist"
+    else:
+        count = f"{driver['loads']} load" + ("s" if driver["loads"] > 1 else "")
+        loads = f"{what} with {count} in the netlist (first {driver['first']})"
+    level, local = level_net(driver)
+    layout = layouts.get(level)
+    if layout is None:
+        if driver["loads"] == 0:
+            return "no load", f"{name} net {net}: {loads} (no {level} DEF given)"
+        return None, f"{name} net {net}: {loads} and no {level} DEF given, so its class cannot be decided"
+    path, nets = layout
+    if local not in nets:
+        if driver["loads"] == 0:
+            return "no load", f"{name} net {net}: {loads}, and {path} has no net {local}"
+        return None, f"{name} net {net}: {loads}, and {path} has no net {local}, so its class cannot be decided"
+    entry = nets[local]
+    if entry["wires"]:
+        return None, (f"{name} net {net}: {loads}, routed with {entry['wires']} wire statements at line {entry['line']} "
+                      f"of {path}, yet without parasitics")
+    kind = "no load" if driver["loads"] == 0 else "abutted"
+    return kind, f"{name} net {net}: {loads}, and line {entry['line']} of {path} gives no wire: {quoted(entry['text'])}"
+
+
 def session(arguments, mode, sdc, corner, libs, out):
     name = f"{mode}_{corner}"
     clock_session = arguments.clock is not None and mode == arguments.clock_mode
@@ -104,6 +212,7 @@ def session(arguments, mode, sdc, corner, libs, out):
     result["instances"] = len(re.findall(r"^flat_timing: read .* at ", run.stdout, re.M))
     unannotated = re.search(r"^Found (\d+) unannotated drivers", run.stdout, re.M)
     result["unannotated"] = int(unannotated.group(1)) if unannotated else None
+    result["drivers"] = drivers(run.stdout)
     result["done"] = "flat_timing: done" in run.stdout
     result["clock"] = clock_figures(run.stdout) if clock_session else None
     return name, result
@@ -117,6 +226,8 @@ def main():
     parser.add_argument("--top-spef", action="append", required=True, help="FILE, or CORNER=FILE for each corner")
     parser.add_argument("--partition-spef", action="append", required=True,
                         help="read at every instance of the partition: FILE, or CORNER=FILE for each corner")
+    parser.add_argument("--top-def", help="routed DEF of the top, for the nets without parasitics")
+    parser.add_argument("--partition-def", help="routed DEF of the partition, for the nets without parasitics")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC of the top")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=Liberty file, cells first")
     parser.add_argument("--timer", required=True, help="timer command with {script}")
@@ -145,7 +256,8 @@ def main():
 
     # Every input must be there
     spefs = sorted(set(arguments.top_spefs.values()) | set(arguments.partition_spefs.values()))
-    inputs = arguments.netlist + spefs + [arguments.script]
+    defs = {level: path for level, path in (("top", arguments.top_def), ("partition", arguments.partition_def)) if path}
+    inputs = arguments.netlist + spefs + list(defs.values()) + [arguments.script]
     inputs += [sdc for files in modes.values() for sdc in files] + [lib for libs in corners.values() for lib in libs]
     missing = [name for name in inputs if not Path(name).is_file()]
     for name in arguments.netlist:
@@ -153,6 +265,8 @@ def main():
     for corner in corners:
         say(f"corner {corner} parasitics: {arguments.top_spefs[corner]} at the top, {arguments.partition_spefs[corner]} "
             f"at each {arguments.partition}" + (" (placement estimates)" if arguments.estimated else ""))
+    for level, path in defs.items():
+        say(f"{level} layout {path}")
     for mode, files in modes.items():
         say(f"mode {mode}: {', '.join(files)}")
     for corner, libs in corners.items():
@@ -172,11 +286,44 @@ def main():
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = dict(pool.map(lambda job: session(arguments, *job, out), jobs))
 
+    # Class every driver without parasitics, reading each level's DEF once
+    names = [f"{mode}_{corner}" for mode, _, corner, _ in jobs]
+    listed = defaultdict(list)
+    for name in names:
+        for driver, facts in results[name].get("drivers", {}).items():
+            listed[driver].append((name, facts))
+    # A mode's case setting can hold a driver constant that another mode
+    # toggles, so the facts of a session where it is not constant decide.
+    chosen = {}
+    for driver, seen in listed.items():
+        unknown = [facts for _, facts in seen if facts.get("unknown")]
+        toggling = [facts for _, facts in seen if not facts.get("unknown") and facts["source"] == "-"]
+        chosen[driver] = (unknown or toggling or [seen[0][1]])[0]
+    wanted = defaultdict(set)
+    for driver, facts in chosen.items():
+        if not facts.get("unknown") and facts["source"] == "-":
+            level, local = level_net(facts)
+            wanted[level].add(local)
+    layouts = {}
+    for level, path in defs.items():
+        if not wanted[level]:
+            continue
+        nets = def_nets(path, wanted[level])
+        if nets is None:
+            failures.append(f"{path} has no NETS section")
+            continue
+        layouts[level] = (path, nets)
+    classes = {}
+    evidence = {}
+    for driver, seen in sorted(listed.items()):
+        classes[driver], evidence[driver] = driver_class(driver, chosen[driver], layouts)
+        if len(seen) < len(names):
+            evidence[driver] += f" (in {', '.join(session for session, _ in seen)} only)"
+
     # Report
     say(f"{'session':<12} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}   (ps)")
     worst = {}
-    for mode, _, corner, _ in jobs:
-        name = f"{mode}_{corner}"
+    for name in names:
         result = results[name]
         if "error" in result:
             failures.append(f"{name}: {result['error']}")
@@ -185,15 +332,40 @@ def main():
             failures.append(f"{name}: the timer exited with {result['code']} before the end, log {result['log']}")
             continue
         unread = [key for key in FIGURES if result[key] is None]
+        if result["unannotated"] is None:
+            unread.append("count of unannotated drivers")
         if unread:
             failures.append(f"{name}: no {', '.join(unread)} in {result['log']}")
             continue
         if result["instances"] == 0:
             failures.append(f"{name}: no partition parasitics were read")
+        if len(result["drivers"]) != result["unannotated"]:
+            failures.append(f"{name}: {len(result['drivers'])} of {result['unannotated']} drivers without parasitics "
+                            f"are named in {result['log']}")
+        counts = defaultdict(int)
+        for driver in result["drivers"]:
+            counts[classes[driver]] += 1
+        wireless = counts["no load"] + counts["abutted"]
         say(f"{name:<12} {result['setup_wns']:>10.2f} {result['setup_tns']:>10.2f} {result['hold_wns']:>10.2f} "
             f"{result['hold_tns']:>10.2f}   {result['seconds']:.0f} s, {result['instances']} partitions, "
-            f"{result['unannotated']} drivers without parasitics")
+            f"{result['unannotated']} drivers without parasitics ({counts['constant']} constant, {wireless} without wire "
+            f"of which {counts['abutted']} abutted, {counts[None]} failing)")
         worst[name] = min(result["setup_wns"], result["hold_wns"])
+
+    # Drivers without parasitics by class, with the evidence
+    for kind, title in (("constant", "constant"), ("no load", "without wire, no load"), ("abutted", "without wire, abutted")):
+        for driver in (driver for driver in classes if classes[driver] == kind):
+            say(f"{title}: {evidence[driver]}")
+    unclassed = [evidence[driver] for driver in classes if classes[driver] is None]
+    shown = [f"driver without parasitics: {text}" for text in unclassed[:SHOWN]]
+    if len(unclassed) > SHOWN:
+        shown.append(f"{len(unclassed) - SHOWN} more drivers without parasitics are neither constant nor without wire, "
+                     f"named in the session logs")
+    if arguments.estimated:
+        for text in shown:
+            say(f"note: {text}")
+    else:
+        failures.extend(shown)
     negative = [name for name, slack in worst.items() if slack < 0]
 
     # Clock figures over both levels
@@ -249,7 +421,9 @@ def main():
             say(f"failure: {failure}")
         say(f"FAIL: {len(failures)} failures")
         sys.exit(1)
-    say(f"PASS: setup and hold met in {len(worst)} sessions")
+    kinds = [classes[driver] for driver in classes]
+    say(f"PASS: setup and hold met in {len(worst)} sessions, and of {len(kinds)} drivers without parasitics "
+        f"{kinds.count('constant')} are constant and {len(kinds) - kinds.count('constant')} have no wire")
 
 
 if __name__ == "__main__":

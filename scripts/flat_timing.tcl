@@ -31,8 +31,73 @@ if {$clock_tree_built} {
 }
 
 # Check that every net has parasitics and every endpoint a constraint
-report_parasitic_annotation
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts -nonewline $annotation
 check_setup -verbose
+
+# Name each driver without parasitics with its net, loads and logic value,
+# which the script classes against each level's layout
+set listed 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listed 1
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    set listed 0
+  }
+  set name [string trim $line]
+  if {!$listed || $name eq ""} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    puts "flat_driver: $name unknown"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    puts "flat_driver: $name unknown"
+    continue
+  }
+
+  # Level of the driver: the partition instance that holds it, or the top
+  set level top
+  foreach partition $partitions {
+    if {[string first "[get_full_name $partition]/" $name] == 0} {
+      set level [get_full_name $partition]
+    }
+  }
+
+  # Loads as the linked netlist gives them, across the hierarchy
+  with_output_to_variable report {report_net $net}
+  if {![regexp -line {Number of loads: (\d+)} $report -> loads]} {
+    puts "flat_driver: $name unknown"
+    continue
+  }
+  set first -
+  regexp {\nLoad pins\n\s*(\S+)} $report -> first
+
+  # Logic value, and whether a tie cell or a case setting holds it
+  with_output_to_variable constant {report_constant $pin}
+  set logic X
+  regexp -line {^\S+\s+([01X])} $constant -> logic
+  set cell port
+  set function ""
+  if {![$pin is_top_level_port]} {
+    set cell [get_property [$pin instance] ref_name]
+    catch {set function [get_property [get_lib_pins $cell/[get_property $pin lib_pin_name]] function]}
+  }
+  set source -
+  if {$function in {0 1}} {
+    set source tie
+  } elseif {[string match *case=* $constant]} {
+    set source case
+  } elseif {$logic ne "X"} {
+    set source propagated
+  }
+  puts "flat_driver: $name net [get_full_name $net] level $level cell $cell logic $logic source $source loads $loads first $first"
+}
 
 # Report setup and hold
 set paths $::env(PATHS)
