@@ -30,6 +30,39 @@ signoff/reports/. CI (`bash .ci/run`, with an empty HOME) passed on a
 fresh clone of commit 84697ac in 307 s. Two items stay open, on the
 coverage of the sign-off DRC, below.
 
+**Release 1.1 (open, not signed off).** The flow after release 1.0
+(commits from 2a5e7b2 on) changes the back end of both levels; the RTL,
+the bench and the outlines are as released, and release 1.0 stays
+buildable from its commit. What stands so far, each from one build of
+this flow on the commit named, none of it yet from a clean checkout:
+
+- Partition hold buffers 727 (release 1.0: 2,261; target at most 1,130),
+  from derived min budgets, a 65 ps register-file clock lead and hold
+  repair without padding (record "Partition min budgets and hold
+  attribution", commit 2a5e7b2). The partition's whole sign-off run on that
+  layout passed every check but ``record``, whose figures runs/signoff.csv
+  still holds for release 1.0: setup +108.5 ps, hold +8.66 ps, power
+  87.563 mW (release 1.0: 87.884).
+- Standard-cell power of the partition 9.442 mW against 9.764 in release
+  1.0; the removed hold buffers drew 0.646 mW, so the target (lower by at
+  least that) is missed by 0.32 mW. A trial of power recovery at the
+  clock-tree stage ended with one router violation and was not kept.
+- The top's ECO rounds added 6 hold buffers instead of 604, and the top
+  held 1,138 (release 1.0: 2,325), on the partition above and the spine
+  balanced with five buffers; that layout had no sign-off or flat run.
+- The spine balance at both corners (commit e9ebf34) and the hand-off
+  models from the sign-off extraction with the full adder's arc (commit
+  41053a4) have not been built to the end.
+
+Open for release 1.1: the top built on this flow, both levels' whole
+sign-off and ``--release`` runs, flat timing (hold at FF of at least +5 ps
+in func and shift, setup at SS of at least +5 ps), the spine within 5 ps
+of the partitions at SS and FF, the hand-off check within 2 ps on every
+port, the power breakdown of the top before and after, the hold share of
+both levels, the specification's clock, SLVT, IR and utilization figures
+renewed, runs/signoff.csv renewed, and a test of the hold chain counter
+on a bad input. Until then release 1.0, below, is the signed-off state.
+
 ## Targets and results
 
 The RTL is frozen at commit 0dd81a8. The layouts are those of commit
