@@ -43,14 +43,16 @@ flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/pa
     power-breakdown power-breakdown-part power-breakdown-top
 
 # Each check runs even when one before it fails, and any failure fails
-CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing power-breakdown
+CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing flat-timing-case power-breakdown
 checks:
 	status=0; for target in $(CHECKS_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
 # The top's drop with the plan's first feed model, outside the checks above
 # since each grid origin is an IR run of the sign-off command of its own
 .PHONY: ir-feed ir-pin-model drc-whole
-checks-cases: scan-shift-case fourstate-case flat-timing-case
+# The failing cases that need no layout; flat timing's case cuts a net out of
+# the sign-off parasitics, so it runs among the checks above, after sign-off
+checks-cases: scan-shift-case fourstate-case
 
 # Fast tests of the checks, each on a good and a bad input
 checks-test:
