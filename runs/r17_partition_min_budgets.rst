@@ -229,8 +229,10 @@ What each change did
 - **Hold repair without padding.** The router's hold repair keeps an
   allowance at ends that meet the margin, which grows with launch-capture
   skew. With ``-hold_missed_only`` and a margin of 10 ps (the 5 ps target
-  of flat hold plus the 4 to 6 ps by which hold inside a block reads lower
-  in flat timing) the partition took 726 buffers instead of 999 and ended
+  of flat hold plus about 5 ps for hold inside a block reading lower in
+  flat timing than alone; that allowance is the figure of the sign-off
+  command's closing notes, section "asap7, at 20,000 cells and more", and
+  was not measured in this round) the partition took 726 buffers instead of 999 and ended
   with more hold slack at both corners, since the margin now applies
   everywhere.
 - **Scan order** was not changed: the chains are stitched by location
