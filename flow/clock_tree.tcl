@@ -44,9 +44,28 @@ set tree_limits $::env(TREE_LIMITS)
 estimate_parasitics -placement
 # Free the clock gates for sizing. Held at ICGx1, the checkpoint words' gates
 # put their registers 70 ps behind the rest of the spine.
-unset_dont_use [get_lib_cells ICG*]
-clock_tree_synthesis -clk_nets $gated {*}$tree_limits
-clock_tree_synthesis -clk_nets $htree_spine_tap_net {*}$tree_limits
+unset_dont_use [get_lib_cells ICG*_ASAP7_75t_R]
+# Build the spine's trees from the RVT buffers and inverters that the
+# partitions' trees are made of, so that both scale alike from SS to FF.
+# Left to pick, the tree builder took SLVT and LVT cells (125 and 33 of 178),
+# whose delay keeps 56% of its SS value at FF against 50% for the
+# partitions' RVT trees, which put the spine's registers 18 ps after the
+# partitions' at FF when balanced at SS (record "Clock balance at both
+# corners"). The clock gates are sized among the RVT ones for the same
+# reason.
+set tree_cells [lsort -unique [lmap cell [get_lib_cells {BUFx*_ASAP7_75t_R INVx*_ASAP7_75t_R CKINVDCx*_ASAP7_75t_R}] {
+  set name [get_name $cell]
+  expr {[string match *xp* $name] ? [continue] : $name}
+}]]
+set tree_cell_options [list -buf_list $tree_cells -root_buf $tree_cells -sink_clustering_buffer $tree_cells]
+clock_tree_synthesis -clk_nets $gated {*}$tree_cell_options {*}$tree_limits
+# The gated trees come out RVT, but the spine's build resized 104 of their
+# cells to SLVT to balance them: hold them as built, so that the spine's
+# build hangs the gates earlier instead.
+set gated_cells [lmap inst [$block getInsts] { expr {[string match clkbuf* [$inst getName]] ? [$inst getName] : [continue]} }]
+set_dont_touch [get_cells $gated_cells]
+clock_tree_synthesis -clk_nets $htree_spine_tap_net {*}$tree_cell_options {*}$tree_limits
+unset_dont_touch [get_cells $gated_cells]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -104,29 +123,24 @@ for {set round 0} {$round < 4} {incr round} {
 # fifths of which are the partitions', so a spine ahead of them loses that
 # lead on every port path, and one behind them takes it from hold.
 #
-# The spine's own tree keeps more of its SS delay at FF than the partitions'
-# trees do (release 1.0: 63% against 54%), so a spine balanced with buffers
-# alone stood 12 to 14 ps behind the partitions at FF. The delays are
-# therefore a mix: buffers after the tap, which drive its tree, and delay
-# cells ahead of the tap, which drive only its input and keep less of their
-# SS delay at FF. Each kind's step is measured once at both corners, the
-# mix whose summed steps leave the larger of the two corners' misses least
-# is built, and the result is measured again.
+# The delays stand after the tap, so that the tap itself stays with the
+# partitions' taps (the plan's limit of 15 ps on their spread). Each kind's
+# step is measured once at both corners, the mix whose summed steps leave
+# the larger of the two corners' misses least is built, and the result is
+# measured again. A delay cell here, which drives the whole tree, took 237 ps
+# at SS for a step, too coarse to use.
 #
-# Each target allows for the routes, which moved the spine's registers
-# against the partitions' by the amount given. In release 1.0 the stage's
-# estimate put the spine 13.4 ps after the partitions at SS and 23.2 ps at
-# FF; flat timing of the routed layout put it within 2.6 ps at SS and 12.3
-# to 14.4 ps after them at FF (record "Clock balance across corners"): the
-# estimate reads the spine about 12 ps later at SS and 10 ps later at FF
-# than it routes.
-set spine_targets {slow -12 fast -10}
-# Cell, place (after the tap or ahead of it) and most copies
+# Each target allows for the routes: on the first layout with every spine
+# tree and gate RVT, flat timing of the extracted layout put the spine's
+# registers 17.4 ps earlier at SS and 12.9 ps earlier at FF against the
+# partitions' than this stage's estimate did (record "Clock balance at both
+# corners"). The offset follows the tree's make-up: with the gated trees
+# left to the tree builder it was 11 to 12 ps at SS and 9 at FF over three
+# layouts, so it is measured again whenever the tree's cells change.
+set spine_targets {slow -17 fast -13}
+# Cell, place (after the tap) and most copies
 set spine_steps {
   BUFx12f_ASAP7_75t_R after 8
-  HB1xp67_ASAP7_75t_R ahead 3
-  HB2xp67_ASAP7_75t_R ahead 2
-  HB4xp67_ASAP7_75t_R ahead 2
 }
 set partition_latency [dict create slow [partition_register_latency slow] fast [partition_register_latency fast]]
 set tap_xy [list [expr {[$tap_box xMax] / double($dbu)}] [expr {[$tap_box yMin] / double($dbu)}]]
@@ -236,13 +250,95 @@ foreach place {ahead after} {
       continue
     }
     for {set index 0} {$index < $count} {incr index} {
-      add_spine_delay [lindex $entry 0] $place
+      set last_delay [add_spine_delay [lindex $entry 0] $place]
       lappend spine_delays [lrange $entry 0 1]
     }
   }
 }
 set gaps [spine_gaps]
 puts "spine registers lead the partitions' registers by [format %.1f [lindex $gaps 0]] ps at SS and [format %.1f [lindex $gaps 1]] ps at FF"
+
+# A step of about 20 ps at SS is coarse against a window of 5 ps at each
+# corner, and the buffers' steps keep about the same share of their SS
+# delay at FF. A smaller buffer next to the tap, which drives only the next
+# delay buffer, slows mostly at SS: on the first RVT layout a BUFx4f in
+# place of a BUFx12f there moved the spine 27.4 ps at SS and 7.6 ps at FF.
+# With one buffer fewer, as many as the mix, and one more, size the buffer
+# next to the tap to each RVT buffer in turn, measure, and build the count
+# and size that leave the larger miss least.
+set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+proc size_delay {name cell} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells $cell] 0]
+  estimate_parasitics -placement
+}
+if {[llength $spine_delays] > 0 && [lsort -unique [lmap delay $spine_delays { lindex $delay 1 }]] == "after"} {
+  set nearest [list $last_delay]
+  lappend nearest [add_spine_delay BUFx12f_ASAP7_75t_R after]
+  set best [list [llength $spine_delays] BUFx12f_ASAP7_75t_R [spine_miss $gaps] $gaps]
+  for {set count [expr {[llength $spine_delays] + 1}]} {$count >= max(1, [llength $spine_delays] - 1)} {incr count -1} {
+    set name [lindex $nearest end]
+    foreach size $delay_sizes {
+      size_delay $name ${size}_ASAP7_75t_R
+      set trial [spine_gaps]
+      puts "  $count delays, $size next to the tap: leads [format %.1f [lindex $trial 0]] ps at SS and [format %.1f [lindex $trial 1]] ps at FF"
+      if {[spine_miss $trial] < [lindex $best 2] - 0.05} {
+        set best [list $count ${size}_ASAP7_75t_R [spine_miss $trial] $trial]
+      }
+    }
+    size_delay $name BUFx12f_ASAP7_75t_R
+    if {$count > max(1, [llength $spine_delays] - 1)} {
+      remove_spine_delay $name
+      set nearest [lrange $nearest 0 end-1]
+      if {[llength $nearest] == 0} {
+        # the mix's own last but one
+        set nearest [list [lindex [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+          expr {[string match spine_clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+        }]] end]]
+      }
+    }
+  }
+  # Now at the smallest count tried: add back up to the best count, then size
+  set have [expr {max(1, [llength $spine_delays] - 1)}]
+  for {} {$have < [lindex $best 0]} {incr have} {
+    set last_delay [add_spine_delay BUFx12f_ASAP7_75t_R after]
+    lappend nearest $last_delay
+  }
+  size_delay [lindex $nearest end] [lindex $best 1]
+  set spine_delays [lrepeat [lindex $best 0] {BUFx12f_ASAP7_75t_R after}]
+  lset spine_delays end 0 [lindex $best 1]
+  set gaps [spine_gaps]
+  puts "spine registers lead the partitions' registers by [format %.1f [lindex $gaps 0]] ps at SS and [format %.1f [lindex $gaps 1]] ps at FF, with [lindex $best 0] delays and [lindex $best 1] next to the tap"
+
+  # Then size the two buffers nearest the tap together, over the sizes
+  # between those that the count's steps bracket, for finer steps still
+  set names [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spine_clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  if {[llength $names] != [llength $spine_delays]} {
+    error "spine balance: [llength $names] delay buffers stand, [llength $spine_delays] were built"
+  }
+  if {[llength $names] >= 2} {
+    set pair [list [lindex $spine_delays end-1 0] [lindex $spine_delays end 0]]
+    set best_pair [list $pair [spine_miss $gaps] $gaps]
+    foreach second {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+      size_delay [lindex $names end-1] ${second}_ASAP7_75t_R
+      foreach first {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+        size_delay [lindex $names end] ${first}_ASAP7_75t_R
+        set trial [spine_gaps]
+        puts "  $second then $first next to the tap: leads [format %.1f [lindex $trial 0]] ps at SS and [format %.1f [lindex $trial 1]] ps at FF"
+        if {[spine_miss $trial] < [lindex $best_pair 1] - 0.05} {
+          set best_pair [list [list ${second}_ASAP7_75t_R ${first}_ASAP7_75t_R] [spine_miss $trial] $trial]
+        }
+      }
+    }
+    size_delay [lindex $names end-1] [lindex $best_pair 0 0]
+    size_delay [lindex $names end] [lindex $best_pair 0 1]
+    lset spine_delays end-1 0 [lindex $best_pair 0 0]
+    lset spine_delays end 0 [lindex $best_pair 0 1]
+    set gaps [spine_gaps]
+    puts "spine registers lead the partitions' registers by [format %.1f [lindex $gaps 0]] ps at SS and [format %.1f [lindex $gaps 1]] ps at FF, with [lindex $best_pair 0] nearest the tap"
+  }
+}
 puts "spine balanced with [llength $spine_delays] delays: $spine_delays"
 
 # Hang the banks on the register tree, earlier than the registers, below one
@@ -305,7 +401,7 @@ puts "banks fed from [[lindex $best 1] getName], lead [format %.1f [lindex $best
 
 # Build axi_clk's tree below its tap, which the H-tree's script put beside
 # the spine's tap on the same cells and wires as clk
-clock_tree_synthesis -clk_nets $htree_follower_tap_net {*}$tree_limits
+clock_tree_synthesis -clk_nets $htree_follower_tap_net {*}$tree_cell_options {*}$tree_limits
 estimate_parasitics -placement
 
 # Give axi_clk's branch the spine branch's delay buffers, each at its own tap

@@ -6,6 +6,14 @@ source $::env(FLOW_DIR)/route_common.tcl
 source $::env(FLOW_DIR)/finish_common.tcl
 read_top route 1
 
+# Time on the routed stage's extraction, with the port budgets' reference
+# register picked on it (see the route step)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Fill and check the layout
 set fill_cells [fill_rows]
 lassign [check_final] violations antennas

@@ -20,6 +20,14 @@ if {$step == "detail"} {
   unset_dont_use $hold_cells
   set before [start_eco $from]
 
+  # Read the constraints again on the extracted wires. The port budgets count
+  # from the register nearest the mean clock arrival, which read_top picked
+  # before the parasitics were read: on the first balanced layout that
+  # register stood 5 ps off the extracted mean, and a scan input that the
+  # repair took for 6.9 ps over its hold margin had 2.9 ps in flat timing.
+  read_constraints
+  set_propagated_clock [all_clocks]
+
   # Repair slew, setup and hold on the extracted wires, then route what
   # changed. The repair leaves the loads of a port under case analysis alone,
   # so scan_en is freed for its slew repair.
