@@ -105,10 +105,17 @@ Checks of the views
        the parasitics that the model was written from, then a wrapper with
        the level's ports around one instance of the model. Both sessions
        read the functional constraints without ``set_driving_cell`` and
-       write the worst setup and hold slack through every port. A port that
-       differs by more than 2 ps, or that is timed on one side only, fails
-       unless its cause is stated.
-     - Within 2 ps but for four inputs of ``milo_prf`` (below).
+       write the worst setup and hold slack through every port. The routed
+       side is timed on the sign-off extraction. A port that differs by
+       more than 2 ps, or that is timed on one side only, fails; no port is
+       named as an exception.
+     - Within 2 ps on every port of both levels at SS, TT and FF (below).
+   * - Partition extraction
+     - The partition's models and hand-off SPEF are written from its DEF
+       extracted in the open timer with the kit's rules and via
+       resistances. Each corner's file is compared with the sign-off
+       extraction net by net.
+     - Equal in all 12,847 nets at SS, TT and FF.
    * - Models read
      - The router's timer reads the three models of each level.
      - Read with no error.
@@ -119,7 +126,10 @@ slacks are therefore not sign-off figures, and only their differences count.
 The table gives the model's slack less the routed slack, in ps, so a
 positive value means that the model is optimistic.
 
-.. list-table:: Model against routed port slack (ps)
+Release 1.1's figures, from ``make handoff`` on the layouts of commit
+140ab33 (record "Hand-off models from the sign-off extraction"):
+
+.. list-table:: Model against routed port slack on the sign-off extraction (ps)
    :header-rows: 1
 
    * - Level
@@ -131,9 +141,9 @@ positive value means that the model is optimistic.
    * - ``milo_prf``
      - Input setup
      - 717
-     - -0.2 to +16.8
-     - -0.1 to +10.6
-     - -0.1 to +7.1
+     - -0.7 to +0.1
+     - -0.2 to +0.1
+     - -0.1 to +0.1
    * - ``milo_prf``
      - Input hold
      - 717
@@ -143,15 +153,15 @@ positive value means that the model is optimistic.
    * - ``milo_prf``
      - Clock to output, setup
      - 734
-     - -0.8 to -0.1
-     - -0.8 to 0.0
-     - -0.5 to -0.1
+     - -0.6 to -0.3
+     - -0.9 to -0.2
+     - -0.4 to -0.2
    * - ``milo_prf``
      - Clock to output, hold
      - 734
      - -0.5 to 0.0
-     - -0.5 to 0.0
-     - -0.3 to 0.0
+     - -0.3 to -0.1
+     - -0.2 to -0.1
    * - ``prf_part``
      - Input setup
      - 455
@@ -167,71 +177,32 @@ positive value means that the model is optimistic.
    * - ``prf_part``
      - Clock to output, setup
      - 134
-     - -0.7 to +0.7
+     - -0.7 to +0.8
      - -0.3 to +0.7
      - -0.4 to +0.3
    * - ``prf_part``
      - Clock to output, hold
      - 134
-     - -0.8 to +0.2
+     - -0.8 to +0.1
      - -0.7 to +0.1
      - -0.4 to +0.1
 
-The figures in this section are those of release 1.0. The flow after
-release 1.0 changes both causes below: each model now carries the delay of
-the full adder's carry-to-sum arc on the ports whose paths pass it, the
-partition's models are written from wires extracted as sign-off extracts
-them (equal to the sign-off extraction in every net at SS, TT and FF in a
-build of this flow), and the hand-off check holds every port to 2 ps with
-no named exception. The hand-off check has not yet been run on a whole
-build of that flow, so no renewed figure stands here.
-
-In release 1.0, the top's model is optimistic on the setup of ``rt_ckpt[0]``,
-``rt_ckpt[1]``, ``rt_ckpt[2]`` and ``rn_in_dst_valid[1]``, by 10.3 to
-16.8 ps at SS and up to 10.6 ps at TT and 7.1 ps at FF. Their routed path
-passes a full adder from its carry output to its sum output, an arc inside
-the cell that the model leaves out. The check names these ports with that
-cause. Take 17 ps off the model's setup slack on them at SS.
-
-The partition's models were written from its own extraction, which differs
-from the sign-off extraction. Against the partition timed on the sign-off
-extraction, the same comparison gives the differences below. They are
-stated and not checked.
-
-.. list-table:: Partition model against sign-off extraction (ps)
-   :header-rows: 1
-
-   * - Check
-     - SS
-     - TT
-     - FF
-   * - Input setup
-     - -13.4 to +2.9
-     - -8.6 to +1.5
-     - -5.8 to +0.8
-   * - Input hold
-     - -2.4 to +7.0
-     - -1.5 to +5.8
-     - -0.8 to +4.0
-   * - Clock to output, setup
-     - -11.5 to -0.5
-     - -6.6 to +0.2
-     - -4.1 to +0.4
-   * - Clock to output, hold
-     - +0.1 to +8.3
-     - -0.4 to +5.6
-     - -0.5 to +3.7
-
-A hold check read from the partition's model can thus be up to 7.0 ps
-better on an input (``wb0_data[42]`` at SS) and 8.3 ps better on an output
-(``rd0_data[10]``) than on the sign-off extraction.
+The top's paths pass 34 arcs from one output of a cell to another (full
+adders' carry to sum), which the model writer leaves out. The view script
+times the top with and without them and adds what each port loses to its
+model: at SS up to 34.6 ps of setup on ``rt_ckpt[2]``, and on
+``rt_ckpt[0..1]``, ``rn_in_branch[0..2]`` and ``rn_in_slot_valid[1]``; at
+TT and FF up to 20.9 and 13.8 ps on ten and twelve ports; no hold. The
+partition's port paths pass no such arc. No figure needs a correction:
+release 1.0's advice to take 17 ps off four top inputs no longer applies.
 
 ``make handoff-cases`` shows each check failing on a bad input. An abstract
 with ``axi_clk`` moved by 1 um differs from the DEF. A partition supply pin
-moved 1 um off its strap fails the supply check. The FF model against the
-SS routed timing differs by up to 413 ps. The timer stops on a model cut
+moved 1 um off its strap fails the supply check. A partition extraction with one net's
+capacitance raised by 1% is not the sign-off extraction. The FF model
+against the SS routed timing differs by up to 436 ps. The timer stops on a model cut
 short. The port tracing behind the models' notes, given the input port
-buffer in place of the SRAMs, finds 552 input ports.
+buffer in place of the SRAMs, finds 583 input ports.
 
 Outline and pins
 ----------------
@@ -337,7 +308,7 @@ clock pins included, so the driver of each clock pin must be at least that
 strong and its slew no slower. The Liberty models were written without
 that driving cell, so your driver's delay adds to the models' clock arcs.
 
-The figures below come from the flat timing check, which times both levels'
+The figures below (release 1.1, layouts of commit 140ab33) come from the flat timing check, which times both levels'
 netlists on their sign-off extraction with the clocks propagated. They count
 from the ``clk`` pin, driven as the constraints assume, to every flop and
 macro clock pin (13,132 sinks), with the derates off. The derated
@@ -351,42 +322,42 @@ spread (late arrival against early) is given beside the skew.
      - FF
      - Limit
    * - Insertion delay
-     - 374.4 to 433.0 ps
-     - 219.6 to 270.9 ps
+     - 366.5 to 454.0 ps
+     - 228.6 to 272.5 ps
      - at most 595 ps
    * - Mean insertion delay
-     - 417.6 ps
-     - 245.7 ps
+     - 439.6 ps
+     - 259.0 ps
      -
    * - Skew
-     - 58.7 ps
-     - 51.3 ps
+     - 87.6 ps
+     - 43.9 ps
      - at most 100 ps
    * - Derated spread
-     - 120.2 ps
-     - 84.6 ps
+     - 149.7 ps
+     - 77.7 ps
      -
    * - Tap arrivals (four partitions and the spine)
-     - 168.1 to 172.0 ps, spread 3.9 ps
-     - 106.6 to 110.1 ps, spread 3.5 ps
+     - 183.9 to 188.3 ps, spread 4.4 ps
+     - 118.5 to 122.3 ps, spread 3.8 ps
      - spread within 15 ps
    * - Partition tap to its latest sink
-     - 261.0 ps
-     - 141.1 ps
+     - 265.8 ps
+     - 147.7 ps
      - at most 300 ps
    * - Spine tap to its latest sink
-     - 261.7 ps
-     - 164.3 ps
+     - 267.7 ps
+     - 154.0 ps
      - at most 300 ps
    * - Top port registers from the top's mean
-     - within 11.4 ps
-     - within 13.4 ps
+     - within 14.5 ps
+     - within 6.7 ps
      - within 50 ps
 
 Neighbouring blocks of the core balance to the same insertion delay, so the
 chip-level tree can deliver the clock to every block with one latency, and
 paths between blocks see only the skew inside each block. Balance yours to
-the mean above, 417.6 ps at SS and 245.7 ps at FF, from which the port
+the mean above, 439.6 ps at SS and 259.0 ps at FF, from which the port
 budgets count. The mean is weighted from the check's means of the four
 partitions and the top.
 
@@ -652,6 +623,10 @@ register, so no input or output arc of the models is an estimate. A model's
 ``minimum_period`` for ``clk`` is the period less the worst internal setup
 slack, and it is an estimate where an SRAM path sets it.
 
+The table below holds release 1.0's figures and was not renewed for release
+1.1; each model of release 1.1 states in its header note which path sets
+its ``minimum_period`` and the slack left to the SRAM paths.
+
 .. list-table:: ``clk`` minimum period of the models
    :header-rows: 1
 
@@ -670,10 +645,10 @@ slack, and it is an estimate where an SRAM path sets it.
 
 These figures rest on an abstract and are estimates as well:
 
-- The top's sign-off timing (setup +11.8 ps at SS, hold +12.8 ps at FF)
+- The top's sign-off timing (setup +11.5 ps at SS, hold +11.9 ps at FF)
   times the partitions on their models. The flat timing check over both
-  levels' netlists and extractions gives setup +6.53 ps at SS and hold
-  +1.25 ps at FF in ``func``, and ``shift`` met.
+  levels' netlists and extractions gives setup +5.16 ps at SS and hold
+  +6.94 ps at FF in ``func`` and ``shift``.
 - The top's IR drop rests on the partition's abstract pin model (section
   `Power`_) and on the partition's power from its own run.
 - The top's LVS traces the partitions and the checkpoint SRAMs only to

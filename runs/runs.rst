@@ -247,3 +247,73 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0 outside the stock rules
      -
      - r15_drc_coverage
+   * - partition min budgets, macro clock lead 65 ps, hold repair of missed ends
+     - ``prf_part``
+     - GDS, whole sign-off (PASS once runs/signoff.csv was renewed)
+     - +108.5
+     - 0
+     - +8.7 (FF)
+     - none short
+     - 0
+     - 1,750
+     - r17_partition_min_budgets
+   * - top, release 1.0 balance (delay cell ahead of the spine tap)
+     - ``milo_prf``
+     - final layout, flat timing
+     - flat +23.42
+     - 0
+     - flat -2.22 (FF)
+     - none short
+     - 0
+     -
+     - r18_clock_balance_at_both_corners
+   * - top, RVT spine tree, two delays sized by the stage
+     - ``milo_prf``
+     - final layout, flat timing
+     - flat +9.96
+     - 0
+     - flat +2.94 (FF)
+     - none short
+     - 0
+     -
+     - r18_clock_balance_at_both_corners
+   * - top, as above, ECO budgets on extracted wires
+     - ``milo_prf``
+     - final layout, flat timing
+     - flat +10.47
+     - 0
+     - flat +9.93 (FF)
+     - none short
+     - 0
+     -
+     - r18_clock_balance_at_both_corners
+   * - top, every spine tree and gate RVT, targets of the row above
+     - ``milo_prf``
+     - final layout, flat timing
+     - flat -2.02
+     - -2.6
+     - flat +10.05 (FF)
+     - none short
+     - 0
+     -
+     - r18_clock_balance_at_both_corners
+   * - top, every spine tree RVT, targets measured (release 1.1)
+     - ``milo_prf``
+     - GDS, whole sign-off PASS, hand-off within 2 ps
+     - +11.5 (flat +5.16)
+     - 0
+     - +11.9 (FF; flat +6.94)
+     - none short
+     - 0
+     - 3,514
+     - r20_release_1_1
+   * - power recovery in the route's repair round (scratch)
+     - ``prf_part``
+     - final layout, sign-off power alone
+     - +68.2 (router)
+     - 0
+     - +10.5 (FF, router)
+     - none short
+     - 0
+     - 1,713
+     - r20_release_1_1

@@ -15,7 +15,49 @@ The picture shows the routed top, 167.9 x 341.8 um, with the four
 partitions as blocks around the spine; doc/images/prf_part_routed.png shows
 the routed partition, 77.7 x 126.9 um.
 
-**Release 1.0.** Both levels are signed off. Release 1.0 was made at
+**Release 1.1.** Both levels are signed off on the layouts of commit
+140ab33 (the flow; later commits add records and documents only): the whole
+sign-off run of each level gave SIGNOFF PASS, the project's checks
+(`make checks`) and the hand-off check with its failing cases passed on
+the same build. RELEASE_REBUILD The RTL, the testbench and the outlines are
+those of release 1.0. Changed from release 1.0 (1.0's figure in brackets;
+runs/r20_release_1_1 gives them all):
+
+- Partition min budgets derived from the released top, written beside the
+  max budgets in constraints/prf_part.func.sdc, a 65 ps register-file clock
+  lead and hold repair of the missed ends only: 727 partition hold buffers
+  [2,261]; hold buffers over both levels 2.83% of cell area [5.95%]
+  (runs/r17_partition_min_budgets).
+- The spine's clock trees built from RVT cells as the partitions' are, the
+  delays after the spine's tap sized for both corners: the spine's mean
+  register arrival within 2.3 ps of every partition's at SS and 2.2 ps at
+  FF [2.6 ps at SS, 12.3 to 14.4 ps late at FF]
+  (runs/r18_clock_balance_at_both_corners).
+- The top's repair rounds time the port budgets on the extracted wires and
+  pad only missed ends: 2 hold buffers added after routing [645].
+- Flat timing over both levels: hold at FF +6.94 ps [+1.25], setup at SS
+  +5.16 ps [+6.53].
+- Hand-off models written from the sign-off extraction, with the delay of
+  the arcs between cell outputs: every port of both levels within 2 ps at
+  SS, TT and FF, no named exception [four top inputs up to 16.8 ps
+  optimistic, the partition up to 9.7 ps off]
+  (runs/r19_models_from_the_signoff_extraction).
+- Power (sign-off): partition 87.563 mW [87.884], top 375.684 mW
+  [375.996]; the drivers without parasitics in flat timing are named and
+  each shown to be a net without wire.
+
+Open in release 1.1, each in signoff/pending with its best figure:
+
+- Standard-cell power lower than release 1.0's by at least what the removed
+  hold buffers drew: partition 9.442 mW against a target of 9.118 [9.764],
+  since 0.267 mW of what those buffers drew was the switching of wires that
+  stay; top 14.312 mW against 13.03 [13.338], since the timing repair keeps
+  635 more repair buffers (1.68 mW) than in release 1.0, for a cause not
+  found. Power recovery was tried at both levels and saved 0.008 mW at
+  most.
+- The coverage of the sign-off DRC windows at both levels (below).
+
+**Release 1.0.** Both levels were signed off. Release 1.0 was made at
 commit dea31c7 from a clean checkout of commit 18db62b. Since then the
 interface specification defines one more concurrent case (a restore that
 meets a group's first cycle at `rn_out`), the testbench checks it, and the
@@ -30,70 +72,42 @@ signoff/reports/. CI (`bash .ci/run`, with an empty HOME) passed on a
 fresh clone of commit 84697ac in 307 s. Two items stay open, on the
 coverage of the sign-off DRC, below.
 
-**Release 1.1 (open, not signed off).** The flow after release 1.0
-(commits from 2a5e7b2 on) changes the back end of both levels; the RTL,
-the bench and the outlines are as released, and release 1.0 stays
-buildable from its commit. What stands so far, each from one build of
-this flow on the commit named, none of it yet from a clean checkout:
-
-- Partition hold buffers 727 (release 1.0: 2,261; target at most 1,130),
-  from derived min budgets, a 65 ps register-file clock lead and hold
-  repair without padding (record "Partition min budgets and hold
-  attribution", commit 2a5e7b2). The partition's whole sign-off run on that
-  layout passed every check but ``record``, whose figures runs/signoff.csv
-  still holds for release 1.0: setup +108.5 ps, hold +8.66 ps, power
-  87.563 mW (release 1.0: 87.884).
-- Standard-cell power of the partition 9.442 mW against 9.764 in release
-  1.0; the removed hold buffers drew 0.646 mW, so the target (lower by at
-  least that) is missed by 0.32 mW. A trial of power recovery at the
-  clock-tree stage ended with one router violation and was not kept.
-- The top's ECO rounds added 6 hold buffers instead of 604, and the top
-  held 1,138 (release 1.0: 2,325), on the partition above and the spine
-  balanced with five buffers; that layout had no sign-off or flat run.
-- The spine balance at both corners (commit e9ebf34) and the hand-off
-  models from the sign-off extraction with the full adder's arc (commit
-  41053a4) have not been built to the end.
-
-Open for release 1.1: the top built on this flow, both levels' whole
-sign-off and ``--release`` runs, flat timing (hold at FF of at least +5 ps
-in func and shift, setup at SS of at least +5 ps), the spine within 5 ps
-of the partitions at SS and FF, the hand-off check within 2 ps on every
-port, the power breakdown of the top before and after, the hold share of
-both levels, the specification's clock, SLVT, IR and utilization figures
-renewed, runs/signoff.csv renewed, and a test of the hold chain counter
-on a bad input. Until then release 1.0, below, is the signed-off state.
-
 ## Targets and results
 
-The RTL is frozen at commit 0dd81a8. The layouts are those of commit
-2068773. The sign-off figures come from the whole runs of both levels
-behind signoff/reports/ and runs/signoff.csv, the others from the project's
-checks on the same build (`make checks`, `make ir-feed`,
-`make ir-pin-model`); the run records in runs/ give the rounds that set
+The RTL is frozen at commit 0dd81a8. The figures below are those of
+release 1.1, on the layouts of commit 140ab33, with release 1.0's (layouts
+of commit 2068773) in brackets. The sign-off figures come from the whole
+runs of both levels behind signoff/reports/ and runs/signoff.csv, the
+others from the project's checks on the same build (`make checks`; the
+feed-model drop of `make ir-feed` was not run again for release 1.1 and
+stays release 1.0's); the run records in runs/ give the rounds that set
 them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, `prf_part` | slack >= 0 at 1.111 ns | +97.2 ps, routed and extracted | sign-off |
-| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +11.8 ps on the partitions' views; +6.53 ps flat over both levels | sign-off; flat timing |
-| Hold at FF, `prf_part` | slack >= 0 | +6.1 ps | sign-off |
-| Hold at FF, `milo_prf` | slack >= 0 | +12.8 ps on the views; +1.25 ps flat | sign-off; flat timing |
-| Flat timing over both levels, extracted | slack >= 0 in func and shift, SS and FF | setup +6.53 ps, hold +1.25 ps at least | flat timing |
+| Setup at SS, `prf_part` | slack >= 0 at 1.111 ns | +108.5 ps, routed and extracted [+97.2] | sign-off |
+| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +11.5 ps on the partitions' views [+11.8]; +5.16 ps flat over both levels [+6.53] | sign-off; flat timing |
+| Hold at FF, `prf_part` | slack >= 0 | +8.7 ps [+6.1] | sign-off |
+| Hold at FF, `milo_prf` | slack >= 0 | +11.9 ps on the views [+12.8]; +6.94 ps flat [+1.25] | sign-off; flat timing |
+| Flat timing over both levels, extracted | at least +5 ps setup at SS and hold at FF, func and shift (release 1.1) | setup +5.16 ps [+6.53], hold +6.94 ps [+1.25] | flat timing |
 | Rename throughput | 4 per cycle | 4.000 | bench `+test=workload` |
 | Reads | 8 per cycle | 8.000 | bench `+test=workload` |
 | Write-backs | 6 per cycle | 6.000 | bench `+test=workload` |
 | Read latency | at most 4 cycles | 3 (asserted) | bench, every run |
 | Rename latency | at most 3 cycles | 2 (asserted) | bench, every run |
-| Insertion delay, port to any sink | at most 595 ps | 433.0 ps at SS | flat timing |
-| Skew over both levels | at most 100 ps | 58.7 ps at SS, 51.3 at FF (derates off; 120.2 and 84.6 with them) | flat timing |
-| Tap arrivals, SS and FF | within 15 ps | 3.9 and 3.5 ps | flat timing |
-| Tap to sink (plan budget) | at most 300 ps | 261.0 ps (partition), 261.7 ps (spine) at SS | flat timing |
-| Registers on port paths | within 50 ps of the level's mean | top 11.4 ps (SS), 13.4 ps (FF); partition by sign-off's clocks check | flat timing, sign-off |
-| Hold buffers | under 10% of cell area | 5.95% over both levels | design targets |
-| SLVT cells | at most 28% | 1.32% over both levels | design targets |
-| Partition utilization | 54% | 54.5% routed (54.0% without taps), die 9,854 um2 against the 9,860 um2 outline | design targets, sign-off goal |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.310%, top 0.489%; 0.613% with the chip's M8 grid as the feed | sign-off; `make ir-feed` |
-| Cells | about 94,000 (estimate) | 57,075 synthesized over both levels, 79,949 placed | sign-off |
+| Insertion delay, port to any sink | at most 595 ps | 454.0 ps at SS [433.0] | flat timing |
+| Skew over both levels | at most 100 ps | 87.6 ps at SS, 43.9 at FF, derates off [58.7, 51.3] | flat timing |
+| Tap arrivals, SS and FF | within 15 ps | 4.4 and 3.8 ps [3.9, 3.5] | flat timing |
+| Tap to sink (plan budget) | at most 300 ps | 265.8 ps (partition), 267.7 ps (spine) at SS [261.0, 261.7] | flat timing |
+| Registers on port paths | within 50 ps of the level's mean | top 14.5 ps (SS), 6.7 ps (FF) [11.4, 13.4]; partition by sign-off's clocks check | flat timing, sign-off |
+| Hold buffers | under 10% of cell area; at most 3.0% over both levels and 1,130 in the partition (release 1.1) | 2.83% over both levels [5.95%]; 727 in the partition [2,261] | design targets |
+| SLVT cells | at most 28% | 0.77% over both levels [1.32%] | design targets |
+| Spine against each partition, mean register arrival | within 5 ps at SS and FF (release 1.1) | 2.3 ps at SS, 2.2 at FF [2.6, 14.4] | flat timing |
+| Hand-off models | within 2 ps of the sign-off-extracted level, every port, SS, TT, FF (release 1.1) | 0.9 ps at most [16.8] | `make handoff` |
+| Standard-cell power | lower than 1.0's by at least what the removed hold buffers drew; total not above 1.0's (release 1.1) | partition 9.442 mW against 9.118 (open) [9.764]; top 14.312 mW against 13.03 (open) [13.338]; totals 87.563 and 375.684 mW [87.884, 375.996] | sign-off power, `make power-breakdown` |
+| Partition utilization | 54% | 54.5% as at RTL freeze (the frozen cells as then routed, taps, macros); 53.6% as routed, 53.0% without taps [54.5%]; die 9,854 um2 against the 9,860 um2 outline | design targets, sign-off goal |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.403%, top 0.528% [0.310, 0.489]; 0.613% with the chip's M8 grid as the feed (release 1.0, not run again) | sign-off; `make ir-feed` |
+| Cells | about 94,000 (estimate) | 57,034 synthesized over both levels (sign-off's count), 73,535 placed [79,949 placed] | sign-off, design targets |
 
 ## What is closed and what is open
 
@@ -106,7 +120,8 @@ clock figures over both levels, the scan shift simulation through all 31
 chains on the final netlists, the four-state run, every design target, and
 the hand-off views with their checks (doc/integration.rst).
 
-Open, each in signoff/pending with its figure, both marked "tool:"
+Open, each in signoff/pending with its figure: the standard-cell power
+target of release 1.1 at both levels (above), and two rows marked "tool:"
 because the sign-off command draws its DRC windows with weight on the
 windows that hold cells:
 
@@ -122,16 +137,19 @@ each level's whole die in tiles of 20 um (`make drc-whole`), and it passed
 on both levels with markers only in the rules that stock blocks break
 (runs/r15_drc_coverage).
 
-Weak points, recorded in the run records: flat hold is +1.25 ps at FF on
-the write-back valid inputs into W1, and that path rests on a buffer of the
-router's hold padding, which on the final top added 604 buffers in one
-round (runs/r14_top_on_the_54_partition). The spine's clock tree is
-balanced against the partitions' at SS, and at FF its registers arrive
-12 to 14 ps after theirs (runs/r16_clock_balance_across_corners). The
-partition's clock tree on the 54% floorplan takes 261 ps from its tap, and
-the plan's split of the 550 ps tree budget moved from 300/250 to
-250/300 ps. The top's mutant check leaves one survivor, a clock gate's scan
-enable inverted, which changes no output (runs/r13_top_mutant_survivors).
+Weak points, recorded in the run records: flat setup at SS is +5.16 ps,
+0.16 ps over release 1.1's target, on a rename input budget of 445 ps
+(runs/r20_release_1_1). The clock-tree stage balances the spine on
+placement estimates and aims at targets that allow for the routes by an
+offset measured on the layouts (17 to 18 ps at SS and 13 ps at FF for the
+RVT trees); the offset held within about 1 ps while the tree's make-up
+stayed and moved by several ps when it changed, so it is measured again
+with each change of the tree (runs/r18_clock_balance_at_both_corners).
+The feed-model drop of `make ir-feed` is release 1.0's and was not run on
+release 1.1's grid, which is unchanged. The partition's clock tree takes
+266 ps from its pin, within the plan's 300 ps. The top's mutant check
+leaves one survivor, a clock gate's scan enable inverted, which changes no
+output (runs/r13_top_mutant_survivors).
 
 ## Building
 
