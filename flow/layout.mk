@@ -3,7 +3,9 @@
 
 # The router runs each stage script and stops on its first error
 
-LAYOUT_THREADS ?= $(ROUTER_THREADS)
+# A fixed count, so that the layouts repeat exactly: release 1.1's layouts
+# were made with 8
+LAYOUT_THREADS ?= 8
 # The top runs with a fixed count of its own, so that its runs repeat exactly
 TOP_LAYOUT_THREADS ?= 8
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
