@@ -19,7 +19,17 @@ the routed partition, 77.7 x 126.9 um.
 140ab33 (the flow; later commits add records and documents only): the whole
 sign-off run of each level gave SIGNOFF PASS, the project's checks
 (`make checks`) and the hand-off check with its failing cases passed on
-the same build. RELEASE_REBUILD The RTL, the testbench and the outlines are
+the same build. Release 1.1 was made from a clean checkout of commit
+9490652 with an empty build folder: `make signoff` rebuilt both levels to
+GDS byte for byte as the build behind the figures below (final DEF and GDS
+of both levels compared with `cmp`), ran both whole sign-off runs (SIGNOFF
+PASS for both, ``record`` passing against runs/signoff.csv), the project's
+checks and the hand-off views with their checks, and exited 0 after 39
+minutes. `signoff run --release` on that build, with the locked files
+compared, gave SIGNOFF PASS for `prf_part` (29 checks passed) and
+`milo_prf` (30 passed); their summary lines
+stand in signoff/reports/. CI (`bash .ci/run`, with an empty HOME) passed
+on a fresh clone of commit 9490652 in 431 s. The RTL, the testbench and the outlines are
 those of release 1.0. Changed from release 1.0 (1.0's figure in brackets;
 runs/r20_release_1_1 gives them all):
 
@@ -67,8 +77,8 @@ folder, `make signoff` rebuilt both levels to GDS byte for byte as the
 build behind the figures below, ran their whole sign-off runs (SIGNOFF
 PASS for both), the project's checks and the hand-off views, and exited 0.
 `signoff run --release` then gave SIGNOFF PASS for `prf_part` (29 checks
-passed) and `milo_prf` (30 passed); their summary lines stand in
-signoff/reports/. CI (`bash .ci/run`, with an empty HOME) passed on a
+passed) and `milo_prf` (30 passed); their summary lines stood in
+signoff/reports/ at that commit. CI (`bash .ci/run`, with an empty HOME) passed on a
 fresh clone of commit 84697ac in 307 s. Two items stay open, on the
 coverage of the sign-off DRC, below.
 
