@@ -16,7 +16,8 @@ partitions as blocks around the spine; doc/images/prf_part_routed.png shows
 the routed partition, 77.7 x 126.9 um.
 
 **Release 1.1.** Both levels are signed off on the layouts of commit
-140ab33 (the flow; later commits add records and documents only): the whole
+140ab33 (the flow; later commits add records, documents and the pinned
+thread count that made those layouts): the whole
 sign-off run of each level gave SIGNOFF PASS, the project's checks
 (`make checks`) and the hand-off check with its failing cases passed on
 the same build. Release 1.1 was made from a clean checkout of commit
