@@ -222,8 +222,13 @@ drew is missed at both levels:
   repair, with the new partition views, removed 748 of synthesis's buffers
   where release 1.0's removed 1,204. Power recovery at the clock-tree
   stage (``-recover_power 100 -setup_margin 15``, scratch build) took back
-  every change it tried, since the top's setup is within 15 ps. The cause
-  in the placement repair was not found.
+  every change it tried, since the top's setup is within 15 ps. Power
+  recovery at the placement stage instead, where setup had 67 ps
+  (``-recover_power 100 -setup_margin 40`` after the setup repair,
+  scratch build to the final layout, sign-off power alone), resized 1,383
+  cells and removed none: 14.244 mW, 0.068 mW less, with the router's
+  setup at SS down from +5.2 to +1.6 ps and 167 more hold buffers; it was
+  not kept. The cause in the placement repair was not found.
 
 Both stay open in signoff/pending.
 

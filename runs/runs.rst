@@ -317,3 +317,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 1,713
      - r20_release_1_1
+   * - power recovery at the top's placement stage (scratch)
+     - ``milo_prf``
+     - final layout, sign-off power alone
+     - +1.6 (router)
+     - 0
+     - +11.0 (FF, router)
+     - none short
+     - 0
+     -
+     - r20_release_1_1

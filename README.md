@@ -64,8 +64,8 @@ Open in release 1.1, each in signoff/pending with its best figure:
   since 0.267 mW of what those buffers drew was the switching of wires that
   stay; top 14.312 mW against 13.03 [13.338], since the timing repair keeps
   635 more repair buffers (1.68 mW) than in release 1.0, for a cause not
-  found. Power recovery was tried at both levels and saved 0.008 mW at
-  most.
+  found. Power recovery, tried at two stages of each level, saved
+  0.008 mW in the partition and 0.068 mW at the top, and was not kept.
 - The coverage of the sign-off DRC windows at both levels (below).
 
 **Release 1.0.** Both levels were signed off. Release 1.0 was made at
