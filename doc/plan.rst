@@ -966,6 +966,69 @@ level of buffers off each gated branch. The wide data registers (W1, W2, W3, RD 
 write data) are gated by their valid bits. In ``func`` ``scan_en`` is held
 at 0, and in ``shift`` at 1, with both clocks at 10 ns (100 MHz).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late change of function
+can be made in the metal and via layers alone. A group holds the cells
+below, all RVT. The two flops are of the kind that every register of the
+design uses. The gates cover the forms that synthesis uses most: a NAND2
+and a NOR2 for simple terms, an AOI22 and an OAI22 for two-level terms, an
+XOR2 for parity and compare fixes, and an AO22 that, with one of the
+inverters on its select, serves as a 2:1 mux (the kit has no MUX2). The
+buffer and the inverters mend polarity and drive.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held by
+   * - SDFHx1 (scan flop)
+     - 2
+     - TIELO (D, SI, SE); CLK on the clock tree
+   * - NAND2x1, OAI22x1
+     - 1 each
+     - TIEHI
+   * - NOR2x1, AOI22x1, XOR2x1, AO22x1
+     - 1 each
+     - TIELO
+   * - INVx1, INVx2, BUFx2
+     - 1 each
+     - TIELO
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - none; they hold the group's inputs
+
+Every input of a spare is on its group's tie cells, and every output is
+open, so a change cuts a tie connection and adds wires only. Both constants
+are in each group for the same reason. A group takes 1.76 um2.
+
+The groups are placed after global placement and then fixed. The gates and
+ties are also held from repair (dont_touch), so no later stage can resize,
+move or remove them. The spare flops are not held, since the tree builder
+stops on a held register, but nothing times through them, so repair leaves
+them alone. The groups are spread so that every logic cell lies within
+15 um (partition) or 20 um (top) of the centre of a complete group, and
+extra groups stand next to the logic most likely to change: the write-back
+stage and the read-port registers in the partition, and the debug port,
+rename's control and the write-back entry at the top. No group stands
+within 6 um of the rename input logic at the top's left edge, whose paths
+set the flat setup margin. The spares of a level take 1.5% to 3% of its
+standard-cell area. One set of spares in the partition serves all four
+instances.
+
+The spare flops are clock sinks like any register. Each spare flop in a
+band of logic joins the leaf net of the built tree nearest it, so that it
+arrives with the registers around it. At the top, the spare flops in the
+strips along the die's top and bottom edges, which serve the read-port
+buffers there, get a tree of their own for each strip, fed from the net of
+the spine's tree that brings them to the spine's mean arrival. The spare
+flops are in no scan chain. A change that uses one connects its SI and SE
+to a chain's neighbour and to ``scan_en`` in the same metal change, so
+that the chain takes it in, and the chain's length and polarity change by
+one flop.
+
 Sizes
 -----
 

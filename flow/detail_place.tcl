@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $build/floorplan_plan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 read_stage scan_stitch
 read_constraints
 set_dont_use $dont_use
@@ -12,7 +13,8 @@ if {$port_buffer != ""} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
 }
 
-# Legalize the stitched netlist
+# Add the spare groups, then legalize the stitched netlist
+add_spares
 detailed_placement
 
 # Repair slew and load. The repair leaves the loads of a port under case

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $build/floorplan_plan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 read_stage scan_stitch
 read_constraints
 set_dont_use $dont_use
@@ -104,7 +105,10 @@ proc pull_stranded_cells {} {
 }
 pull_stranded_cells
 
-# Legalize the stitched netlist
+# Add the spare groups once the words and stranded cells stand where they
+# belong, so that no group takes the channel's room from the words, then
+# legalize the stitched netlist
+add_spares
 detailed_placement
 
 # Repair slew and load. The repair leaves the loads of a port under case

@@ -49,6 +49,8 @@ $(PART)_FLOORPLAN := floorplan
 $(TOP)_FLOORPLAN := floorplan_fences
 $(TOP)_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/partition_straps.tcl
 $(PART)_PLACE := detail_place
+# The placement stages of both levels add the spare groups
+SPARE_INPUTS := flow/spares.tcl flow/spares.py flow/clock_port.tcl
 $(TOP)_PLACE := detail_place_repair
 
 .PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-cts top-groute top-check top-image layout-images
@@ -86,8 +88,8 @@ $(BUILD)/$(1)/floorplan_plan.tcl: $(BUILD)/$(1)/floorplan_plan.stamp
 $(call layout_stage,$(1),floorplan,$($(1)_FLOORPLAN),floorplan.odb,$(BUILD)/$(1)/floorplan_plan.tcl $(BUILD)/$(1)/synth.v $(2) flow/grid_$(1).tcl $(3) $(4) $($(1)_FLOORPLAN_INPUTS))
 $(call layout_stage,$(1),scan_swap,scan_swap,scan_swap.odb,$(BUILD)/$(1)/floorplan.odb)
 $(call layout_stage,$(1),global_place,global_place,global_place.odb,$(BUILD)/$(1)/scan_swap.odb $(2))
-$(call layout_stage,$(1),scan_stitch,scan_stitch,scan_stitch.odb,$(BUILD)/$(1)/global_place.odb)
-$(call layout_stage,$(1),place,$($(1)_PLACE),place.odb,$(BUILD)/$(1)/scan_stitch.odb $(2) $($(1)_PLACE_INPUTS))
+$(call layout_stage,$(1),scan_stitch,scan_stitch,scan_stitch.odb,$(BUILD)/$(1)/global_place.odb flow/clock_port.tcl)
+$(call layout_stage,$(1),place,$($(1)_PLACE),place.odb,$(BUILD)/$(1)/scan_stitch.odb $(2) $($(1)_PLACE_INPUTS) $(SPARE_INPUTS) flow/$(1).toml)
 $(call layout_stage,$(1),congestion,congestion,reports/congestion.rpt,$(BUILD)/$(1)/place.odb $(2))
 
 $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
@@ -124,7 +126,7 @@ $(BUILD)/$(TOP)/htree.tcl: $(BUILD)/$(TOP)/htree.stamp
 	    | tee $(BUILD)/$(TOP)/logs/htree.log
 
 $(TOP)_ENV += TREE_LIMITS="$(TREE_LIMITS)"
-$(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) tools/tools.mk))
+$(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) flow/clock_leaves.tcl tools/tools.mk))
 $(eval $(call layout_stage,$(TOP),groute,global_route,groute.odb,$(BUILD)/$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND)))
 
 # Top detailed route, two rounds of repair on the extracted wires, and the
