@@ -1,6 +1,7 @@
 # Top clock tree: the H-tree, the spine's trees and repair
 
 source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 read_top place 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +26,39 @@ foreach pin $bank_pins {
   disconnect_pin $htree_spine_tap_net $pin
 }
 puts "took [llength $bank_pins] bank clock pins off $htree_spine_tap_net"
+
+# Take the spare flops off the spine's tap as well. Those in the band join
+# the leaf net nearest them once the tree is built, and those in the strips
+# along the die's edges get trees of their own. Built into the spine's tree,
+# the spare flops made its registers 35 to 70 ps later, and its tap 15 ps
+# later than the partitions' taps.
+set die [$block getDieArea]
+set band_low [$die yMin]
+set band_high [$die yMax]
+foreach pin $htree_partition_pins {
+  set box [[$block findInst [file dirname $pin]] getBBox]
+  if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set strip_spares [dict create bottom {} top {}]
+set band_spares {}
+foreach iterm [take_spare_flops $htree_spine_tap_net] {
+  set inst [$iterm getInst]
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $band_low} {
+    dict lappend strip_spares bottom [$inst getName]/CLK
+  } elseif {$y > $band_high} {
+    dict lappend strip_spares top [$inst getName]/CLK
+  } else {
+    lappend band_spares $iterm
+  }
+}
+dict for {side pins} $strip_spares {
+  puts "took [llength $pins] spare flops in the $side strip off $htree_spine_tap_net"
+}
 
 # Build a tree behind each clock gate first, so that the spine's tree below
 # its tap hangs each gate early by the time behind it
@@ -58,14 +92,15 @@ set tree_cells [lsort -unique [lmap cell [get_lib_cells {BUFx*_ASAP7_75t_R INVx*
   expr {[string match *xp* $name] ? [continue] : $name}
 }]]
 set tree_cell_options [list -buf_list $tree_cells -root_buf $tree_cells -sink_clustering_buffer $tree_cells]
-clock_tree_synthesis -clk_nets $gated {*}$tree_cell_options {*}$tree_limits
+build_clock_tree -clk_nets $gated {*}$tree_cell_options {*}$tree_limits
 # The gated trees come out RVT, but the spine's build resized 104 of their
 # cells to SLVT to balance them: hold them as built, so that the spine's
 # build hangs the gates earlier instead.
 set gated_cells [lmap inst [$block getInsts] { expr {[string match clkbuf* [$inst getName]] ? [$inst getName] : [continue]} }]
 set_dont_touch [get_cells $gated_cells]
-clock_tree_synthesis -clk_nets $htree_spine_tap_net {*}$tree_cell_options {*}$tree_limits
+build_clock_tree -clk_nets $htree_spine_tap_net {*}$tree_cell_options {*}$tree_limits
 unset_dont_touch [get_cells $gated_cells]
+join_spare_flops $band_spares $htree_spine_tap_net
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -102,19 +137,41 @@ proc partition_taps {{corner slow}} {
 # the spine's tree. A step is coarse here: with a lead of 5.5 ps left, the
 # routed taps spread over 15.2 ps at SS, and with one more buffer over
 # 12.4 ps.
+# A delay stays only where it narrows the five taps' spread: with a lead of
+# 5.3 ps on the first layout with spares, a delay put the spine's tap
+# 15 ps behind, and the routed taps spread over 19.4 ps.
+proc tap_spread {} {
+  set taps [concat [partition_taps] [list [clock_arrival [get_pins $::htree_spine_tap_net/Y] slow]]]
+  expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}
+}
 set tap_match 0
 for {set round 0} {$round < 4} {incr round} {
   set tap_mean [lindex [spread [partition_taps]] 0]
   set gap [expr {$tap_mean - [clock_arrival [get_pins $htree_spine_tap_net/Y] slow]}]
-  puts "spine tap leads the mean partition tap by [format %.1f $gap] ps at SS"
+  set before [tap_spread]
+  puts "spine tap leads the mean partition tap by [format %.1f $gap] ps at SS, taps spread over [format %.1f $before] ps"
   if {$gap <= $tap_match} {
     break
   }
   unset_dont_touch [get_cells $htree_spine_tap_net]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $htree_spine_tap_net/A] -location $tap_xy \
-    -buffer_name spine_tap_delay -net_name spine_tap_delay
-  set_dont_touch [get_cells $htree_spine_tap_net]
+  set delay [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $htree_spine_tap_net/A] -location $tap_xy \
+    -buffer_name spine_tap_delay -net_name spine_tap_delay]
   estimate_parasitics -placement
+  if {[tap_spread] >= $before} {
+    set delay [$block findInst [get_full_name $delay]]
+    set ahead [[$delay findITerm A] getNet]
+    set behind [[$delay findITerm Y] getNet]
+    set tap_input [[$block findInst $htree_spine_tap_net] findITerm A]
+    $tap_input disconnect
+    $tap_input connect $ahead
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $behind
+    set_dont_touch [get_cells $htree_spine_tap_net]
+    estimate_parasitics -placement
+    puts "a delay ahead of the spine's tap would widen the taps' spread to more than [format %.1f $before] ps, so none is added"
+    break
+  }
+  set_dont_touch [get_cells $htree_spine_tap_net]
 }
 
 # Delay the spine's tree until the mean of its registers meets the
@@ -347,6 +404,8 @@ puts "spine balanced with [llength $spine_delays] delays: $spine_delays"
 # the gates that is early enough as the buffer's feed, and keep the one
 # nearest the lead.
 set bank_lead 45
+set strip_buffers {}
+set strip_root_cell BUFx8_ASAP7_75t_R
 set spine_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] slow]]] 0]
 set bank_target [expr {$spine_mean - $bank_lead}]
 puts "mean spine register arrival at SS [format %.1f $spine_mean] ps, bank clock target [format %.1f $bank_target] ps"
@@ -366,7 +425,8 @@ proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && [$iterm getInst] ne $::bank_buffer} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && [$iterm getInst] ne $::bank_buffer
+        && [$iterm getInst] ni $::strip_buffers} {
       lappend found {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
     }
   }
@@ -399,9 +459,59 @@ $input disconnect
 $input connect [lindex $best 1]
 puts "banks fed from [[lindex $best 1] getName], lead [format %.1f [lindex $best 0]] ps"
 
+# Give the spare flops of each strip a tree of their own below one buffer
+# at the band's edge next to the channel, and feed it from the net of the
+# spine's tree that brings their mean arrival nearest the spine's registers
+set strip_buffers {}
+dict for {side pins} $strip_spares {
+  if {![llength $pins]} {
+    continue
+  }
+  foreach pin $pins {
+    connect_pin $htree_spine_tap_net $pin
+  }
+  set edge [expr {$side == "bottom" ? $band_low + 2 * $dbu : $band_high - 2 * $dbu}]
+  set root [insert_buffer -buffer_cell $strip_root_cell -load_pins [get_pins $pins] \
+    -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {$edge / double($dbu)}]] \
+    -buffer_name spare_clock_$side -net_name spare_clock_$side]
+  set root [$block findInst [get_full_name $root]]
+  lappend strip_buffers $root
+  build_clock_tree -clk_nets [[[$root findITerm Y] getNet] getName] {*}$tree_cell_options {*}$tree_limits
+  estimate_parasitics -placement
+
+  # Measure the tree's delay from the tap, then try the tree nets nearest
+  # the arrival that the strip needs
+  set tap_arrival [clock_arrival [get_pins $htree_spine_tap_net/Y] slow]
+  set insertion [expr {[lindex [spread [lmap pin $pins { clock_arrival [get_pins $pin] slow }]] 0] - $tap_arrival}]
+  set feeds {}
+  foreach net [tree_nets [$block findNet $htree_spine_tap_net]] {
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y] slow]
+    lappend feeds [list $net [expr {abs($arrival + $insertion - $spine_mean)}]]
+  }
+  set best ""
+  foreach feed [lrange [lsort -real -index 1 $feeds] 0 7] {
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect [lindex $feed 0]
+    estimate_parasitics -placement
+    set lead [expr {$spine_mean - [lindex [spread [lmap pin $pins { clock_arrival [get_pins $pin] slow }]] 0]}]
+    if {$best == "" || abs($lead) < abs([lindex $best 0])} {
+      set best [list $lead [lindex $feed 0]]
+    }
+  }
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  set fast_mean [lindex [spread [dict values [dict get [::clock_arrival::sinks clk] fast]]] 0]
+  set fast_lead [expr {$fast_mean - [lindex [spread [lmap pin $pins { clock_arrival [get_pins $pin] fast }]] 0]}]
+  puts "[llength $pins] spare flops in the $side strip fed from [[lindex $best 1] getName], [format %.1f $insertion] ps below the tap: lead [format %.1f [lindex $best 0]] ps at SS and [format %.1f $fast_lead] ps at FF"
+}
+
 # Build axi_clk's tree below its tap, which the H-tree's script put beside
 # the spine's tap on the same cells and wires as clk
-clock_tree_synthesis -clk_nets $htree_follower_tap_net {*}$tree_cell_options {*}$tree_limits
+build_clock_tree -clk_nets $htree_follower_tap_net {*}$tree_cell_options {*}$tree_limits
 estimate_parasitics -placement
 
 # Give axi_clk's branch the spine branch's delay buffers, each at its own tap

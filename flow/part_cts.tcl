@@ -1,6 +1,7 @@
 # Partition clock tree
 
 source $::env(FLOW_DIR)/part_common.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 read_partition place 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,12 +14,21 @@ foreach iterm $macro_pins {
 }
 puts "took [llength $macro_pins] register file clock pins off clk"
 
-# Build the register tree. The builder spends skew on timing unless it is
-# bounded, and registers at ports must stay near the mean arrival, so the
-# tool settings give it a skew bound.
+# Build the register tree without the spare flops, then join each to the
+# leaf net nearest it, so that it arrives with the registers around it. The
+# builder spends skew on timing unless it is bounded, and registers at ports
+# must stay near the mean arrival, so the tool settings give it a skew bound.
 set tree_limits $::env(TREE_LIMITS)
+
+# Let a leaf buffer drive up to 28 registers. Left to choose, the builder
+# cut the leaves to about 11 registers on the placement with spares, and
+# its 286 buffers drew 0.27 mW more than release 1.1's tree. At 28 it built
+# 175 buffers with a slew of 45 ps at SS at the registers.
+set leaf_sinks 28
+set spare_pins [take_spare_flops clk]
 estimate_parasitics -placement
-clock_tree_synthesis {*}$tree_limits
+build_clock_tree {*}$tree_limits -sink_clustering_size $leaf_sinks
+join_spare_flops $spare_pins clk
 estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_latency -corner slow -digits 1
@@ -36,7 +46,7 @@ set reach [expr {5 * $dbu}]
 proc lower_crossing_buffers {} {
   set moved 0
   foreach inst [$::block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![[[$inst findITerm Y] getNet] isValid]} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] == "NULL"} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -60,19 +70,7 @@ lower_crossing_buffers
 estimate_parasitics -placement
 
 # Find the tree nets ahead of the clock gates that carry the clock upright,
-# with the arrival at each driver. The tree pairs inverters as well as buffers.
-proc ungated_nets {net inverted} {
-  set found [expr {$inverted ? {} : [list $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master -> kind]} {
-      lappend found {*}[ungated_nets [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind == "INV")}]]
-    }
-  }
-  return $found
-}
-
+# with the arrival at each driver
 set tree_nets {}
 foreach net [lrange [ungated_nets [$block findNet clk] 0] 1 end] {
   foreach iterm [$net getITerms] {
@@ -95,6 +93,10 @@ puts "[llength $tree_nets] tree nets ahead of the clock gates"
 # tree net that brings the channel nearest its lead.
 set macro_clock_lead 65
 set macro_root_cell BUFx4f_ASAP7_75t_R
+set macro_delay_cell BUFx2_ASAP7_75t_R
+set macro_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set macro_root_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set macro_delay_step 15
 set mean [mean_clock_arrival clk slow]
 puts "mean register arrival at SS [format %.1f $mean] ps, macro clock target [format %.1f [expr {$mean - $macro_clock_lead}]] ps"
 
@@ -117,6 +119,24 @@ proc set_feed {buffer candidate} {
   $buffer setLocation $x $y
 }
 
+# Size a cell ahead of the macros to each of the cells given in turn, and
+# keep the one that brings the macros' mean lead nearest the target
+proc size_for_lead {name cells iterms} {
+  set best ""
+  foreach cell $cells {
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    set times [lmap iterm $iterms { clock_arrival [get_pins [pin_name $iterm]] slow }]
+    set lead [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$best == "" || abs($lead - $::macro_clock_lead) < abs([lindex $best 0] - $::macro_clock_lead)} {
+      set best [list $lead $cell]
+    }
+  }
+  replace_cell $name [lindex $best 1]
+  estimate_parasitics -placement
+  return $best
+}
+
 proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -134,23 +154,52 @@ foreach channel {0 1} {
   set macro_root [$block findInst [get_full_name $macro_root]]
   set macro_net [[$macro_root findITerm Y] getNet]
 
-  # Build the channel's tree on each feed and keep the one nearest the lead
+  # Build the channel's tree on each feed and keep the latest one that still
+  # leads by the target, since a delay can only take lead away
   set best ""
   foreach candidate $feeds {
     set_feed $macro_root $candidate
-    clock_tree_synthesis -clk_nets [$macro_net getName] {*}$tree_limits
+    build_clock_tree -clk_nets [$macro_net getName] {*}$tree_limits
     estimate_parasitics -placement
     set times [lmap iterm $iterms { clock_arrival [get_pins [pin_name $iterm]] slow }]
     set lead [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$times] / [llength $times]}]
     puts "channel $channel fed from [[lindex $candidate 0] getName]: macros lead by [format %.1f $lead] ps"
-    if {$best == "" || abs($lead - $macro_clock_lead) < abs([lindex $best 0] - $macro_clock_lead)} {
-      set best [list $lead $candidate]
+    set early [expr {$lead >= $macro_clock_lead - $macro_delay_step / 2.0}]
+    if {$best == "" || ($early && (![lindex $best 2] || $lead < [lindex $best 0])) || (!$early && ![lindex $best 2] && $lead > [lindex $best 0])} {
+      set best [list $lead $candidate $early]
     }
   }
   lassign $best lead candidate
   set_feed $macro_root $candidate
-  clock_tree_synthesis -clk_nets [$macro_net getName] {*}$tree_limits
+  build_clock_tree -clk_nets [$macro_net getName] {*}$tree_limits
   puts "channel $channel: macro tree fed from [[lindex $candidate 0] getName]"
+
+  # Delay the channel's root while its macros lead by more than half a step
+  # over the target, and keep a delay only where it brings the lead nearer.
+  # Where no tree net is early enough to feed the root, the port alone put
+  # the macros about 15 ps further ahead, which every macro input then needs
+  # as hold.
+  set delays 0
+  while {$lead - $macro_clock_lead > $macro_delay_step / 2.0 && $delays < 3} {
+    lassign [$macro_root getLocation] x y
+    set delay [insert_buffer -buffer_cell $macro_delay_cell -load_pins [get_pins [$macro_root getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${macro_clock_prefix}_delay_${channel}_$delays -net_name ${macro_clock_prefix}_delay_${channel}_$delays]
+    set delay [get_full_name $delay]
+    lassign [size_for_lead $delay $macro_delay_cells $iterms] trial cell
+    if {abs($trial - $macro_clock_lead) >= abs($lead - $macro_clock_lead)} {
+      remove_buffers [list $delay]
+      estimate_parasitics -placement
+      break
+    }
+    set lead $trial
+    incr delays
+    puts "channel $channel with $delays delay buffers, the last $cell: macros lead by [format %.1f $lead] ps"
+  }
+
+  # Size the root to the lead nearest the target
+  lassign [size_for_lead [$macro_root getName] $macro_root_cells $iterms] lead cell
+  puts "channel $channel with its root $cell: macros lead by [format %.1f $lead] ps"
 }
 
 # Report the macro clocks against the registers
