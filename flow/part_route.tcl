@@ -11,6 +11,21 @@ if {$step == "global"} {
   read_partition cts 1
   set_global_routing_layer_adjustment $signal_layers 0.25
 
+  # Keep M5 off the outer 0.1 um of each register file's sides. The file's
+  # M4 obstruction starts 0.1 um inside its edge, and a via dropped to M4
+  # from an M5 track in that margin broke M4 spacing to it (waddr_in[2] of
+  # u_ram_w3_r0, on three layouts), which rerouting the net did not mend.
+  set block [ord::get_db_block]
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $margin}] [$box yMax]
+      odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $margin}] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
   # Route globally. The router stops with an error where demand exceeds the
   # tracks, and the detailed route is not started then.
   global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose

@@ -55,6 +55,21 @@ proc start_eco {from} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+
+  # Route again the nets of the router's markers as well, with another seed
+  # of the router's choices. A marker between a net and a register file pin
+  # stayed through both rounds when its net was routed again with the same
+  # seed, which took the same way back into it.
+  set ::marker_nets {}
+  set markers [open $::build/reports/${from}_drc.rpt]
+  foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
+    if {![string match net:* $name]} {
+      lappend ::marker_nets $name
+    }
+  }
+  close $markers
+  set ::marker_nets [lsort -unique $::marker_nets]
+  set ::eco_round [expr {$from eq "droute" ? 0 : 1}]
   global_route -start_incremental
   return $places
 }
@@ -75,6 +90,13 @@ proc end_eco {to before limits} {
       }
     }
   }
+  foreach name $::marker_nets {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "no net $name of a router marker"
+    }
+    dict set touched $name $net
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire != "NULL"} {
@@ -83,7 +105,8 @@ proc end_eco {to before limits} {
   }
   puts "repair touched [dict size $touched] nets"
   global_route -end_incremental -congestion_report_file $::build/reports/${to}_congestion.rpt
-  detailed_route -output_drc $::build/reports/${to}_drc.rpt -verbose 1
+  set seed [expr {[llength $::marker_nets] ? [list -or_seed [incr ::eco_round]] : {}}]
+  detailed_route -output_drc $::build/reports/${to}_drc.rpt -verbose 1 {*}$seed
   check_placement -verbose -report_file_name $::build/reports/${to}_placement.rpt
 
   # Count what the router and the antenna rules leave
