@@ -13,6 +13,7 @@ from pathlib import Path
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 HOLD_NAME = re.compile(r"hold\d+|hold_port_\d+|hold_port_driver_\d+")
 HOLD_CELL = re.compile(r"HB\d")
+SPARE_NAME = re.compile(r"(?:.*/)?spare_g\d+_(\w+)")
 TOLERANCE_MW = 0.05
 
 
@@ -50,7 +51,7 @@ def read_instances(path):
             raise Failure(f"{path} line {number}: internal, switching and leakage do not add up to total_w: {line[:100]}")
         if fields[0] in instances:
             raise Failure(f"{path} line {number}: instance {fields[0]} is listed twice")
-        instances[fields[0]] = (fields[1], watts[3] * 1e3)
+        instances[fields[0]] = (fields[1], watts[3] * 1e3, watts[0] * 1e3, watts[2] * 1e3)
     say(f"read {len(instances)} instances from {path}")
     return instances
 
@@ -227,7 +228,7 @@ def breakdown(arguments):
         given[cell] = Path(path)
 
     # Give each macro its adder, and each hardened block the power of its own run
-    used = {cell for cell, _ in instances.values()}
+    used = {cell for cell, *_ in instances.values()}
     for cell, milliwatts in added.items():
         if not isinstance(milliwatts, (int, float)) or milliwatts <= 0:
             raise Failure(f"[power] macro_mw.{cell} must be a power above zero, not {milliwatts!r}")
@@ -257,7 +258,7 @@ def breakdown(arguments):
         if cell in used:
             rows[("partition " if cell in blocks else "macro ") + cell] = [0, 0.0, 0.0]
     named_hold = [0, 0.0]
-    for name, (cell, milliwatts) in instances.items():
+    for name, (cell, milliwatts, *_) in instances.items():
         if cell in macros:
             row = ("partition " if cell in blocks else "macro ") + cell
             rows[row][2] += adder[cell]
@@ -298,6 +299,16 @@ def breakdown(arguments):
                 label = f"hold buffers, {name.strip()}" if name.startswith(" ") else name
                 writer.writerow([report.get("top"), label, count, f"{liberty:.6f}", f"{extra:.6f}", f"{liberty + extra:.6f}"])
         say(f"wrote {arguments.csv}")
+
+    # State what the spare cells draw, which the groups above count too
+    spares = {name: values for name, values in instances.items() if SPARE_NAME.fullmatch(name)}
+    flops = {name: values for name, values in spares.items() if SPARE_NAME.fullmatch(name).group(1).startswith("ff")}
+    print(f"spare cells: {len(spares)}, {sum(values[1] for values in spares.values()):.4f} mW in all, "
+          f"{sum(values[3] for values in spares.values()) * 1e3:.3f} uW of it leakage")
+    print(f"spare flops: {len(flops)}, {sum(values[1] for values in flops.values()):.4f} mW in all, "
+          f"{sum(values[2] for values in flops.values()):.4f} mW of it internal (their clock pins), "
+          f"{sum(values[3] for values in flops.values()) * 1e3:.3f} uW leakage")
+    print()
 
     # Compare the sums with the report's figures
     failures = 0
