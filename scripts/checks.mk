@@ -43,7 +43,8 @@ flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/pa
     power-breakdown power-breakdown-part power-breakdown-top
 
 # Each check runs even when one before it fails, and any failure fails
-CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing flat-timing-case power-breakdown
+CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing flat-timing-case power-breakdown \
+    spares-part spares-top spares-case port-arrivals port-arrivals-case skew-split skew-split-case
 checks:
 	status=0; for target in $(CHECKS_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
@@ -222,3 +223,89 @@ drc-whole-part:
 drc-whole-top:
 	@mkdir -p $(CHECKS)
 	$(call drc_whole,$(TOP))
+
+# Spare groups of each level's final layout: their share of the standard-cell
+# area, the reach of the complete groups over the logic, and their ties
+SPARES := python3 scripts/spares.py
+SPARES_PART_ARGS = --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS))
+SPARES_TOP_ARGS = --settings flow/$(TOP).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS))
+
+.PHONY: spares-part spares-top spares-case
+spares-part:
+	$(SPARES) --def $(BUILD)/$(PART)/final.def $(SPARES_PART_ARGS) --json $(BUILD)/$(PART)/spares.json | tee $(BUILD)/$(PART)/spares.txt
+
+spares-top:
+	$(SPARES) --def $(BUILD)/$(TOP)/final.def $(SPARES_TOP_ARGS) --json $(BUILD)/$(TOP)/spares.json | tee $(BUILD)/$(TOP)/spares.txt
+
+# The check must fail on reach once the group that alone reaches some logic
+# cells is removed from a copy of each level's final DEF; both levels run
+spares-case:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	python3 tests/cases/spares_group_removed.py --def $(BUILD)/$(PART)/final.def --out $(CHECKS)/spares_case_$(PART) -- \
+	    $(SPARES_PART_ARGS) | tee $(CHECKS)/spares_case_$(PART).txt || status=1; \
+	python3 tests/cases/spares_group_removed.py --def $(BUILD)/$(TOP)/final.def --out $(CHECKS)/spares_case_$(TOP) -- \
+	    $(SPARES_TOP_ARGS) | tee $(CHECKS)/spares_case_$(TOP).txt || status=1; \
+	exit $$status
+
+# Partition port arrivals in flat timing against the partition's own budgets,
+# in func and shift at SS and FF. The least margin is the 5 ps that the
+# derivation of the min budgets keeps ("Partition min budgets and hold
+# attribution", section Derivation).
+PORT_ARRIVALS_MARGIN := 5
+PORT_ARRIVALS = python3 scripts/port_arrivals.py --top $(TOP) --partition $(PART) \
+    --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PART_NETLIST) \
+    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+    --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
+    $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
+    --clock clk --margin $(PORT_ARRIVALS_MARGIN) --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
+
+.PHONY: port-arrivals port-arrivals-case skew-split skew-split-case
+port-arrivals:
+	@mkdir -p $(CHECKS)
+	$(PORT_ARRIVALS) --partition-sdc func=constraints/$(PART).func.sdc --partition-sdc shift=constraints/$(PART).shift.sdc \
+	    --out $(CHECKS)/port_arrivals | tee $(CHECKS)/port_arrivals.txt
+
+# The check must fail on a copy of the partition's func SDC whose rst_n
+# min budget is raised to 200 ps, past the reset's arrival
+PORT_CASE := $(CHECKS)/port_arrivals_case
+port-arrivals-case:
+	@mkdir -p $(PORT_CASE)
+	sed 's/-min 60 \[get_ports rst_n\]/-min 200 [get_ports rst_n]/' constraints/$(PART).func.sdc > $(PORT_CASE)/$(PART).func.sdc
+	test "$$(diff constraints/$(PART).func.sdc $(PORT_CASE)/$(PART).func.sdc | grep -c '^>')" -eq 1
+	status=0; $(PORT_ARRIVALS) --partition-sdc func=$(PORT_CASE)/$(PART).func.sdc \
+	    --partition-sdc shift=constraints/$(PART).shift.sdc --out $(PORT_CASE)/check \
+	    > $(PORT_CASE).txt || status=$$?; cat $(PORT_CASE).txt; test $$status -eq 1
+	grep -q "failure: rst_n (u_part[0-3] func SS): margin -.* over its min budget 200 ps" $(PORT_CASE).txt
+	grep -q "failure: rst_n (u_part[0-3] func FF): margin -.* over its min budget 200 ps" $(PORT_CASE).txt
+	@echo "port-arrivals-case: PASS, the check failed on rst_n at both corners with its func min budget raised to 200 ps"
+
+# The two sinks that define clk's skew over both levels and its split into
+# the macro lead, each end's tree, the trees' depth and the taps, at SS and
+# FF, with the spare flops listed apart and confirmed among the sinks
+SKEW_SPLIT = python3 scripts/skew_split.py --top $(TOP) --partition $(PART) \
+    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+    --sdc constraints/$(TOP).func.sdc $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
+    --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
+    $(foreach n,0 1 2 3,--tap u_part$(n)/clk=u_part$(n)) --tap clk_tap_spine/Y=top --spare 'spare_g*_ff*' \
+    --limit 100 --timer '$(FLAT_TIMER)' --jobs 2
+
+skew-split:
+	@mkdir -p $(CHECKS)
+	$(SKEW_SPLIT) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) --out $(CHECKS)/skew_split \
+	    | tee $(CHECKS)/skew_split.txt
+
+# The check must fail on copies of the netlists with a spare flop in the
+# partition on a leaf of its tree and one at the top whose clock pin is left
+# without a driver
+SKEW_CASE := $(CHECKS)/skew_split_case
+skew-split-case:
+	@mkdir -p $(SKEW_CASE)
+	python3 tests/cases/spare_flops.py --partition $(FLAT_PART_NETLIST) --top $(FLAT_TOP_NETLIST) \
+	    --partition-out $(SKEW_CASE)/$(PART).v --top-out $(SKEW_CASE)/$(TOP).v
+	status=0; $(SKEW_SPLIT) --netlist $(SKEW_CASE)/$(PART).v --netlist $(SKEW_CASE)/$(TOP).v --out $(SKEW_CASE)/check \
+	    > $(SKEW_CASE).txt || status=$$?; cat $(SKEW_CASE).txt; test $$status -eq 1
+	grep -q "failure: SS: spare flop pin spare_g99_ff1/CLK is not among the sinks of clk" $(SKEW_CASE).txt
+	grep -q "SS: spare flops (spare_g\*_ff\*): 5 cells, 4 clock pins among the" $(SKEW_CASE).txt
+	test "$$(grep -c '^skew_split: failure:' $(SKEW_CASE).txt)" -eq 2
+	@echo "skew-split-case: PASS, the spare flops in the partitions were counted and the one without a clock failed"
