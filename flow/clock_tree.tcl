@@ -1,7 +1,7 @@
 # Top clock tree: the H-tree, the spine's trees and repair
 
 source $::env(FLOW_DIR)/top_corners.tcl
-source $::env(FLOW_DIR)/clock_leaves.tcl
+source $::env(FLOW_DIR)/clock_trees.tcl
 read_top place 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,11 +27,10 @@ foreach pin $bank_pins {
 }
 puts "took [llength $bank_pins] bank clock pins off $htree_spine_tap_net"
 
-# Take the spare flops off the spine's tap as well. Those in the band join
-# the leaf net nearest them once the tree is built, and those in the strips
-# along the die's edges get trees of their own. Built into the spine's tree,
-# the spare flops made its registers 35 to 70 ps later, and its tap 15 ps
-# later than the partitions' taps.
+# Take the spare flops in the strips along the die's edges off the spine's
+# tap as well: they get trees of their own below. Built into the spine's
+# tree, their branches of about 130 um past the partitions made the spine's
+# registers about 35 ps later.
 set die [$block getDieArea]
 set band_low [$die yMin]
 set band_high [$die yMax]
@@ -44,19 +43,19 @@ foreach pin $htree_partition_pins {
   }
 }
 set strip_spares [dict create bottom {} top {}]
-set band_spares {}
-foreach iterm [take_spare_flops $htree_spine_tap_net] {
+foreach iterm [spare_flops $htree_spine_tap_net] {
   set inst [$iterm getInst]
   set y [lindex [$inst getLocation] 1]
   if {$y < $band_low} {
     dict lappend strip_spares bottom [$inst getName]/CLK
   } elseif {$y > $band_high} {
     dict lappend strip_spares top [$inst getName]/CLK
-  } else {
-    lappend band_spares $iterm
   }
 }
 dict for {side pins} $strip_spares {
+  foreach pin $pins {
+    disconnect_pin $htree_spine_tap_net $pin
+  }
   puts "took [llength $pins] spare flops in the $side strip off $htree_spine_tap_net"
 }
 
@@ -100,7 +99,6 @@ set gated_cells [lmap inst [$block getInsts] { expr {[string match clkbuf* [$ins
 set_dont_touch [get_cells $gated_cells]
 build_clock_tree -clk_nets $htree_spine_tap_net {*}$tree_cell_options {*}$tree_limits
 unset_dont_touch [get_cells $gated_cells]
-join_spare_flops $band_spares $htree_spine_tap_net
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -126,7 +126,7 @@ $(BUILD)/$(TOP)/htree.tcl: $(BUILD)/$(TOP)/htree.stamp
 	    | tee $(BUILD)/$(TOP)/logs/htree.log
 
 $(TOP)_ENV += TREE_LIMITS="$(TREE_LIMITS)"
-$(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) flow/clock_leaves.tcl tools/tools.mk))
+$(eval $(call layout_stage,$(TOP),cts,clock_tree,cts.odb,$(BUILD)/$(TOP)/place.odb $(BUILD)/$(TOP)/htree.tcl $(TOP_SDC) $(TOP_BACKEND) flow/clock_trees.tcl tools/tools.mk))
 $(eval $(call layout_stage,$(TOP),groute,global_route,groute.odb,$(BUILD)/$(TOP)/cts.odb $(TOP_SDC) $(TOP_BACKEND)))
 
 # Top detailed route, two rounds of repair on the extracted wires, and the

@@ -20,7 +20,7 @@ $(PART_DIR)/$(3): $(PART_DIR)/$(1).stamp
 	$$(PART_BACKEND_ENV) $(5) $$(PNR) flow/$(2) 2>&1 | tee $(PART_DIR)/logs/$(1).log
 endef
 
-$(eval $(call part_backend_stage,cts,part_cts.tcl,cts.odb,$(PART_DIR)/place.odb $(PART_SDC) flow/clock_leaves.tcl,TREE_LIMITS='$(TREE_LIMITS)'))
+$(eval $(call part_backend_stage,cts,part_cts.tcl,cts.odb,$(PART_DIR)/place.odb $(PART_SDC) flow/clock_trees.tcl,TREE_LIMITS='$(TREE_LIMITS)'))
 $(eval $(call part_backend_stage,groute,part_route.tcl,groute.odb,$(PART_DIR)/cts.odb $(ROUTE_COMMON),ROUTE_STEP=global))
 $(eval $(call part_backend_stage,droute,part_route.tcl,droute.odb,$(PART_DIR)/groute.odb $(ROUTE_COMMON),ROUTE_STEP=detail))
 $(eval $(call part_backend_stage,eco1,part_route.tcl,eco1.odb,$(PART_DIR)/droute.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))

@@ -1,7 +1,7 @@
 # Partition clock tree
 
 source $::env(FLOW_DIR)/part_common.tcl
-source $::env(FLOW_DIR)/clock_leaves.tcl
+source $::env(FLOW_DIR)/clock_trees.tcl
 read_partition place 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,10 +14,9 @@ foreach iterm $macro_pins {
 }
 puts "took [llength $macro_pins] register file clock pins off clk"
 
-# Build the register tree without the spare flops, then join each to the
-# leaf net nearest it, so that it arrives with the registers around it. The
-# builder spends skew on timing unless it is bounded, and registers at ports
-# must stay near the mean arrival, so the tool settings give it a skew bound.
+# Build the register tree, the spare flops among its sinks. The builder
+# spends skew on timing unless it is bounded, and registers at ports must
+# stay near the mean arrival, so the tool settings give it a skew bound.
 set tree_limits $::env(TREE_LIMITS)
 
 # Let a leaf buffer drive up to 28 registers. Left to choose, the builder
@@ -25,10 +24,8 @@ set tree_limits $::env(TREE_LIMITS)
 # its 286 buffers drew 0.27 mW more than release 1.1's tree. At 28 it built
 # 175 buffers with a slew of 45 ps at SS at the registers.
 set leaf_sinks 28
-set spare_pins [take_spare_flops clk]
 estimate_parasitics -placement
 build_clock_tree {*}$tree_limits -sink_clustering_size $leaf_sinks
-join_spare_flops $spare_pins clk
 estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_latency -corner slow -digits 1

@@ -22,6 +22,11 @@ INSET = 2.0
 # Most cell area around a group's centre, as a share of the circle
 CROWD_RADIUS = 2.5
 CROWD_LIMIT = 0.6
+# Row places next to the logic that the groups must reach too: one every
+# SAMPLE um along every SAMPLE_ROWS-th row, within EDGE um of a logic cell
+SAMPLE = 2.0
+SAMPLE_ROWS = 7
+EDGE = 5.0
 # Reach from a pin to the rows that may take a group next to it
 PIN_ROW = 6.0
 # Least distance between two groups' centres
@@ -93,8 +98,17 @@ def main():
     print(f"spares: {len(logic)} logic cells, {len(pins)} port pins, {len(macros)} macros, {len(fences)} fence boxes")
 
     # The port and clock root buffers, which later stages add, stand at the
-    # pins, so the pins must be covered as well
-    targets = np.concatenate([points, np.array(pins).reshape(-1, 2)])
+    # pins, and repair puts buffers at the edges of the logic, so the pins
+    # and the rows next to the logic must be covered as well
+    samples = np.array([(x, y) for x0, y0, x1, y1 in rows for x in np.arange(x0, x1, SAMPLE)
+                        for y in [(y0 + y1) / 2] if int((y - rows[0][1]) / (y1 - y0)) % SAMPLE_ROWS == 0])
+    near = np.zeros(len(samples), dtype=bool)
+    for start in range(0, len(samples), 2000):
+        chunk = samples[start:start + 2000]
+        near[start:start + 2000] = np.min(np.hypot(chunk[:, None, 0] - points[None, :, 0],
+                                                    chunk[:, None, 1] - points[None, :, 1]), axis=1) <= EDGE
+    targets = np.concatenate([points, np.array(pins).reshape(-1, 2), samples[near]])
+    print(f"spares: {int(near.sum())} row places within {EDGE} um of the logic to cover as well")
 
     # Candidate centres among the logic cells, and in the rows next to each
     # pin, clear of macros, fences and the cells that the groups must not crowd
