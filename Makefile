@@ -30,6 +30,7 @@ CI_LAYOUT ?=
 -include flow/layout.mk
 -include flow/part_backend.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 
@@ -48,6 +49,7 @@ help:
 	@echo "make ci                      the checks that CI runs"
 	@echo "make signoff                 every level from the sources to a whole signoff run"
 	@echo "make handoff                 the hand-off views of both levels from the current build"
+	@echo "make eco-rehearsal           the metal-only ECO rehearsal of each level and its sign-off"
 
 all: synth-part synth-top lec-part
 
