@@ -62,7 +62,8 @@ foreach net_name {VDD VSS} {
 }
 puts "removed $removed_vias supply vias beside register file pins"
 
-# Fill, check and write the layout
+# Mend the last round's markers, then fill, check and write the layout
+clear_markers
 set fill_cells [fill_rows]
 lassign [check_final] violations antennas
 write_final $fill_cells $violations $antennas

@@ -14,7 +14,8 @@ foreach corner {slow fast} {
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Fill and check the layout
+# Mend the last round's markers, then fill and check the layout
+clear_markers
 set fill_cells [fill_rows]
 lassign [check_final] violations antennas
 
