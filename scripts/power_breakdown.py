@@ -44,7 +44,9 @@ def read_instances(path):
             watts = [float(field) for field in fields[2:]]
         except ValueError:
             raise Failure(f"{path} line {number}: unparsed number: {line[:100]}") from None
-        if not all(math.isfinite(value) and value >= 0 for value in watts):
+        # Liberty's internal power tables may go slightly below zero, so only
+        # switching and leakage must not be negative
+        if not all(math.isfinite(value) for value in watts) or watts[1] < 0 or watts[2] < 0:
             raise Failure(f"{path} line {number}: a power that is negative or not a number: {line[:100]}")
         # Check that the row adds up, which a line cut short in its last number would not
         if not math.isclose(sum(watts[:3]), watts[3], rel_tol=1e-6, abs_tol=1e-15):
