@@ -613,6 +613,60 @@ netlists in ``shift`` and shifted 64 bits through every chain with no
 error. The whole sign-off runs and the flat timing check time ``shift`` at
 SS and FF with every slack met.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells for a late change of function made
+in the metal and via layers alone. Each group holds two SDFHx1 scan flops,
+a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, an AO22 (with an inverter on
+its select it is the 2:1 mux that the kit lacks), two inverters, a buffer
+and a TIEHI and a TIELO cell, all RVT at x1 or x2 drive. The plan's
+section "Spare cells" gives the reasons for the mix. Cells are named
+``spare_gNN_ROLE`` (for example ``spare_g07_nand2``), inside each partition
+instance as well (``u_part2/spare_g07_nand2``). One set in the partition
+serves all four instances.
+
+Every spare input is on its group's ties (NAND2 and OAI22 on the TIEHI,
+all others on the TIELO) and every output is open. The spare flops are
+sinks of their level's clock tree. At the top, those in the strips along
+the die's top and bottom edges hang on a tree of their own for each strip,
+balanced to the spine's mean arrival. No spare flop is in a scan chain: a
+change that uses one must also connect its SI to the chain's previous flop
+output, hand that flop's old load to the spare's QN, and connect SE to
+``scan_en``, so that the chain grows by one inverting stage. The scan
+shift check must then be run with the new chain length.
+
+.. list-table:: Spares as released (release 1.2)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Share of standard-cell area
+     - Farthest logic cell from a group's centre
+   * - ``prf_part``
+     - 28
+     - 2.744%
+     - 13.25 um (limit 15 um)
+   * - ``milo_prf``
+     - 45
+     - 2.158%
+     - 18.43 um (limit 20 um)
+
+You make a metal-only change as a change file of connections to named
+spares and existing nets (``flow/eco/``, one line each: ``connect
+CELL/PIN NET``, ``disconnect CELL/PIN`` for an output, or ``move CELL
+SPARE`` to hand a cell's connections to a spare of the same function).
+``make eco-part`` or ``make eco-top`` applies it to the released database,
+routes again only the nets whose pins changed, keeps every cell and the
+fill where they are, and writes the variant's database, DEF, netlist and
+GDS in ``build/LEVEL_eco``. Its sign-off configuration
+(``signoff/LEVEL_eco.toml``) proves the new netlist against the released
+synthesis netlist and the RTL, and freezes the released layout's base
+layers, placement, ports, pins and outline, and every layer above the
+level's routing (M6 and above in the partition, M8 and above at the top).
+``make eco-rehearsal`` rehearses a change that moves four gates and one
+register onto spares with the function unchanged (runs/r25_eco_rehearsals).
+
 Estimates and what was not run
 ------------------------------
 
