@@ -80,6 +80,7 @@ def clock_figures(text):
 
 DRIVER = re.compile(r"^flat_driver: (\S+) net (\S+) level (\S+) cell (\S+) logic ([01X]) source (\S+) loads (\d+) first (\S+)$")
 UNKNOWN = re.compile(r"^flat_driver: (\S+) unknown$")
+OPEN = re.compile(r"^flat_driver: (\S+) open$")
 WIRE_WORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"}
 SHOWN = 100
 
@@ -94,6 +95,8 @@ def drivers(text):
                            "loads": int(loads), "first": first}
         elif UNKNOWN.match(line):
             found[UNKNOWN.match(line).group(1)] = {"unknown": True}
+        elif OPEN.match(line):
+            found[OPEN.match(line).group(1)] = {"open": True}
     return found
 
 
@@ -155,6 +158,8 @@ def quoted(text, size=160):
 def driver_class(name, driver, layouts):
     if driver.get("unknown"):
         return None, f"{name}: the timer found no pin or net of this name, so its class cannot be decided"
+    if driver.get("open"):
+        return "no load", f"{name}: an output left open, on no net (a spare cell's, for one)"
     net = driver["net"]
     if driver["source"] != "-":
         holder = {"tie": f"{driver['cell']} holds it at {driver['logic']} (its Liberty function is {driver['logic']})",
@@ -297,11 +302,11 @@ def main():
     chosen = {}
     for driver, seen in listed.items():
         unknown = [facts for _, facts in seen if facts.get("unknown")]
-        toggling = [facts for _, facts in seen if not facts.get("unknown") and facts["source"] == "-"]
+        toggling = [facts for _, facts in seen if not facts.get("unknown") and facts.get("source") == "-"]
         chosen[driver] = (unknown or toggling or [seen[0][1]])[0]
     wanted = defaultdict(set)
     for driver, facts in chosen.items():
-        if not facts.get("unknown") and facts["source"] == "-":
+        if not facts.get("unknown") and facts.get("source") == "-":
             level, local = level_net(facts)
             wanted[level].add(local)
     layouts = {}

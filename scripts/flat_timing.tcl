@@ -56,6 +56,10 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" && [get_property [get_pins $name] direction] eq "output"} {
+    puts "flat_driver: $name open"
+    continue
+  }
   if {$net eq ""} {
     puts "flat_driver: $name unknown"
     continue

@@ -263,6 +263,8 @@ def main():
         say(f"{corner}: session {results[corner]['seconds']:.0f} s")
         skews[corner], problems = split(corner, results[corner], arguments)
         failures += problems
+        if skews[corner] is not None and skews[corner] > arguments.limit:
+            failures.append(f"{corner}: skew {skews[corner]:.1f} ps, over the limit of {arguments.limit:g} ps")
 
     if failures:
         for failure in failures:
