@@ -191,8 +191,12 @@ for {set round 0} {$round < 4} {incr round} {
 # partitions' than this stage's estimate did (record "Clock balance at both
 # corners"). The offset follows the tree's make-up: with the gated trees
 # left to the tree builder it was 11 to 12 ps at SS and 9 at FF over three
-# layouts, so it is measured again whenever the tree's cells change.
-set spine_targets {slow -17 fast -13}
+# layouts, so it is measured again whenever the tree's cells change. With
+# the partition's leaves of up to 28 registers and the spares of release
+# 1.2, the stage's estimate of -17.7 ps at SS and -15.6 ps at FF came out as
+# -15.6 and -12.1 ps in flat timing, an offset of 2.1 and 3.5 ps (record
+# "Spare cells").
+set spine_targets {slow -2 fast -4}
 # Cell, place (after the tap) and most copies
 set spine_steps {
   BUFx12f_ASAP7_75t_R after 8
