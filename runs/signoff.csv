@@ -3,18 +3,18 @@ milo_prf,bench_cycles,1197
 milo_prf,bench_reads_per_cycle,8
 milo_prf,bench_renames_per_cycle,4
 milo_prf,bench_writes_per_cycle,6
-milo_prf,cell_area_um2,3679.31
+milo_prf,cell_area_um2,3681.49
 milo_prf,core_area_um2,56929.5
 milo_prf,die_area_um2,57405.3
 milo_prf,excepted_endpoints,0
 milo_prf,exceptions,2
-milo_prf,hold_slack_ns,0.006633
+milo_prf,hold_slack_ns,0.005306
 milo_prf,period_ns,1.111
-milo_prf,power_mw,376.32
-milo_prf,setup_slack_ns,0.020094
+milo_prf,power_mw,376.308
+milo_prf,setup_slack_ns,0.012886
 milo_prf,synth_cells,19689
 milo_prf,timed_endpoints,17020
-milo_prf,wire_length_um,500778
+milo_prf,wire_length_um,501206
 prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
