@@ -267,18 +267,18 @@ port-arrivals:
 	    --out $(CHECKS)/port_arrivals | tee $(CHECKS)/port_arrivals.txt
 
 # The check must fail on a copy of the partition's func SDC whose rst_n
-# min budget is raised to 200 ps, past the reset's arrival
+# min budget is raised to 300 ps, past the reset's arrival at both corners
 PORT_CASE := $(CHECKS)/port_arrivals_case
 port-arrivals-case:
 	@mkdir -p $(PORT_CASE)
-	sed 's/-min 60 \[get_ports rst_n\]/-min 200 [get_ports rst_n]/' constraints/$(PART).func.sdc > $(PORT_CASE)/$(PART).func.sdc
+	sed 's/-min 60 \[get_ports rst_n\]/-min 300 [get_ports rst_n]/' constraints/$(PART).func.sdc > $(PORT_CASE)/$(PART).func.sdc
 	test "$$(diff constraints/$(PART).func.sdc $(PORT_CASE)/$(PART).func.sdc | grep -c '^>')" -eq 1
 	status=0; $(PORT_ARRIVALS) --partition-sdc func=$(PORT_CASE)/$(PART).func.sdc \
 	    --partition-sdc shift=constraints/$(PART).shift.sdc --out $(PORT_CASE)/check \
 	    > $(PORT_CASE).txt || status=$$?; cat $(PORT_CASE).txt; test $$status -eq 1
-	grep -q "failure: rst_n (u_part[0-3] func SS): margin -.* over its min budget 200 ps" $(PORT_CASE).txt
-	grep -q "failure: rst_n (u_part[0-3] func FF): margin -.* over its min budget 200 ps" $(PORT_CASE).txt
-	@echo "port-arrivals-case: PASS, the check failed on rst_n at both corners with its func min budget raised to 200 ps"
+	grep -q "failure: rst_n (u_part[0-3] func SS): margin -.* over its min budget 300 ps" $(PORT_CASE).txt
+	grep -q "failure: rst_n (u_part[0-3] func FF): margin -.* over its min budget 300 ps" $(PORT_CASE).txt
+	@echo "port-arrivals-case: PASS, the check failed on rst_n at both corners with its func min budget raised to 300 ps"
 
 # The two sinks that define clk's skew over both levels and its split into
 # the macro lead, each end's tree, the trees' depth and the taps, at SS and
