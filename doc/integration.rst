@@ -649,7 +649,7 @@ shift check must then be run with the new chain length.
      - 13.25 um (limit 15 um)
    * - ``milo_prf``
      - 45
-     - 2.158%
+     - 2.156%
      - 18.43 um (limit 20 um)
 
 You make a metal-only change as a change file of connections to named

@@ -25,7 +25,7 @@ How the figures were taken
   ``make power-breakdown-part``.
 
 Every layout below was built by the flow of its commit from the release
-1.1 netlists; the scratch probes of the tree builder were run on the
+1.1 RTL; the scratch probes of the tree builder were run on the
 placement of the layout they name and were not kept.
 
 Where the groups stand
@@ -80,8 +80,9 @@ legalization, and the stage legalizes and fixes the groups.
        group could stand within 6 um of the rename input logic
    * - 7
      - a group may come within 3 um of the rename input logic
-     - unchanged
-     - see the release record
+     - unchanged: 28 groups, 2.744%, worst 13.25 um, PASS
+     - 45 groups, 2.156%, worst 18.43 um, none within 3 um of the rename
+       input logic, PASS
 
 Round 5 moved the top's planning behind the word pull. Planned before it,
 four groups stood in the channel between the checkpoint banks, which the
@@ -125,6 +126,17 @@ The spare flops on the clock
      - spare flops built into the tree, leaves of up to 28 registers in the
        partition
      - 175 partition tree buffers against 286, latency 253 to 270 ps
+   * - F
+     - the top's first complete layout, flat timing
+     - the spine's registers 15.6 ps after the partitions' at SS and
+       12.1 ps at FF, where the stage had aimed them 17 and 13 ps ahead of
+       where routing would put them; skew 112.6 ps, flat hold at FF -2.5 ps
+   * - G
+     - the spine aimed at the offset measured on F (2.1 ps at SS, 3.5 ps
+       at FF), no delay after the tap
+     - the spine's registers 3.5 to 8.4 ps ahead of the partitions' at SS
+       and within 2.8 ps at FF; skew 90.7 ps; flat setup +8.18 ps at SS,
+       hold +5.12 ps at FF
 
 At the top, the spare flops in the strips along the die's top and bottom
 edges serve the read-port buffers there, 130 um from the spine's band, with

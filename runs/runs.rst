@@ -327,3 +327,73 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      -
      - r20_release_1_1
+   * - top placement on release 1.1's placement, release 1.0's partition views (scratch)
+     - ``milo_prf``
+     - placement
+     - +58.0 (router)
+     - 0
+     - +27.9 (router)
+     -
+     -
+     -
+     - r22_top_repair_buffers
+   * - partition port arrivals against the min budgets (release 1.1 layouts)
+     - ``prf_part`` in ``milo_prf``
+     - final layout, flat timing (FAIL: ``rst_n`` 2.4 ps over its min budget at FF, limit 5)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_budget_evidence
+   * - skew split over both levels (release 1.1 layouts)
+     - ``milo_prf``
+     - final layout, flat clock arrivals (skew 87.6 SS, 43.9 FF)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r24_skew_split
+   * - partition with spares, leaves of up to 28 registers (release 1.2)
+     - ``prf_part``
+     - GDS, whole sign-off PASS
+     - +103.6
+     - 0
+     - +6.6 (FF)
+     - none short
+     - 0
+     - 1,800
+     - r21_spare_cells
+   * - top with spares, spine targets of release 1.1
+     - ``milo_prf``
+     - GDS, whole sign-off PASS except levels and record; flat timing
+     - +20.1 (flat +28.3)
+     - 0
+     - +6.6 (FF; flat -2.48)
+     - none short
+     - 0
+     - 3,679
+     - r21_spare_cells
+   * - top with spares, spine aimed at the measured offset (release 1.2)
+     - ``milo_prf``
+     - GDS, whole sign-off PASS, hand-off within 2 ps
+     - +12.9 (flat +8.18)
+     - 0
+     - +5.3 (FF; flat +5.12)
+     - none short
+     - 0
+     - 3,681
+     - r26_release_1_2
+   * - rehearsal ECO of the partition (release 1.2)
+     - ``prf_part_eco``
+     - GDS, whole sign-off PASS, frozen passing
+     - +103.6
+     - 0
+     - +6.6 (FF)
+     - none short
+     - 0
+     - 1,800
+     - r25_eco_rehearsals
