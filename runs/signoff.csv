@@ -15,6 +15,22 @@ milo_prf,setup_slack_ns,0.012886
 milo_prf,synth_cells,19689
 milo_prf,timed_endpoints,17020
 milo_prf,wire_length_um,501206
+milo_prf_eco,bench_cycles,1197
+milo_prf_eco,bench_reads_per_cycle,8
+milo_prf_eco,bench_renames_per_cycle,4
+milo_prf_eco,bench_writes_per_cycle,6
+milo_prf_eco,cell_area_um2,3681.49
+milo_prf_eco,core_area_um2,56929.5
+milo_prf_eco,die_area_um2,57405.3
+milo_prf_eco,excepted_endpoints,0
+milo_prf_eco,exceptions,2
+milo_prf_eco,hold_slack_ns,0.005308
+milo_prf_eco,period_ns,1.111
+milo_prf_eco,power_mw,376.309
+milo_prf_eco,setup_slack_ns,0.012887
+milo_prf_eco,synth_cells,19689
+milo_prf_eco,timed_endpoints,17024
+milo_prf_eco,wire_length_um,501231
 prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
