@@ -397,3 +397,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 1,800
      - r25_eco_rehearsals
+   * - rehearsal ECO of the top (release 1.2)
+     - ``milo_prf_eco``
+     - GDS, whole sign-off PASS, frozen passing
+     - +12.9
+     - 0
+     - +5.3 (FF)
+     - none short
+     - 0
+     - 3,681
+     - r25_eco_rehearsals
