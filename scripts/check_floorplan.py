@@ -422,11 +422,16 @@ def check_scan(check, design, masters, settings):
             problems.append(f"the chain from {port} mixes clocks {sorted(str(clock) for clock in clocks)}")
         if len(members) > bound:
             problems.append(f"the chain from {port} holds {len(members)} flops, above {bound}")
-    loose = sorted(flops - chained)
+    # The spare flops stay out of the chains until a change uses one
+    prefix = settings.get("spares", {}).get("prefix")
+    spares = {flop for flop in flops if prefix and re.fullmatch(rf"{re.escape(prefix)}_g\d+_ff\d+", flop)}
+    problems += [f"spare flop {flop} is in a chain" for flop in sorted(spares & chained)[:2]]
+    loose = sorted(flops - chained - spares)
     if loose:
         problems.append(f"{len(loose)} flops in no chain, such as {loose[0]}")
     check.item("scan chains", not problems and lengths, "; ".join(problems[:4]) if problems else
-               f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops")
+               f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+               f"{len(spares)} spare flops in none")
 
 
 def partition_checks(check, design, masters, settings, limits):
