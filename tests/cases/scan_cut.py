@@ -19,11 +19,13 @@ def main():
     arguments = parser.parse_args()
     extra = [word for word in arguments.check if word != "--"]
 
-    # Disconnect SI of the first scan flop that a flop, not a port, feeds
+    # Disconnect SI of the first scan flop that another flop's output feeds,
+    # not a port or a tie cell, as a spare flop's SI is
     text = Path(arguments.netlist).read_text()
     for found in SCAN_FLOP.finditer(text):
         link = re.search(r"\.SI\(\s*(\\\S+\s|[^\s()]+)\s*\)", found.group(3))
-        if link and not link.group(1).strip().startswith(arguments.scan_in):
+        if link and not link.group(1).strip().startswith(arguments.scan_in) \
+                and re.search(r"\.QN\(\s*" + re.escape(link.group(1).strip()) + r"\s*\)", text):
             break
     else:
         sys.exit(f"scan_cut: no scan flop inside a chain in {arguments.netlist}")
