@@ -21,8 +21,21 @@ signed off on the layouts of commit 78610a1 (the flow; later commits change
 checks, records and documents): the whole sign-off run of each level gave
 SIGNOFF PASS, and the project's checks (`make checks`) and the hand-off
 views with their checks (`make handoff`) passed on the same build. The
-rehearsal ECO of each level (`make eco-rehearsal`) gave SIGNOFF PASS with
-its layout frozen against the released one. RELEASE_LINE The RTL, the
+rehearsal ECO of each level (`make eco-part` and `make eco-top` and each
+variant's whole sign-off run, which `make eco-rehearsal` runs together)
+gave SIGNOFF PASS with its layout frozen against the released one. A clean checkout of commit
+8c8dc9b with an empty build folder ran `make signoff`; before its checks
+stage the checkout moved to commit 4b2dd65, whose only change is the
+budget of the port-arrival check's failing case (scripts/checks.mk). It
+rebuilt both levels to GDS byte for byte as the build behind the figures
+below (final DEF and GDS of both levels compared with `cmp`), gave SIGNOFF
+PASS in both whole sign-off runs, passed the project's checks and the
+hand-off views, and exited 0 after 44 minutes. `signoff run --release` on
+the same layouts, with the locked files compared, gave SIGNOFF PASS for
+`prf_part` (29 checks passed) and `milo_prf` (30 passed); their summary
+lines stand in signoff/reports/. `signoff lock` passes. CI (`bash .ci/run`,
+with an empty HOME) passed on a fresh clone of commit b19c94a in 468 s;
+later commits change the README and the report excerpts only. The RTL, the
 testbench and the outlines are those of release 1.1. Changed from release
 1.1 (1.1's figure in brackets; runs/r26_release_1_2 gives them all):
 
