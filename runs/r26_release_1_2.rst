@@ -144,3 +144,6 @@ What stays open
   (+8.18 ps).
 - The sign-off DRC windows: unchanged, tried again on both levels' runs
   (signoff/pending).
+- The floorplan check's new branch that fails a spare flop found in a scan
+  chain was not seen to fail on a bad input; only its passing side ran, on
+  both release layouts in CI and here.
