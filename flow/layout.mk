@@ -229,9 +229,11 @@ else
 $(BUILD)/$(PART)/$(PART).lef $(PART_VIEWS) $(BUILD)/$(PART)/$(PART)_slow_clock.txt $(BUILD)/$(PART)/$(PART)_fast_clock.txt: $(BUILD)/$(PART)/views.txt ;
 endif
 
-# The check must fail on a placed partition with one macro turned R180
+# The check must fail on a placed partition with one macro turned R180, and
+# on one with a spare flop put into a scan chain
 part-check-case: $(BUILD)/$(PART)/place.def
 	python3 tests/cases/floorplan_r180.py --def $< --out $(BUILD)/$(PART)/cases -- $($(PART)_CHECK_ARGS)
+	python3 tests/cases/floorplan_spare_chain.py --def $< --out $(BUILD)/$(PART)/cases -- $($(PART)_CHECK_ARGS)
 
 part-place: $(BUILD)/$(PART)/place.odb
 part-congestion: $(BUILD)/$(PART)/reports/congestion.rpt

@@ -147,3 +147,8 @@ What stays open
 - The floorplan check's new branch that fails a spare flop found in a scan
   chain was not seen to fail on a bad input; only its passing side ran, on
   both release layouts in CI and here.
+  After the release, tests/cases/floorplan_spare_chain.py put the first
+  spare flop ahead of a chained register in the placed DEF of each level,
+  and the check failed on it alone ("FAIL scan chains: spare flop
+  spare_g01_ff0 is in a chain") at both levels; ``make part-check-case``,
+  which CI runs, now runs it on the partition.
