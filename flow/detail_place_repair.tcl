@@ -111,6 +111,12 @@ pull_stranded_cells
 add_spares
 detailed_placement
 
+# The router's settings of the level, which the database keeps for the
+# later stages
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # Repair slew and load. The repair leaves the loads of a port under case
 # analysis alone, so scan_en is freed for it to get its buffer tree.
 estimate_parasitics -placement

@@ -52,6 +52,9 @@ $(PART)_PLACE := detail_place
 # The placement stages of both levels add the spare groups
 SPARE_INPUTS := flow/spares.tcl flow/spares.py flow/clock_port.tcl
 $(TOP)_PLACE := detail_place_repair
+# The router's settings of the top, which its placement stage sources and
+# its database keeps
+$(TOP)_PLACE_INPUTS += tools/router_top.tcl
 
 .PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-cts top-groute top-check top-image layout-images
 
@@ -108,6 +111,7 @@ endef
 $(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
 $(eval $(call layout_level,$(TOP),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_VIEWS),$(BUILD)/$(PART)/$(PART).lef))
 $(TOP)_ENV += THREADS=$(TOP_LAYOUT_THREADS)
+$(TOP)_ENV += ROUTER_SETTINGS=tools/router_top.tcl
 
 # Top clock tree and global route. The H-tree's commands come from the
 # floorplan, and the stages read the partition's fast view beside its slow one.
