@@ -479,3 +479,44 @@ Open items
   earlier top layout.
 - Slack through single cells comes from the flow's extraction, not
   sign-off's.
+
+The top's rehearsal on its final layout
+---------------------------------------
+
+The top's layout was built again with the router's crosstalk cures off
+(record "Top power of release 1.2"), and its rehearsal change was written
+again from that layout's candidates (``make eco-rehearsal-change-top``).
+Group 02's AOI22 candidates now miss the setup bound of 100 ps (57.4 and
+99.0 ps), so the change moves three gates and the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Onto
+   * - ``_21421_``
+     - NAND2x1
+     - ``spare_g02_nand2``
+   * - ``_21429_``
+     - NOR2x1
+     - ``spare_g02_nor2``
+   * - ``_21433_``
+     - INVx1
+     - ``spare_g02_inv0``
+   * - ``u_rename.u_ckpt_ctrl.ckpt_tail[3]``
+     - SDFHx1
+     - ``spare_g02_ff1``
+
+The ECO stage made 16 edits on 13 nets and routed those 13 again. The
+variant's whole sign-off run (``signoff run signoff/milo_prf_eco.toml -j 6
+--record``) gave SIGNOFF PASS, 30 checks, with ``frozen`` passing: cells
+added, removed, resized and moved 0, nets rerouted 14, and the layers V7 to
+M9 unchanged. Setup at SS +24.8 ps against the released layout's +20.8 ps,
+hold at FF +8.4 against +8.5 ps, wire 454,733 um against 454,719 um, vias
+377,693 against 377,684. Its ``rtl`` check notes, as on the first
+rehearsal, that 22 of its 11,322 compare points (``u_rename.u_input.r0_*``)
+rest on 20,000 random cycles rather than a proof; the ``equiv`` check
+against the released synthesis netlist passes with no such note. The per-layer
+runs above were not repeated on this layout. The partition's rehearsal is
+unchanged, and its whole run passed again (nets rerouted 23).
