@@ -195,7 +195,10 @@ for {set round 0} {$round < 4} {incr round} {
 # the partition's leaves of up to 28 registers and the spares of release
 # 1.2, the stage's estimate of -17.7 ps at SS and -15.6 ps at FF came out as
 # -15.6 and -12.1 ps in flat timing, an offset of 2.1 and 3.5 ps (record
-# "Spare cells").
+# "Spare cells"). With the top's crosstalk cures off (record "Top power of
+# release 1.2") the stage read -10.8 and -13.0 ps without delays, behind
+# both targets, so no delay is built; flat timing then put the spine 0.1 ps
+# behind the partitions' mean at SS and 3.7 ps behind at FF.
 set spine_targets {slow -2 fast -4}
 # Cell, place (after the tap) and most copies
 set spine_steps {
