@@ -398,17 +398,17 @@ estimates.
      - Run
    * - Inside each ``prf_part``
      - 1.5%
-     - 0.310%
-     - 0.304%
+     - 0.397%
+     - 0.367%
      - whole sign-off run of ``prf_part``
    * - ``milo_prf`` grid
      - 1.5%
-     - 0.429%
-     - 0.489%
+     - 0.470%
+     - 0.453%
      - whole sign-off run of ``milo_prf``
    * - Block, worst rails added
      - 3%
-     - 0.799%
+     - 0.868%
      -
      - design targets check
 
@@ -424,7 +424,7 @@ The top's analysis draws each partition's current (87.9 mW a partition, from
 the partition's own sign-off run) at its supply pins. The partition's
 abstract states a pin on each M5 supply strap under each top M6 strap of its
 net that crosses it, 0.12 by 0.544 um, which gives 1,380 ``VDD`` and 1,840
-``VSS`` pins a partition. With this model the top's drop is the 0.429% and 0.489% above.
+``VSS`` pins a partition. With this model the top's drop is the 0.470% and 0.453% above.
 With the router's own abstract, which states one pin a strap, the analysis
 draws the whole current at the partition's middle row, and ``make
 ir-pin-model`` gives 1.040% on ``VDD`` and 2.112% on ``VSS`` on the same
@@ -649,7 +649,7 @@ shift check must then be run with the new chain length.
      - 13.25 um (limit 15 um)
    * - ``milo_prf``
      - 45
-     - 2.156%
+     - 2.234%
      - 18.43 um (limit 20 um)
 
 You make a metal-only change as a change file of connections to named
@@ -664,8 +664,9 @@ GDS in ``build/LEVEL_eco``. Its sign-off configuration
 synthesis netlist and the RTL, and freezes the released layout's base
 layers, placement, ports, pins and outline, and every layer above the
 level's routing (M6 and above in the partition, M8 and above at the top).
-``make eco-rehearsal`` rehearses a change that moves four gates and one
-register onto spares with the function unchanged (runs/r25_eco_rehearsals).
+``make eco-rehearsal`` rehearses a change that moves four gates (the
+partition) or three (the top) and one register onto spares with the
+function unchanged (runs/r25_eco_rehearsals).
 
 Estimates and what was not run
 ------------------------------

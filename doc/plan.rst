@@ -742,8 +742,8 @@ along 0.12 um of M5 (3.9 ohm per um) to the nearest cuts.
      - VSS
      - Run
    * - One under each top M6 strap crossing (the rule)
-     - 0.429%
-     - 0.489%
+     - 0.470%
+     - 0.453%
      - whole sign-off run of ``milo_prf``
    * - One a strap, at the middle row
      - 1.040%
@@ -763,15 +763,15 @@ their drops add.
    * - Inside each ``prf_part``
      - 1.5%
      - 9.45 mV
-     - 0.310% (whole sign-off run of ``prf_part``)
+     - 0.397% (whole sign-off run of ``prf_part``)
    * - ``milo_prf`` grid, from the feed points to the partition straps
      - 1.5%
      - 9.45 mV
-     - 0.489% (whole sign-off run of ``milo_prf``)
+     - 0.470% (whole sign-off run of ``milo_prf``)
    * - Block
      - 3%
      - 18.9 mV
-     - 0.799% (design targets check)
+     - 0.868% (design targets check)
 
 .. list-table:: Macro power (estimates)
    :header-rows: 1

@@ -407,3 +407,43 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 3,681
      - r25_eco_rehearsals
+   * - top's clock-tree stage with leaf sizes 8 to 16 or skew bounds 20 to 30 ps (seven variants)
+     - ``milo_prf``
+     - clock tree, router estimates
+     -
+     -
+     -
+     -
+     -
+     -
+     - r27_top_power
+   * - top with the router's crosstalk cures off, trial in a copy of the build
+     - ``milo_prf``
+     - GDS, whole sign-off PASS except record; flat timing
+     - +20.8 (flat +20.36)
+     - 0
+     - +8.5 (FF; flat +5.91)
+     - none short
+     - 0
+     - 3,554
+     - r27_top_power
+   * - top with the router's crosstalk cures off (release 1.2)
+     - ``milo_prf``
+     - GDS, whole sign-off PASS, hand-off within 2 ps
+     - +20.8 (flat +20.36)
+     - 0
+     - +8.5 (FF; flat +5.91)
+     - none short
+     - 0
+     - 3,554
+     - r27_top_power
+   * - rehearsal ECO of the top on that layout (release 1.2)
+     - ``milo_prf_eco``
+     - GDS, whole sign-off PASS, frozen passing
+     - +24.8
+     - 0
+     - +8.4 (FF)
+     - none short
+     - 0
+     - 3,554
+     - r25_eco_rehearsals
