@@ -427,7 +427,7 @@ net that crosses it, 0.12 by 0.544 um, which gives 1,380 ``VDD`` and 1,840
 ``VSS`` pins a partition. With this model the top's drop is the 0.470% and 0.453% above.
 With the router's own abstract, which states one pin a strap, the analysis
 draws the whole current at the partition's middle row, and ``make
-ir-pin-model`` gives 1.040% on ``VDD`` and 2.112% on ``VSS`` on the same
+ir-pin-model`` gives 1.036% on ``VDD`` and 2.105% on ``VSS`` on the same
 layout, worst at ``u_part1``'s middle row. The accepted rule is that every
 partition supply pin lies under a via stack of a top M6 strap of its net.
 The top's grid and the partition's abstract take the straps from the same

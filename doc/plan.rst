@@ -746,8 +746,8 @@ along 0.12 um of M5 (3.9 ohm per um) to the nearest cuts.
      - 0.453%
      - whole sign-off run of ``milo_prf``
    * - One a strap, at the middle row
-     - 1.040%
-     - 2.112%
+     - 1.036%
+     - 2.105%
      - ``make ir-pin-model``, worst at ``u_part1``'s middle row
 
 The static IR limit of 3% of the supply is split between the levels, since
