@@ -233,6 +233,13 @@ Other figures of the layout
 - Spares at the top: 2.234% of standard-cell area, 45 complete groups,
   every logic cell within 18.425 um of one; utilization 81.04% with the
   spares and 80.91% without.
+- The flow's DRC deck over the whole die in tiles (``make drc-whole-top``,
+  4 threads, 3,538 s) passed on the final top: 430,390 markers, all in the
+  13 rules that the whole sign-off run also shows and stock blocks break.
+  The whole run's own DRC drew 119 of the 595 windows, as before.
+- The top's IR drop with the partition's one-pin-a-strap abstract (``make
+  ir-pin-model``): 1.036% on VDD and 2.105% on VSS, against 1.040% and
+  2.112% before.
 - The top's rehearsal change was written again from the new layout's
   candidates: its AOI22 candidates beside group 02 now miss the setup bound
   of 100 ps, so it moves a NAND2, a NOR2, an inverter and a register.
