@@ -402,3 +402,12 @@ Not checked
   nets in f6-a, 168 in f6-b) is its own and has no setting in the flow;
   the buffers it adds beyond the slew limits were not split out.
 - Flat timing over both levels was not rerun.
+
+Later finding
+-------------
+
+Release 1.2's record "Top power of release 1.2" found that many of these
+slew and load buffers were the router's crosstalk cures of nets into and
+over the partitions, which no limit asks for. With the cures off at the
+top, its slew and load buffers fell from 1,505 in release 1.2's first layout (852 in release 1.1) to 312 and its
+standard-cell power from 14.817 to 13.996 mW. The pin loads above stand.

@@ -7,6 +7,11 @@ ECO rehearsals"). The RTL, the bench and the outlines are release 1.1's.
 This record gives the release's figures beside release 1.1's and what stays
 open.
 
+These are the figures of release 1.2's first layouts. The top's layout was
+then built again without the router's crosstalk cures, which met the top's
+power target; record "Top power of release 1.2" gives the final top's
+figures, and the partition's stand as given here.
+
 How the figures were taken
 --------------------------
 

@@ -237,6 +237,20 @@ Other figures of the layout
   4 threads, 3,538 s) passed on the final top: 430,390 markers, all in the
   13 rules that the whole sign-off run also shows and stock blocks break.
   The whole run's own DRC drew 119 of the 595 windows, as before.
+- The same check on release 1.2's partition (``make drc-whole-part``, 5
+  threads, 452 s), which had not run on it before, fails: 31,898 markers, of
+  which 2 lie outside the 9 rules of the partition's whole sign-off run,
+  both of M5.S.5 (minimum parallel run length of two M5 wires on adjacent
+  tracks, 44 nm). They are the ends of net ``_01504_`` (x = 67.260 um, up
+  to y = 37.02 um) and net ``_03156_`` (x = 67.212 um, from y = 37.116 um),
+  whose line ends overlap by 1 nm. The partition's 36 windows never drew
+  this rule, while the top's whole run counts M5.S.5 among the rules that
+  stock blocks break and shows 1,196 such markers over the top's die, the
+  spine's own wires among them. Release 1.0's partition passed the check
+  (record "DRC coverage of both levels"); no record shows it run on release
+  1.1's. This stays a listed miss: rerouting either net
+  changes the partition's parasitics and views, and with them the top, and
+  was not done in this round.
 - The top's IR drop with the partition's one-pin-a-strap abstract (``make
   ir-pin-model``): 1.036% on VDD and 2.105% on VSS, against 1.040% and
   2.112% before.

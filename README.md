@@ -15,66 +15,72 @@ The picture shows the routed top, 167.9 x 341.8 um, with the four
 partitions as blocks around the spine; doc/images/prf_part_routed.png shows
 the routed partition, 77.7 x 126.9 um.
 
-**Release 1.2.** Both levels carry spare cells for metal-only changes,
-and a scripted metal-only ECO stage is rehearsed on each. Both levels are
-signed off on the layouts of commit 78610a1 (the flow; later commits change
-checks, records and documents): the whole sign-off run of each level gave
-SIGNOFF PASS, and the project's checks (`make checks`) and the hand-off
-views with their checks (`make handoff`) passed on the same build. The
-rehearsal ECO of each level (`make eco-part` and `make eco-top` and each
-variant's whole sign-off run, which `make eco-rehearsal` runs together)
-gave SIGNOFF PASS with its layout frozen against the released one. A clean checkout of commit
-8c8dc9b with an empty build folder ran `make signoff`; before its checks
-stage the checkout moved to commit 4b2dd65, whose only change is the
-budget of the port-arrival check's failing case (scripts/checks.mk). It
-rebuilt both levels to GDS byte for byte as the build behind the figures
-below (final DEF and GDS of both levels compared with `cmp`), gave SIGNOFF
-PASS in both whole sign-off runs, passed the project's checks and the
-hand-off views, and exited 0 after 44 minutes. `signoff run --release` on
-the same layouts, with the locked files compared, gave SIGNOFF PASS for
-`prf_part` (29 checks passed) and `milo_prf` (30 passed); their summary
-lines stand in signoff/reports/. `signoff lock` passes. CI (`bash .ci/run`,
-with an empty HOME) passed on a fresh clone of commit b19c94a in 468 s;
-later commits change the README and the report excerpts only. The RTL, the
-testbench and the outlines are those of release 1.1. Changed from release
-1.1 (1.1's figure in brackets; runs/r26_release_1_2 gives them all):
+**Release 1.2.** Both levels carry spare cells for metal-only changes, and
+a scripted metal-only ECO stage is rehearsed on each. Both levels are
+signed off on the layouts of commit 73b98b0 (the flow; later commits change
+checks, records and documents). The partition's layout is that of the first
+release 1.2 build (commit 78610a1). The top's differs from it in one
+setting of the router: it no longer buffers nets into and over the
+partitions against crosstalk, which no limit asks for, and so meets its
+power target (runs/r27_top_power). The whole sign-off run of each level
+gave SIGNOFF PASS, and the project's checks (`make checks`) and the
+hand-off views with their checks (`make handoff`) passed on the same build.
+The rehearsal ECO of each level (`make eco-part` and `make eco-top` and
+each variant's whole sign-off run, which `make eco-rehearsal` runs
+together) gave SIGNOFF PASS with its layout frozen against the released
+one. A clean checkout of commit 73b98b0 with an empty build folder ran
+`make signoff`: it rebuilt both levels to GDS byte for byte as the build
+behind the figures below (final DEF and GDS of both levels compared with
+`cmp`), gave SIGNOFF PASS in both whole sign-off runs, passed the project's
+checks and the hand-off views, and exited 0 after 46 minutes. `signoff run --release`
+on the same layouts, with the locked files compared, gave
+SIGNOFF PASS for `prf_part` (29 checks passed) and `milo_prf` (30 passed);
+their summary lines stand in signoff/reports/. `signoff lock` passes. CI
+(`bash .ci/run`, with an empty HOME) passed on a fresh clone of commit
+7a635f7 in 442 s; later commits change the README, the records and the
+report excerpts only. The RTL, the testbench and the outlines are those of
+release 1.1. Changed from release 1.1 (1.1's figure in brackets;
+runs/r26_release_1_2 and runs/r27_top_power give them all):
 
 - Spare groups of two scan flops, NAND2, NOR2, AOI22, OAI22, XOR2, AO22,
   two inverters, a buffer and both ties, every input tied and every output
   open (the plan's section "Spare cells"): 28 groups in the partition,
   2.744% of its standard-cell area, every logic cell within 13.25 um of a
-  complete group (limit 15 um); 45 groups at the top, 2.156%, within
+  complete group (limit 15 um); 45 groups at the top, 2.234%, within
   18.43 um (limit 20 um) and none within 3 um of the rename input logic
   (`make spares-part`, `make spares-top`, runs/r21_spare_cells).
 - The metal-only ECO stage (`make eco-part`, `make eco-top`,
-  doc/integration.rst): each rehearsal moves four gates of different kinds
-  and one register onto spares with the function unchanged, and its
-  sign-off proves it against the released synthesis and the RTL with no
-  cell moved (runs/r25_eco_rehearsals).
+  doc/integration.rst): the partition's rehearsal moves four gates of
+  different kinds and one register onto spares, the top's three gates and
+  one register, with the function unchanged, and each sign-off proves it
+  against the released synthesis and the RTL with no cell moved
+  (runs/r25_eco_rehearsals).
 - The top's repair buffers of release 1.1 traced to the partition's
   write-back pins, which carry their wire since the partition no longer
-  buffers them (runs/r22_top_repair_buffers); the partition's port arrivals
-  against its min budgets as a check, least margin 10.2 ps [2.4 ps, below
-  the 5 ps kept] (runs/r23_budget_evidence); the skew split into macro
-  lead, trees and taps (runs/r24_skew_split).
-- Flat timing over both levels: setup at SS +8.18 ps [+5.16], hold at FF
-  +5.12 ps [+6.94]; skew 90.7 ps at SS with the 314 spare flops among the
-  sinks [87.6]; hold buffers 2.89% over both levels [2.83%], 701 in the
-  partition [727].
+  buffers them (runs/r22_top_repair_buffers), and, among them, to the
+  router's crosstalk cures of nets into and over the partitions, now off
+  at the top: its slew and load buffers fell from 1,505 to 312
+  (runs/r27_top_power). The partition's port arrivals against its min
+  budgets as a check, least margin 5.4 ps [2.4 ps, below the 5 ps kept]
+  (runs/r23_budget_evidence); the skew split into macro lead, trees and
+  taps (runs/r24_skew_split).
+- Flat timing over both levels: setup at SS +20.36 ps [+5.16], hold at FF
+  +5.91 ps [+6.94]; skew 89.2 ps at SS with the 314 spare flops among the
+  sinks [87.6]; hold buffers 2.62% over both levels [2.83%], 701 in the
+  partition [727]; the spine's mean register arrival 0.1 ps behind the
+  partitions' mean at SS and 3.7 ps at FF.
 - Power (sign-off): partition 87.592 mW [87.563], its spares drawing
-  0.061 mW; top 376.308 mW [375.684], its spares and their strip trees
-  drawing 0.194 mW and the partitions' 0.244 mW.
+  0.061 mW; top 375.487 mW [375.684] against its target of 376.122 mW,
+  its spares and their strip trees drawing 0.195 mW and the partitions'
+  0.244 mW. Three attempts are recorded; the third found the cause.
 
 Open in release 1.2, each in signoff/pending with its best figure:
 
-- The top's power is 0.186 mW over release 1.1's plus what the spares
-  draw (376.308 mW against 376.122); one attempt was made, in the
-  partition.
 - Release 1.1's standard-cell power targets: partition 9.469 mW against
-  9.118, top 14.817 mW against 13.03. The top's cause is found: the
-  partition's write-back pins now carry their own wire, and the top
-  buffers them; over both levels the power moved rather than grew.
-- The coverage of the sign-off DRC windows at both levels (below).
+  9.118, top 13.996 mW against 13.03 (release 1.1 14.312 mW).
+- The coverage of the sign-off DRC windows at both levels, and the
+  project's whole-die DRC check, which fails on the partition with 2
+  markers of one rule (below).
 
 **Release 1.1.** Both levels are signed off on the layouts of commit
 140ab33 (the flow; later commits add records, documents and the pinned
@@ -147,7 +153,7 @@ coverage of the sign-off DRC, below.
 ## Targets and results
 
 The RTL is frozen at commit 0dd81a8. The figures below are those of
-release 1.2, on the layouts of commit 78610a1, with release 1.1's (layouts
+release 1.2, on the layouts of commit 73b98b0, with release 1.1's (layouts
 of commit 140ab33) in brackets. The sign-off figures come from the whole
 runs of both levels behind signoff/reports/ and runs/signoff.csv, the
 others from the project's checks on the same build (`make checks`; the
@@ -157,31 +163,31 @@ runs/ give the rounds that set them.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, `prf_part` | slack >= 0 at 1.111 ns | +103.6 ps, routed and extracted [+108.5] | sign-off |
-| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +12.9 ps on the partitions' views [+11.5]; +8.18 ps flat over both levels [+5.16] | sign-off; flat timing |
+| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +20.8 ps on the partitions' views [+11.5]; +20.36 ps flat over both levels [+5.16] | sign-off; flat timing |
 | Hold at FF, `prf_part` | slack >= 0 | +6.6 ps [+8.7] | sign-off |
-| Hold at FF, `milo_prf` | slack >= 0 | +5.3 ps on the views [+11.9]; +5.12 ps flat [+6.94] | sign-off; flat timing |
-| Flat timing over both levels, extracted | at least +5 ps setup at SS and hold at FF, func and shift | setup +8.18 ps [+5.16], hold +5.12 ps [+6.94] | flat timing |
+| Hold at FF, `milo_prf` | slack >= 0 | +8.5 ps on the views [+11.9]; +5.91 ps flat [+6.94] | sign-off; flat timing |
+| Flat timing over both levels, extracted | at least +5 ps setup at SS and hold at FF, func and shift | setup +20.36 ps [+5.16], hold +5.91 ps [+6.94] | flat timing |
 | Rename throughput | 4 per cycle | 4.000 | bench `+test=workload` |
 | Reads | 8 per cycle | 8.000 | bench `+test=workload` |
 | Write-backs | 6 per cycle | 6.000 | bench `+test=workload` |
 | Read latency | at most 4 cycles | 3 (asserted) | bench, every run |
 | Rename latency | at most 3 cycles | 2 (asserted) | bench, every run |
-| Insertion delay, port to any sink | at most 595 ps | 466.2 ps at SS [454.0] | flat timing |
-| Skew over both levels, spare flops among the sinks | at most 100 ps | 90.7 ps at SS, 48.8 at FF, derates off [87.6, 43.9] | flat timing, `make skew-split` |
-| Tap arrivals, SS and FF | within 15 ps | 5.0 and 4.6 ps [4.4, 3.8] | flat timing |
-| Tap to sink (plan budget) | at most 300 ps | 272.1 ps (partition), 275.2 ps (spine) at SS [265.8, 267.7] | flat timing |
-| Registers on port paths | within 50 ps of the level's mean | top 24.9 ps (SS), 20.9 ps (FF) [14.5, 6.7]; partition by sign-off's clocks check | flat timing, sign-off |
-| Partition port arrivals against the min budgets | at least 5 ps | 10.2 ps least [2.4] | `make port-arrivals` |
-| Hold buffers | under 10% of cell area; at most 3.0% over both levels and 1,130 in the partition | 2.89% over both levels [2.83%]; 701 in the partition [727] | design targets |
-| SLVT cells | at most 28% | 1.06% over both levels [0.77%] | design targets |
-| Spine against each partition, mean register arrival | within 5 ps at SS and FF (release 1.1) | 8.5 ps at SS (not held), 2.8 at FF [2.3, 2.2] | flat timing |
-| Hand-off models | within 2 ps of the sign-off-extracted level, every port, SS, TT, FF | 0.9 ps at most [0.9] | `make handoff` |
-| Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | 2.744% and 13.25 um (partition), 2.156% and 18.43 um (top) | `make spares-part`, `make spares-top` |
-| Power | each level's power no more than release 1.1's plus what its spares draw | partition 87.592 mW against 87.624; top 376.308 mW against 376.122 (open) [87.563, 375.684] | sign-off power, `make power-breakdown` |
-| Standard-cell power | release 1.1's targets 9.118 and 13.03 mW | partition 9.469 mW, top 14.817 mW (open) [9.442, 14.312] | sign-off power, `make power-breakdown` |
+| Insertion delay, port to any sink | at most 595 ps | 461.7 ps at SS [454.0] | flat timing |
+| Skew over both levels, spare flops among the sinks | at most 100 ps | 89.2 ps at SS, 46.9 at FF, derates off [87.6, 43.9] | flat timing, `make skew-split` |
+| Tap arrivals, SS and FF | within 15 ps | 4.9 and 4.5 ps [4.4, 3.8] | flat timing |
+| Tap to sink (plan budget) | at most 300 ps | 272.0 ps (partition), 274.3 ps (spine) at SS [265.8, 267.7] | flat timing |
+| Registers on port paths | within 50 ps of the level's mean | top 17.1 ps (SS), 14.9 ps (FF) [14.5, 6.7]; partition by sign-off's clocks check | flat timing, sign-off |
+| Partition port arrivals against the min budgets | at least 5 ps | 5.4 ps least, at `rst_n` [2.4] | `make port-arrivals` |
+| Hold buffers | under 10% of cell area; at most 3.0% over both levels and 1,130 in the partition | 2.62% over both levels [2.83%]; 701 in the partition [727] | design targets |
+| SLVT cells | at most 28% | 0.46% over both levels [0.77%] | design targets |
+| Spine against each partition, mean register arrival | within 5 ps at SS and FF (release 1.1) | -2.4 to +2.5 ps at SS; up to 5.9 ps behind two partitions at FF (not held) [2.3, 2.2] | flat timing |
+| Hand-off models | within 2 ps of the sign-off-extracted level, every port, SS, TT, FF | 1.4 ps at most (top), 0.9 (partition) [0.9] | `make handoff` |
+| Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | 2.744% and 13.25 um (partition), 2.234% and 18.43 um (top) | `make spares-part`, `make spares-top` |
+| Power | each level's power no more than release 1.1's plus what its spares draw | partition 87.592 mW against 87.624; top 375.487 mW against 376.122 [87.563, 375.684] | sign-off power, `make power-breakdown` |
+| Standard-cell power | release 1.1's targets 9.118 and 13.03 mW | partition 9.469 mW, top 13.996 mW (open) [9.442, 14.312] | sign-off power, `make power-breakdown` |
 | Partition utilization | 54% | 54% as planned at RTL freeze; 54.07% as routed with the spares, 53.56% without (cells, taps and macros over the core); die 9,854 um2 against the 9,860 um2 outline | design targets, `make spares-part`, sign-off goal |
-| Top utilization | as released | 81.28% as routed with the spares, 81.14% without | `make spares-top` |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.397%, top 0.489% [0.403, 0.528]; 0.613% with the chip's M8 grid as the feed (release 1.0, not run again) | sign-off; `make ir-feed` |
+| Top utilization | as released | 81.04% as routed with the spares, 80.91% without | `make spares-top` |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.397%, top 0.470% [0.403, 0.528]; 0.613% with the chip's M8 grid as the feed (release 1.0, not run again) | sign-off; `make ir-feed` |
 | Cells | about 94,000 (estimate) | 57,105 synthesized over both levels (19,689 top and 4 x 9,354) | sign-off |
 
 ## What is closed and what is open
@@ -191,43 +197,64 @@ table, the reference model, the RTL of both levels (frozen), the testbench
 (twelve runs, 100% of lines and branches, the mutant bars met on both
 levels), the constraints of both modes, both levels from synthesis to GDS at
 the 54% outline with spare cells and their whole sign-off runs passing,
-the metal-only ECO stage with a passing rehearsal on each level, flat timing and the
-clock figures over both levels, the scan shift simulation through all 31
-chains on the final netlists, the four-state run, every design target, and
-the hand-off views with their checks (doc/integration.rst).
+the metal-only ECO stage with a passing rehearsal on each level, the power
+target of release 1.2 at both levels, flat timing and the clock figures
+over both levels, the scan shift simulation through all 31 chains on the
+final netlists, the four-state run, every design target, and the hand-off
+views with their checks (doc/integration.rst).
 
-Open, each in signoff/pending with its figure: the top's power target of
-release 1.2 and the standard-cell power targets of release 1.1 at both
-levels (above), and two rows marked "tool:" because the sign-off command
-draws its DRC windows with weight on the windows that hold cells. Both
-were tried again on release 1.2's runs, which drew as few windows:
+Open, each in signoff/pending with its figure: the standard-cell power
+targets of release 1.1 at both levels (above), and two rows marked "tool:"
+because the sign-off command draws its DRC windows with weight on the
+windows that hold cells. Both were tried again on release 1.2's final
+runs, which drew as few windows:
 
 - The partition's sign-off DRC checks 36 of its 104 windows a run. 53
   passing runs on the final layout cover 102 windows together, and the two
   lowest at the left edge were never drawn.
 - The top's sign-off DRC checks 119 of its 595 windows a run, most of them
-  in the spine. Three passing runs cover 190 windows, and the 442 over the
-  partitions would take over a hundred more runs of 15 minutes.
+  in the spine. On release 1.1's final layout three passing runs covered
+  190 windows, and the 442 over the partitions would take over a hundred
+  more runs of 15 minutes; on release 1.2's final layout only the whole
+  run's 119 were drawn.
 
 The project's own check stands in for both. It runs the same deck flat over
-each level's whole die in tiles of 20 um (`make drc-whole`), and it passed
-on both levels with markers only in the rules that stock blocks break
-(runs/r15_drc_coverage).
+each level's whole die in tiles of 20 um (`make drc-whole`) and allows
+markers only in the rules that the level's own whole sign-off run shows,
+which sign-off counts among those that stock blocks break
+(runs/r15_drc_coverage). On release 1.2's final top it passed: 430,390
+markers, all in the 13 rules of the top's run. On release 1.2's partition
+it fails, a listed miss: 2 markers of M5.S.5 (two M5 wires on adjacent
+tracks, of nets `_01504_` and `_03156_`, whose ends overlap by 1 nm at
+x = 67.2 um, y = 37.04 um), a rule that the partition's 36 windows never
+drew but that the top's run counts among the stock rules, with 1,196 such
+markers over the top's die, the spine's own wires among them. Release 1.0's
+partition passed the same check. A fix reroutes one of the two nets in the
+partition, which changes its views and so the top; it was not made
+(runs/r27_top_power).
 
-Weak points, recorded in the run records: flat hold at FF is +5.12 ps,
-0.12 ps over its target, on the debug port's address; the spine's mean
-register arrival is 8.5 ps ahead of the partitions' at SS, outside
-release 1.1's 5 ps, since the spine's balance steps by about 20 ps
-(runs/r26_release_1_2). The clock-tree stage balances the spine on
-placement estimates and aims at targets that allow for the routes by an
-offset measured on the layouts; release 1.2's partition tree moved that
-offset from 17 to 2 ps at SS, so it is measured again with each change of
-either level's tree (runs/r21_spare_cells). The rehearsal changes name the
+Weak points, recorded in the run records: the top's nets into and over the
+partitions are not sharpened against crosstalk since the router's cures
+are off at the top, and neither sign-off nor a project check measures
+crosstalk (runs/r27_top_power). Flat hold at FF is +5.91 ps, 0.91 ps over
+its target, and the partition's least port-arrival margin is 5.4 ps at
+`rst_n`, 0.4 ps over the 5 ps kept. The spine's mean register arrival is
+up to 5.9 ps behind two partitions at FF, outside release 1.1's 5 ps,
+while it is within 2.5 ps of each at SS; the stage's estimate put the
+spine behind its targets, and a delay can only make it later
+(runs/r27_top_power). The clock-tree stage balances the spine on placement
+estimates and aims at targets that allow for the routes by an offset
+measured on the layouts; that offset moved from 17 to 2 ps at SS with
+release 1.2's partition tree and to about 10 ps with the top's cures off,
+so it is measured again with each change of either level's tree
+(runs/r21_spare_cells, runs/r27_top_power). The rehearsal changes name the
 spares and gates of the released layouts and are written again with
 `make eco-rehearsal-change-part eco-rehearsal-change-top` whenever a level
 is rebuilt. A spare flop that a change uses must be stitched into a scan
-chain by the same change (doc/integration.rst). The feed-model drop of
-`make ir-feed` is release 1.0's. The top's mutant check leaves one
+chain by the same change (doc/integration.rst). The top's rehearsal's
+``rtl`` check rests 22 of its 11,322 compare points on 20,000 random
+cycles rather than a proof (runs/r25_eco_rehearsals). The feed-model drop
+of `make ir-feed` is release 1.0's. The top's mutant check leaves one
 survivor, a clock gate's scan enable inverted, which changes no output
 (runs/r13_top_mutant_survivors).
 
@@ -249,7 +276,7 @@ of your choice.
 | `make eco-rehearsal` | The rehearsal metal-only ECO of each level on its released layout, and each variant's whole sign-off run (outside `make signoff`) |
 | `make handoff` | The hand-off views of both levels (doc/integration.rst), with their checks; `make handoff-cases` shows each check failing on a bad input |
 | `make ir-feed`, `make ir-pin-model` | The top's IR drop fed at a chip-level M8 grid, and with the partition's supply pins stated one a strap (outside `make signoff`) |
-| `make drc-whole` | The flow's DRC deck over each level's whole die, flat in tiles of 20 um, judged against the rules of the level's whole sign-off run (outside `make signoff`, about 35 minutes on six cores) |
+| `make drc-whole` | The flow's DRC deck over each level's whole die, flat in tiles of 20 um, judged against the rules of the level's whole sign-off run (outside `make signoff`; 8 minutes for the partition on five cores, an hour for the top on four) |
 | `make model` | The Murphi models (outside CI) |
 
 tools/ holds everything that names the tools themselves.
