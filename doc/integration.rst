@@ -679,10 +679,10 @@ register, so no input or output arc of the models is an estimate. A model's
 slack, and it is an estimate where an SRAM path sets it.
 
 Crosstalk was not analysed at either level: the sign-off command lists no
-crosstalk or noise check, and no check of the project measures it. The top's repairs do
-not sharpen nets into and over the partitions against switching neighbours
-(runs/r27_top_power), so a chip-level noise analysis should include the
-nets that run over the partitions.
+crosstalk or noise check, and no check of the project measures it. The
+top's repairs do not sharpen nets into and over the partitions against
+switching neighbours (runs/r27_top_power), so a chip-level noise analysis
+should include the nets that run over the partitions.
 
 The table below holds release 1.0's figures and was not renewed for release
 1.1; each model of release 1.1 states in its header note which path sets
