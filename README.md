@@ -37,7 +37,7 @@ on the same layouts, with the locked files compared, gave
 SIGNOFF PASS for `prf_part` (29 checks passed) and `milo_prf` (30 passed);
 their summary lines stand in signoff/reports/. `signoff lock` passes. CI
 (`bash .ci/run`, with an empty HOME) passed on a fresh clone of commit
-7a635f7 in 442 s; later commits change the README, the records and the
+7a635f7 in 442 s; later commits change the README, the records, the documents and the
 report excerpts only. The RTL, the testbench and the outlines are those of
 release 1.1. Changed from release 1.1 (1.1's figure in brackets;
 runs/r26_release_1_2 and runs/r27_top_power give them all):
