@@ -245,12 +245,13 @@ Other figures of the layout
   to y = 37.02 um) and net ``_03156_`` (x = 67.212 um, from y = 37.116 um),
   whose line ends overlap by 1 nm. The partition's 36 windows never drew
   this rule, while the top's whole run counts M5.S.5 among the rules that
-  stock blocks break and shows 1,196 such markers over the top's die, the
-  spine's own wires among them. Release 1.0's partition passed the check
+  stock blocks break, with markers of it in the spine's own wires, and the
+  top's whole-die check found 1,196 of them over the die, the partitions'
+  copies included. Release 1.0's partition passed the check
   (record "DRC coverage of both levels"); no record shows it run on release
-  1.1's. This stays a listed miss: rerouting either net
-  changes the partition's parasitics and views, and with them the top, and
-  was not done in this round.
+  1.1's. This stays a listed miss: rerouting either net changes the
+  partition's parasitics and views, and with them the top, and was not done
+  in this round.
 - The top's IR drop with the partition's one-pin-a-strap abstract (``make
   ir-pin-model``): 1.036% on VDD and 2.105% on VSS, against 1.040% and
   2.112% before.

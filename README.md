@@ -227,8 +227,9 @@ markers, all in the 13 rules of the top's run. On release 1.2's partition
 it fails, a listed miss: 2 markers of M5.S.5 (two M5 wires on adjacent
 tracks, of nets `_01504_` and `_03156_`, whose ends overlap by 1 nm at
 x = 67.2 um, y = 37.04 um), a rule that the partition's 36 windows never
-drew but that the top's run counts among the stock rules, with 1,196 such
-markers over the top's die, the spine's own wires among them. Release 1.0's
+drew but that the top's run counts among the stock rules, with markers of
+it in the spine's own wires (1,196 over the top's die in the whole-die
+check). Release 1.0's
 partition passed the same check. A fix reroutes one of the two nets in the
 partition, which changes its views and so the top; it was not made
 (runs/r27_top_power).
