@@ -537,6 +537,9 @@ the state holds in the ``clk`` cycle that ends at the sampling edge.
      - The next four free-list entries: head [6:0], head + 1 [14:8],
        head + 2 [22:16], head + 3 [30:24] (meaningful only as far as the
        free count reaches)
+   * - ``0x110``
+     - Identification word, from release 1.3: minor revision [3:0], major
+       revision [7:4], part number [31:16] (see `Identification word`_)
    * - ``0x200 + 4j``, j = 0..L-1
      - Free-list slot j, bits [6:0]
 
@@ -574,6 +577,54 @@ is low.
 The port accepts no request (``s_axi_arready``, ``s_axi_awready`` and
 ``s_axi_wready`` are low) in an ``axi_clk`` cycle that follows an edge at
 which the core was in reset, and none while its own reset is asserted.
+
+Identification word
+~~~~~~~~~~~~~~~~~~~
+
+The word at ``0x110`` names the part and its release. It is read-only and
+depends on no state: resets and writes leave it as it is.
+
+.. list-table:: Identification word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:16]
+     - Part number
+     - ``0x4D50``, fixed for the part in every release
+   * - [15:8]
+     - None
+     - 0
+   * - [7:4]
+     - Major revision
+     - 1 in release 1.3
+   * - [3:0]
+     - Minor revision
+     - 3 in release 1.3
+
+.. list-table:: Reads of ``0x110`` by release
+   :header-rows: 1
+
+   * - Release
+     - ``s_axi_rresp``
+     - ``s_axi_rdata``
+   * - 1.0 to 1.2
+     - DECERR (3): the address is unmapped
+     - 0
+   * - 1.3
+     - OKAY (0)
+     - ``0x4D500013``
+
+From release 1.3 a read of ``0x110`` follows the rules of every other
+mapped address, as the table of read responses gives them: OKAY (0) with
+the word when the core is not in reset at the sampling edge, so also for a
+read that the port accepts in its first ``axi_clk`` cycle after a core
+reset or a debug reset, and SLVERR (2) with zero data when the core is in
+reset at the sampling edge. ``0x111``, ``0x112`` and ``0x113`` are
+unaligned and answer SLVERR (2); ``0x114`` and every other address that the
+map does not list answer DECERR (3). A write to ``0x110`` is answered
+SLVERR (2) like every write, and the word reads the same after it.
 
 Reset
 -----
