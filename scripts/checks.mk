@@ -2,7 +2,16 @@
 
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+# Folders that the checks read and write, release 1.2's by default
+CHECKS ?= $(BUILD)/checks
+CHECK_PART_DIR ?= $(BUILD)/$(PART)
+CHECK_TOP_DIR ?= $(BUILD)/$(TOP)
+CHECK_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART)
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CHECK_PART_CONFIG ?= signoff/$(PART).toml
+CHECK_TOP_CONFIG ?= signoff/$(TOP).toml
+CHECK_TOP_DESIGN ?= $(TOP_DESIGN)
+
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR := $(CHECK_KIT)/lib/NLDM
 CHECK_TECH_LEF := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef
@@ -22,21 +31,21 @@ check_libs = $(foreach flavour,RVT LVT SLVT, \
     $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
 
 # Netlists and layouts that the checks read, the placed ones until the final ones exist
-check_file = $(if $(wildcard $(BUILD)/$(1)/final.$(2)),$(BUILD)/$(1)/final.$(2),$(BUILD)/$(1)/place.$(2))
-PART_CHECK_NETLIST ?= $(call check_file,$(PART),v)
-TOP_CHECK_NETLIST ?= $(call check_file,$(TOP),v)
-PART_CHECK_DEF ?= $(call check_file,$(PART),def)
-TOP_CHECK_DEF ?= $(call check_file,$(TOP),def)
+check_file = $(if $(wildcard $(1)/final.$(2)),$(1)/final.$(2),$(1)/place.$(2))
+PART_CHECK_NETLIST ?= $(call check_file,$(CHECK_PART_DIR),v)
+TOP_CHECK_NETLIST ?= $(call check_file,$(CHECK_TOP_DIR),v)
+PART_CHECK_DEF ?= $(call check_file,$(CHECK_PART_DIR),def)
+TOP_CHECK_DEF ?= $(call check_file,$(CHECK_TOP_DIR),def)
 
 # Flat timing reads each level's final netlist and each corner's parasitics from its whole sign-off run
-FLAT_PART_NETLIST ?= $(BUILD)/signoff/$(PART)/layout/final.v
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(TOP)/layout/final.v
+FLAT_PART_NETLIST ?= $(CHECK_PART_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
 FLAT_CORNERS := SS FF
 # The routed DEFs name the nets that have no parasitics, each of which must be
 # a constant or a net without wire
-FLAT_PART_DEF ?= $(BUILD)/signoff/$(PART)/layout/final.def
-FLAT_TOP_DEF ?= $(BUILD)/signoff/$(TOP)/layout/final.def
-flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
+FLAT_PART_DEF ?= $(CHECK_PART_SIGNOFF)/layout/final.def
+FLAT_TOP_DEF ?= $(CHECK_TOP_SIGNOFF)/layout/final.def
+flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(1)/parasitics/$(corner).spef)
 
 .PHONY: checks checks-cases checks-test check-sim-command check-timer-command scan-shift-part scan-shift-top scan-shift-case \
     fourstate fourstate-case design-targets-part design-targets-top flat-timing flat-timing-dry flat-timing-case \
@@ -89,16 +98,17 @@ scan-shift-case:
 	    $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --cell-model ,$(CHECK_CELL_MODELS)) \
 	    --template tb/scan_shift_tb.sv.in --simulator '$(CHECK_SIM)' $(SCAN_PART_ARGS) | tee $(CHECKS)/scan_cut_$(PART).txt
 
-# Four-state run of the RTL
-FOURSTATE = python3 scripts/fourstate.py --design $(TOP_DESIGN) --bench tb/fourstate_tb.sv --cell-model $(CHECK_CLOCK_GATE_MODEL) \
+# Four-state run of the RTL, after the targets that write its sources, if any
+CHECK_TOP_SOURCES ?=
+FOURSTATE = python3 scripts/fourstate.py --design $(CHECK_TOP_DESIGN) --bench tb/fourstate_tb.sv --cell-model $(CHECK_CLOCK_GATE_MODEL) \
     --macro-model macros/fakeregfile_128x64.sv --macro-model macros/fakeram7_64x256.sv --simulator '$(CHECK_SIM)'
 
-fourstate:
+fourstate: $(CHECK_TOP_SOURCES)
 	@mkdir -p $(CHECKS)
 	$(FOURSTATE) --out $(CHECKS)/fourstate | tee $(CHECKS)/fourstate.txt
 
 # The check must fail on a copy of the RTL whose s_axi_rvalid has no reset
-fourstate-case:
+fourstate-case: $(CHECK_TOP_SOURCES)
 	@mkdir -p $(CHECKS)
 	status=0; $(FOURSTATE) --out $(CHECKS)/fourstate_case --patch tests/cases/fourstate_rvalid_no_reset.patch \
 	    > $(CHECKS)/fourstate_case.txt || status=$$?; cat $(CHECKS)/fourstate_case.txt; test $$status -eq 1
@@ -107,19 +117,20 @@ fourstate-case:
 
 # Hold buffers, SLVT, utilization and the IR split
 DESIGN_TARGETS = python3 scripts/design_targets.py $(addprefix --lef ,$(CHECK_CELL_LEFS))
+CHECK_PART_FLOORPLAN ?= $(CHECK_PART_DIR)/floorplan_plan.json
 
 design-targets-part:
 	@mkdir -p $(CHECKS)
 	$(DESIGN_TARGETS) --def $(PART_CHECK_DEF) --netlist $(PART_CHECK_NETLIST) $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS)) \
-	    --settings flow/$(PART).toml --floorplan $(BUILD)/$(PART)/floorplan_plan.json \
-	    --ir $(PART)=$(BUILD)/signoff/$(PART)/report.json | tee $(CHECKS)/design_targets_$(PART).txt
+	    --settings flow/$(PART).toml --floorplan $(CHECK_PART_FLOORPLAN) \
+	    --ir $(PART)=$(CHECK_PART_SIGNOFF)/report.json | tee $(CHECKS)/design_targets_$(PART).txt
 
 # The top counts each partition instance too, and adds the levels' IR drops
 design-targets-top:
 	@mkdir -p $(CHECKS)
 	$(DESIGN_TARGETS) --def $(TOP_CHECK_DEF) --netlist $(TOP_CHECK_NETLIST) --partition-def $(PART_CHECK_DEF) \
-	    $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS) $(CHECK_TOP_MACRO_LEFS) $(BUILD)/$(PART)/$(PART).lef) \
-	    --ir $(PART)=$(BUILD)/signoff/$(PART)/report.json --ir $(TOP)=$(BUILD)/signoff/$(TOP)/report.json \
+	    $(addprefix --lef ,$(CHECK_PART_MACRO_LEFS) $(CHECK_TOP_MACRO_LEFS) $(CHECK_PART_DIR)/$(PART).lef) \
+	    --ir $(PART)=$(CHECK_PART_SIGNOFF)/report.json --ir $(TOP)=$(CHECK_TOP_SIGNOFF)/report.json \
 	    | tee $(CHECKS)/design_targets_$(TOP).txt
 
 # Flat timing in func and shift at SS and FF
@@ -139,30 +150,30 @@ FLAT_CLOCK = --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_6
 flat-timing:
 	@mkdir -p $(CHECKS)
 	$(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
-	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+	    $(addprefix --top-spef ,$(call flat_spefs,$(CHECK_TOP_SIGNOFF))) $(addprefix --partition-spef ,$(call flat_spefs,$(CHECK_PART_SIGNOFF))) \
 	    --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PART_DEF) \
 	    --propagated $(FLAT_CLOCK) --out $(CHECKS)/flat_timing | tee $(CHECKS)/flat_timing.txt
 
 # The check must fail when the partition's SS parasitics lose one wired net
 flat-timing-case:
 	@mkdir -p $(CHECKS)/flat_timing_case
-	python3 tests/cases/flat_spef_cut.py --spef $(BUILD)/signoff/$(PART)/parasitics/SS.spef --out $(CHECKS)/flat_timing_case -- \
+	python3 tests/cases/flat_spef_cut.py --spef $(CHECK_PART_SIGNOFF)/parasitics/SS.spef --out $(CHECKS)/flat_timing_case -- \
 	    $(FLAT_TIMING) --netlist $(FLAT_PART_NETLIST) --netlist $(FLAT_TOP_NETLIST) \
-	    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+	    $(addprefix --top-spef ,$(call flat_spefs,$(CHECK_TOP_SIGNOFF))) $(addprefix --partition-spef ,$(call flat_spefs,$(CHECK_PART_SIGNOFF))) \
 	    --top-def $(FLAT_TOP_DEF) --partition-def $(FLAT_PART_DEF) \
 	    --propagated $(FLAT_CLOCK) --out $(CHECKS)/flat_timing_case/check
 
 # Each level's sign-off power split into macros, flops, clock tree, hold
-# buffers and other logic
-power_breakdown = python3 scripts/power_breakdown.py --signoff $(BUILD)/signoff/$(1) --config signoff/$(1).toml \
-    --netlist $(BUILD)/signoff/$(1)/layout/final.v --csv $(CHECKS)/power_$(1).csv | tee $(CHECKS)/power_$(1).txt
+# buffers and other logic: level, sign-off run, its configuration
+power_breakdown = python3 scripts/power_breakdown.py --signoff $(2) --config $(3) \
+    --netlist $(2)/layout/final.v --csv $(CHECKS)/power_$(1).csv | tee $(CHECKS)/power_$(1).txt
 power-breakdown: power-breakdown-part power-breakdown-top
 power-breakdown-part:
 	@mkdir -p $(CHECKS)
-	$(call power_breakdown,$(PART))
+	$(call power_breakdown,$(PART),$(CHECK_PART_SIGNOFF),$(CHECK_PART_CONFIG))
 power-breakdown-top:
 	@mkdir -p $(CHECKS)
-	$(call power_breakdown,$(TOP))
+	$(call power_breakdown,$(TOP),$(CHECK_TOP_SIGNOFF),$(CHECK_TOP_CONFIG))
 
 # Dry run before routing, on the placed netlists with parasitics estimated from placement and ideal clocks
 FLAT_DRY := $(CHECKS)/flat_timing_dry
@@ -174,9 +185,9 @@ $(FLAT_DRY)/$(PART).spef: $(PART_CHECK_DEF) scripts/estimate_parasitics.tcl
 	    || { tail -20 $(@D)/$(PART).log; exit 1; }
 	@tail -1 $(@D)/$(PART).log
 
-$(FLAT_DRY)/$(TOP).spef: $(TOP_CHECK_DEF) $(BUILD)/$(PART)/$(PART).lef scripts/estimate_parasitics.tcl
+$(FLAT_DRY)/$(TOP).spef: $(TOP_CHECK_DEF) $(CHECK_PART_DIR)/$(PART).lef scripts/estimate_parasitics.tcl
 	@mkdir -p $(@D)
-	LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_TOP_MACRO_LEFS) $(BUILD)/$(PART)/$(PART).lef" DEF=$< SPEF=$@ $(ESTIMATE) \
+	LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_TOP_MACRO_LEFS) $(CHECK_PART_DIR)/$(PART).lef" DEF=$< SPEF=$@ $(ESTIMATE) \
 	    > $(@D)/$(TOP).log 2>&1 || { tail -20 $(@D)/$(TOP).log; exit 1; }
 	@tail -1 $(@D)/$(TOP).log
 
@@ -189,7 +200,7 @@ flat-timing-dry: $(FLAT_DRY)/$(PART).spef $(FLAT_DRY)/$(TOP).spef
 # origins 5 um apart, against the top's 1.5% share ("milo-prf plan", section Power)
 ir-feed:
 	@mkdir -p $(CHECKS)
-	python3 scripts/ir_feed.py --def $(BUILD)/$(TOP)/final.def --config signoff/$(TOP).toml --name $(TOP)_feed_m8 \
+	python3 scripts/ir_feed.py --def $(CHECK_TOP_DIR)/final.def --config $(CHECK_TOP_CONFIG) --name $(TOP)_feed_m8 \
 	    --net VDD=0 --net VSS=10 $(addprefix --origin ,0 5 10 15) --pitch 20 --limit 1.5 \
 	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --out $(BUILD)/signoff/ir_feed | tee $(CHECKS)/ir_feed.txt
 
@@ -199,7 +210,7 @@ ir-feed:
 IR_PIN_MODEL := strap
 ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
 	@mkdir -p $(CHECKS)
-	python3 scripts/ir_pin_model.py --config signoff/$(TOP).toml --macro $(PART) --lef $< --name $(TOP)_$(IR_PIN_MODEL)_pins \
+	python3 scripts/ir_pin_model.py --config $(CHECK_TOP_CONFIG) --macro $(PART) --lef $< --name $(TOP)_$(IR_PIN_MODEL)_pins \
 	    --signoff '$(SIGNOFF)' --jobs $(SIGNOFF_CORES) --work $(CHECKS)/ir_pin_model \
 	    --out $(BUILD)/signoff/$(TOP).ir_$(IR_PIN_MODEL) | tee $(CHECKS)/ir_pin_model.txt
 
@@ -210,7 +221,7 @@ ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
 # tenth of its rules on the top after half an hour.
 DRC_WHOLE = python3 scripts/drc_whole_die.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
     --tile 20 --halo 1 --jobs $(CHECK_THREADS)
-drc_whole = $(DRC_WHOLE) --gds $(BUILD)/$(1)/final.gds --top $(1) --reference $(BUILD)/signoff/$(1) \
+drc_whole = $(DRC_WHOLE) --gds $(2)/final.gds --top $(1) --reference $(3) \
     --out $(CHECKS)/drc_whole_$(1) | tee $(CHECKS)/drc_whole_$(1).txt
 
 .PHONY: drc-whole-part drc-whole-top
@@ -218,33 +229,36 @@ drc-whole: drc-whole-part drc-whole-top
 
 drc-whole-part:
 	@mkdir -p $(CHECKS)
-	$(call drc_whole,$(PART))
+	$(call drc_whole,$(PART),$(CHECK_PART_DIR),$(CHECK_PART_SIGNOFF))
 
 drc-whole-top:
 	@mkdir -p $(CHECKS)
-	$(call drc_whole,$(TOP))
+	$(call drc_whole,$(TOP),$(CHECK_TOP_DIR),$(CHECK_TOP_SIGNOFF))
 
 # Spare groups of each level's final layout: their share of the standard-cell
 # area, the reach of the complete groups over the logic, and their ties
 SPARES := python3 scripts/spares.py
+SPARES_PART_OUT ?= $(CHECK_PART_DIR)/spares
+SPARES_TOP_OUT ?= $(CHECK_TOP_DIR)/spares
 SPARES_PART_ARGS = --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS))
-SPARES_TOP_ARGS = --settings flow/$(TOP).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(TOP_MACRO_LEFS))
+SPARES_TOP_ARGS = --settings flow/$(TOP).toml \
+    $(addprefix --lef ,$(KIT_CELL_LEFS) $(subst $(BUILD)/$(PART)/,$(CHECK_PART_DIR)/,$(TOP_MACRO_LEFS)))
 
 .PHONY: spares-part spares-top spares-case
 spares-part:
-	$(SPARES) --def $(BUILD)/$(PART)/final.def $(SPARES_PART_ARGS) --json $(BUILD)/$(PART)/spares.json | tee $(BUILD)/$(PART)/spares.txt
+	$(SPARES) --def $(CHECK_PART_DIR)/final.def $(SPARES_PART_ARGS) --json $(SPARES_PART_OUT).json | tee $(SPARES_PART_OUT).txt
 
 spares-top:
-	$(SPARES) --def $(BUILD)/$(TOP)/final.def $(SPARES_TOP_ARGS) --json $(BUILD)/$(TOP)/spares.json | tee $(BUILD)/$(TOP)/spares.txt
+	$(SPARES) --def $(CHECK_TOP_DIR)/final.def $(SPARES_TOP_ARGS) --json $(SPARES_TOP_OUT).json | tee $(SPARES_TOP_OUT).txt
 
 # The check must fail on reach once the group that alone reaches some logic
 # cells is removed from a copy of each level's final DEF; both levels run
 spares-case:
 	@mkdir -p $(CHECKS)
 	status=0; \
-	python3 tests/cases/spares_group_removed.py --def $(BUILD)/$(PART)/final.def --out $(CHECKS)/spares_case_$(PART) -- \
+	python3 tests/cases/spares_group_removed.py --def $(CHECK_PART_DIR)/final.def --out $(CHECKS)/spares_case_$(PART) -- \
 	    $(SPARES_PART_ARGS) | tee $(CHECKS)/spares_case_$(PART).txt || status=1; \
-	python3 tests/cases/spares_group_removed.py --def $(BUILD)/$(TOP)/final.def --out $(CHECKS)/spares_case_$(TOP) -- \
+	python3 tests/cases/spares_group_removed.py --def $(CHECK_TOP_DIR)/final.def --out $(CHECKS)/spares_case_$(TOP) -- \
 	    $(SPARES_TOP_ARGS) | tee $(CHECKS)/spares_case_$(TOP).txt || status=1; \
 	exit $$status
 
@@ -255,7 +269,7 @@ spares-case:
 PORT_ARRIVALS_MARGIN := 5
 PORT_ARRIVALS = python3 scripts/port_arrivals.py --top $(TOP) --partition $(PART) \
     --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PART_NETLIST) \
-    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+    $(addprefix --top-spef ,$(call flat_spefs,$(CHECK_TOP_SIGNOFF))) $(addprefix --partition-spef ,$(call flat_spefs,$(CHECK_PART_SIGNOFF))) \
     --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
     $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
     --clock clk --margin $(PORT_ARRIVALS_MARGIN) --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
@@ -284,7 +298,7 @@ port-arrivals-case:
 # the macro lead, each end's tree, the trees' depth and the taps, at SS and
 # FF, with the spare flops listed apart and confirmed among the sinks
 SKEW_SPLIT = python3 scripts/skew_split.py --top $(TOP) --partition $(PART) \
-    $(addprefix --top-spef ,$(call flat_spefs,$(TOP))) $(addprefix --partition-spef ,$(call flat_spefs,$(PART))) \
+    $(addprefix --top-spef ,$(call flat_spefs,$(CHECK_TOP_SIGNOFF))) $(addprefix --partition-spef ,$(call flat_spefs,$(CHECK_PART_SIGNOFF))) \
     --sdc constraints/$(TOP).func.sdc $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
     --clock clk $(addprefix --macro-cell ,fakeregfile_128x64 fakeram7_64x256) \
     $(foreach n,0 1 2 3,--tap u_part$(n)/clk=u_part$(n)) --tap clk_tap_spine/Y=top --spare 'spare_g*_ff*' \
@@ -310,3 +324,32 @@ skew-split-case:
 	    > $(SKEW_CASE)_limit.txt || status=$$?; cat $(SKEW_CASE)_limit.txt; test $$status -eq 1
 	grep -q "failure: SS: skew .* ps, over the limit of 20 ps" $(SKEW_CASE)_limit.txt
 	@echo "skew-split-case: PASS, the spare flop without a clock failed, and so did the skew against a limit of 20 ps"
+
+# Release 1.3, the metal-only ECOs on release 1.2's layouts
+R13_PART_DIR ?= $(BUILD)/$(PART)_r13
+R13_TOP_DIR ?= $(BUILD)/$(TOP)_r13
+R13_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART)_r13
+R13_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_r13
+R13_PART_CONFIG ?= signoff/$(PART)_r13.toml
+R13_TOP_CONFIG ?= signoff/$(TOP)_r13.toml
+R13_TOP_DESIGN ?= eco/$(TOP).json
+R13_TOP_SOURCES ?= eco-sources
+R13_CHECKS ?= $(BUILD)/checks_r13
+
+# The ECO folders hold no floorplan figures. A metal-only change keeps the
+# floorplan, so the design targets show release 1.2's.
+R13_PART_FLOORPLAN ?= $(BUILD)/$(PART)/floorplan_plan.json
+
+# Run the same checks on release 1.3. The final netlists and DEFs are named
+# outright, so that a missing one fails instead of falling back to placement.
+.PHONY: checks-r13
+checks-r13:
+	@mkdir -p $(R13_CHECKS)
+	$(MAKE) checks CHECKS=$(R13_CHECKS) CHECK_PART_DIR=$(R13_PART_DIR) CHECK_TOP_DIR=$(R13_TOP_DIR) \
+	    CHECK_PART_SIGNOFF=$(R13_PART_SIGNOFF) CHECK_TOP_SIGNOFF=$(R13_TOP_SIGNOFF) \
+	    CHECK_PART_CONFIG=$(R13_PART_CONFIG) CHECK_TOP_CONFIG=$(R13_TOP_CONFIG) \
+	    CHECK_TOP_DESIGN=$(R13_TOP_DESIGN) CHECK_TOP_SOURCES=$(R13_TOP_SOURCES) \
+	    PART_CHECK_NETLIST=$(R13_PART_DIR)/final.v TOP_CHECK_NETLIST=$(R13_TOP_DIR)/final.v \
+	    PART_CHECK_DEF=$(R13_PART_DIR)/final.def TOP_CHECK_DEF=$(R13_TOP_DIR)/final.def \
+	    CHECK_PART_FLOORPLAN=$(R13_PART_FLOORPLAN) \
+	    SPARES_PART_OUT=$(R13_CHECKS)/spares_$(PART) SPARES_TOP_OUT=$(R13_CHECKS)/spares_$(TOP)
