@@ -204,6 +204,20 @@ against the SS routed timing differs by up to 436 ps. The timer stops on a model
 short. The port tracing behind the models' notes, given the input port
 buffer in place of the SRAMs, finds 583 input ports.
 
+Release 1.3's views
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is made by metal-only ECOs on release 1.2's layouts.
+``make handoff-r13`` writes its views into ``build/handoff_r13/`` with the
+same checks as ``make handoff``, from the ECO layouts in
+``build/prf_part_r13/`` and ``build/milo_prf_r13/`` and their whole sign-off
+runs in ``build/signoff/prf_part_r13/`` and ``build/signoff/milo_prf_r13/``.
+The partition's abstract, models and extraction are the ones written in
+``build/prf_part_r13/``. The ECO does not change the clock tree, so the
+top's H-tree files are taken from release 1.2's ``build/milo_prf/``. You
+run both levels' ECO and sign-off first, because a missing input fails the
+target.
+
 Outline and pins
 ----------------
 
