@@ -153,9 +153,30 @@ proc add_move {where original spare} {
   }
 }
 
+# Check and queue a net whose wires are taken up and routed again with its
+# pins as they are
+proc add_reroute {where name} {
+  set net [find_object Net $name]
+  if {$net eq "NULL"} {
+    error "$where: no net $name"
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    error "$where: $name is a supply net"
+  }
+  if {[$net getWire] eq "NULL"} {
+    error "$where: $name has no wire to take up"
+  }
+  if {[dict exists $::reroutes [$net getName]]} {
+    error "$where: $name is routed again on [lindex [dict get $::reroutes [$net getName]] 0] already"
+  }
+  dict set ::reroutes [$net getName] [list $where $net]
+}
+
 # Read the change
 set edits {}
 set changed_pins {}
+set created {}
+set reroutes {}
 set in [open $::env(CHANGE)]
 set number 0
 while {[gets $in line] >= 0} {
@@ -185,12 +206,21 @@ while {[gets $in line] >= 0} {
       lappend cells $inst
     }
     add_move $where {*}$cells
+  } elseif {$kind eq "net" && [llength $words] == 2} {
+    if {[find_object Net $first] ne "NULL"} {
+      error "$where: net $first exists already"
+    }
+    set net [odb::dbNet_create $block $first]
+    $net setSigType SIGNAL
+    lappend created $net
+  } elseif {$kind eq "reroute" && [llength $words] == 2} {
+    add_reroute $where $first
   } else {
-    error "$where: expected 'connect INSTANCE/PIN NET', 'disconnect INSTANCE/PIN' or 'move CELL SPARE', got '$line'"
+    error "$where: expected 'connect INSTANCE/PIN NET', 'disconnect INSTANCE/PIN', 'move CELL SPARE', 'net NAME' or 'reroute NET', got '$line'"
   }
 }
 close $in
-if {![llength $edits]} {
+if {![llength $edits] && ![llength $created] && ![dict size $reroutes]} {
   error "$::env(CHANGE) holds no change"
 }
 
@@ -227,7 +257,11 @@ foreach edit $edits {
   }
 }
 
-# Check that every changed net has one driver, and a driver wherever it has loads
+# Check that every changed net has one driver, and a driver wherever it has
+# loads. A new net must have loads too.
+foreach net $created {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set drivers 0
   set loads 0
@@ -251,10 +285,13 @@ dict for {name net} $touched {
   if {$drivers == 0 && $loads > 0} {
     error "eco: net $name ends with $loads loads and no driver"
   }
+  if {$loads == 0 && $net in $created} {
+    error "eco: new net $name ends with no loads"
+  }
 }
 
 # Route again every net whose pins changed, from its global route on
-proc reroute {nets} {
+proc take_up_wires {nets} {
   set destroyed 0
   foreach net $nets {
     set wire [$net getWire]
@@ -265,8 +302,17 @@ proc reroute {nets} {
   }
   return $destroyed
 }
-set destroyed [reroute [dict values $touched]]
+set destroyed [take_up_wires [dict values $touched]]
 puts "eco: [llength $edits] edits on [dict size $touched] nets, $destroyed of them with wires to route again"
+
+# Take up the wires of each net that the change routes again. Its new global
+# route is made without timing, so it can take other layers and ways than
+# the released one.
+dict for {name reroute} $reroutes {
+  lassign $reroute where net
+  take_up_wires [list $net]
+  puts "eco: $where: $name taken up to route again"
+}
 global_route -end_incremental
 
 # Route in detail. Where the router finds no access to a pin of a net that
@@ -294,7 +340,7 @@ while {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1}
   }
   puts "eco: no pin access on [llength $nets] nets the change left alone, routing them again"
   global_route -start_incremental
-  reroute $nets
+  take_up_wires $nets
   global_route -end_incremental
 }
 
@@ -315,6 +361,8 @@ write_verilog -remove_cells $fill_cells $build/final.v
 set out [open $build/reports/eco_summary.rpt w]
 puts $out "change $::env(CHANGE)"
 puts $out "edits [llength $edits]"
+puts $out "nets_created [llength $created]"
+puts $out "reroutes [dict size $reroutes]"
 puts $out "nets_changed [dict size $touched]"
 puts $out "pin_access_rounds $rounds"
 puts $out "router_violations $violations"
