@@ -31,6 +31,7 @@ CI_LAYOUT ?=
 -include flow/part_backend.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include eco/sources.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 
