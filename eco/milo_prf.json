@@ -53,7 +53,7 @@
     "top": "milo_prf_tb",
     "files": [
       "tb/prf_rf_checker.sv",
-      "tb/milo_prf_tb.sv"
+      "build/eco_src/tb/milo_prf_tb.sv"
     ],
     "inc": [],
     "plusargs": [

@@ -11,7 +11,7 @@
 
 # the folder that eco/milo_prf.json names, whatever BUILD is
 ECO_SRC := build/eco_src
-ECO_SOURCES := rtl/rn_debug_read.sv model/milo_prf_model.py
+ECO_SOURCES := rtl/rn_debug_read.sv tb/milo_prf_tb.sv model/milo_prf_model.py
 ECO_PATCH := /usr/bin/patch
 ECO_PATCH_VERSION := $(shell $(ECO_PATCH) --version 2>/dev/null | head -n 1)
 ECO_DESIGN := eco/$(TOP).json
