@@ -4,10 +4,9 @@ PART_BACKEND_THREADS ?= 8
 PART_DIR := $(BUILD)/$(PART)
 PART_BACKEND_ENV = $($(PART)_ENV) THREADS=$(PART_BACKEND_THREADS)
 PART_BACKEND_COMMON := $(LAYOUT_COMMON) flow/part_common.tcl $(PART_DIR)/floorplan_plan.tcl
-PART_VIEWS_SDC := $(PART_DIR)/$(PART).views.sdc
 PART_ROUTED_VIEWS := $(PART_DIR)/views.txt
 
-.PHONY: part-cts part-route part-final part-gds part-routed-views part-backend
+.PHONY: part-cts part-route part-final part-gds part-routed-views part-routed-views-r13 part-backend
 
 # One stage: name, script, product, inputs, settings. The product is made
 # again only when the content of an input or a setting changes.
@@ -43,44 +42,54 @@ $(PART_DIR)/final.gds: $(PART_DIR)/gds.stamp
 	    --allow-empty 'fake.*' --pin-layers M3,M5 \
 	    --out $@ 2>&1 | tee $(PART_DIR)/logs/gds.log
 
-# Views for the top, each corner in a session of its own, from the
-# constraints without the driving cells
-$(PART_VIEWS_SDC): $(PART_SDC)
-	@grep -q '^set_driving_cell' $< || { echo "views: no set_driving_cell line in $<"; exit 1; }
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
 # The abstract states a supply pin under each of the top's M6 straps over the
 # partition, which the top's settings give
 PART_TOP_STRAPS := $(PART_DIR)/top_straps.tcl
 
-$(PART_DIR)/top_straps.stamp: FORCE
-	@$(STAMP) $@ flow/$(TOP).toml flow/floorplan.py
+# Views for the top of the layout in a folder, each corner in a session of
+# its own, from the constraints without the driving cells: folder, name of
+# the variable with the sessions' settings
+define part_views
+$(1)/$(PART).views.sdc: $(PART_SDC)
+	@grep -q '^set_driving_cell' $$< || { echo "views: no set_driving_cell line in $$<"; exit 1; }
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
-$(PART_TOP_STRAPS): $(PART_DIR)/top_straps.stamp
-	python3 flow/floorplan.py --settings flow/$(TOP).toml --partition-straps $@
+$(1)/top_straps.stamp: FORCE
+	@$$(STAMP) $$@ flow/$(TOP).toml flow/floorplan.py
 
-$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) FORCE
-	@$(STAMP) $@ $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_VIEWS_SDC) $(PART_TOP_STRAPS) \
-	    flow/part_views.tcl flow/partition_straps.tcl scripts/handoff.py $(LAYOUT_COMMON)
+$(1)/top_straps.tcl: $(1)/top_straps.stamp
+	python3 flow/floorplan.py --settings flow/$(TOP).toml --partition-straps $$@
+
+$(1)/views.stamp: $(1)/final.odb $(1)/final.def $(1)/$(PART).views.sdc $(1)/top_straps.tcl FORCE
+	@$$(STAMP) $$@ $(1)/final.odb $(1)/final.def $(1)/$(PART).views.sdc $(1)/top_straps.tcl \
+	    flow/part_views.tcl flow/partition_straps.tcl scripts/handoff.py $$(LAYOUT_COMMON)
 
 # The wires are extracted by OpenROAD from the DEF, as sign-off extracts
 # them, since the router's own extraction differs from it. Each model then
 # gets the delay of the arcs that its writer leaves out.
-$(PART_ROUTED_VIEWS): $(PART_DIR)/views.stamp
-	$(PART_BACKEND_ENV) VIEW=lef VIEW_DIR=$(PART_DIR) TOP_STRAPS=$(PART_TOP_STRAPS) \
-	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_lef.log
-	$(PART_BACKEND_ENV) VIEW=parasitics VIEW_DIR=$(PART_DIR) DEF=$(PART_DIR)/final.def \
-	    openroad -no_init -exit flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_parasitics.log
+$(1)/views.txt: $(1)/views.stamp
+	$$($(2)) VIEW=lef VIEW_DIR=$(1) TOP_STRAPS=$(1)/top_straps.tcl \
+	    $$(PNR) flow/part_views.tcl 2>&1 | tee $(1)/logs/views_lef.log
+	$$($(2)) VIEW=parasitics VIEW_DIR=$(1) DEF=$(1)/final.def \
+	    openroad -no_init -exit flow/part_views.tcl 2>&1 | tee $(1)/logs/views_parasitics.log
 	for view in slow typical fast; do \
-	  $(PART_BACKEND_ENV) VIEW=$$view VIEW_SDC=$(PART_VIEWS_SDC) VIEW_DIR=$(PART_DIR) \
-	    $(PNR) flow/part_views.tcl 2>&1 | tee $(PART_DIR)/logs/views_$$view.log; \
-	  python3 scripts/handoff.py arcs --model $(PART_DIR)/$(PART)_$${view}_written.lib \
-	    --delays $(PART_DIR)/$(PART)_$${view}_arcs.txt --out $(PART_DIR)/$(PART)_$$view.lib; \
+	  $$($(2)) VIEW=$$$$view VIEW_SDC=$(1)/$(PART).views.sdc VIEW_DIR=$(1) \
+	    $$(PNR) flow/part_views.tcl 2>&1 | tee $(1)/logs/views_$$$$view.log; \
+	  python3 scripts/handoff.py arcs --model $(1)/$(PART)_$$$${view}_written.lib \
+	    --delays $(1)/$(PART)_$$$${view}_arcs.txt --out $(1)/$(PART)_$$$$view.lib; \
 	done
-	cp $(PART_SDC) $(PART_DIR)/$(PART).func.sdc
-	cd $(PART_DIR) && sha256sum $(PART).lef $(foreach corner,slow typical fast,$(PART)_$(corner).lib $(PART)_$(corner)_clock.txt $(PART).$(corner).spef) \
-	    final.def final.v $(PART).func.sdc > $(notdir $@)
+	cp $(PART_SDC) $(1)/$(PART).func.sdc
+	cd $(1) && sha256sum $(PART).lef $$(foreach corner,slow typical fast,$(PART)_$$(corner).lib $(PART)_$$(corner)_clock.txt $(PART).$$(corner).spef) \
+	    final.def final.v $(PART).func.sdc > $$(notdir $$@)
+endef
+
+# Release 1.2's views, and release 1.3's from the metal-only ECO in a folder
+# of its own, whose sessions read its final database
+PART_R13_DIR := $(BUILD)/$(PART)_r13
+PART_R13_VIEWS_ENV = $(PART_BACKEND_ENV) BUILD=$(PART_R13_DIR)
+$(eval $(call part_views,$(PART_DIR),PART_BACKEND_ENV))
+$(eval $(call part_views,$(PART_R13_DIR),PART_R13_VIEWS_ENV))
 
 # The router's own abstract, one supply pin a strap, which the top's IR
 # check is run on for comparison
@@ -105,6 +114,7 @@ part-route: $(PART_DIR)/route.odb
 part-final: $(PART_DIR)/final.odb
 part-gds: $(PART_DIR)/final.gds
 part-routed-views: $(PART_ROUTED_VIEWS)
+part-routed-views-r13: $(PART_R13_DIR)/views.txt
 part-backend: part-gds part-routed-views
 
 # Picture of the routed partition, drawn large and scaled down, since the
