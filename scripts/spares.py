@@ -366,7 +366,56 @@ def check_places(check, design, spares, judged, complete, logic, figures):
         figures["avoid_groups"] = len(among)
 
 
-def check_ties(check, design, masters, spares, groups, figures):
+def read_change(path, prefix):
+    # Pins that a metal-only change connects, and the nets it puts them on
+    pins = {}
+    created = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "connect" and len(words) == 3:
+            inst, _, pin = words[1].rpartition("/")
+            pins[(unescape(inst), pin)] = unescape(words[2])
+        elif kind == "disconnect" and len(words) == 2:
+            inst, _, pin = words[1].rpartition("/")
+            pins[(unescape(inst), pin)] = None
+        elif kind == "net" and len(words) == 2:
+            created.add(words[1])
+        elif kind == "reroute" and len(words) == 2:
+            continue
+        elif kind == "move":
+            raise Failure(f"{path}:{number}: a move names no pins; list its connections")
+        else:
+            raise Failure(f"{path}:{number}: unparsed line '{line}'")
+    used = {inst for inst, _ in pins if re.match(rf"{re.escape(prefix)}_g\d+_", inst)}
+    return pins, used, created
+
+
+def check_change(check, design, groups, change, figures):
+    pins, used, created = change
+    net_of = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            net_of[(unescape(inst), pin)] = unescape(net)
+    wrong = [f"{inst}/{pin} on {net_of.get((inst, pin))}, the change gives {net}"
+             for (inst, pin), net in pins.items() if net_of.get((inst, pin)) != net]
+    spare_names = {unescape(name) for members in groups.values() for role in members.values() for name in role}
+    unknown = sorted(used - spare_names)
+    used_groups = sorted(label for label, members in groups.items()
+                         if any(unescape(name) in used for role in members.values() for name in role))
+    check.item("change", not wrong and not unknown,
+               f"{len(pins)} pins of the change on its nets, {len(used)} spares used in {len(used_groups)} groups "
+               f"({', '.join(used_groups) or 'none'}), {len(created)} new nets"
+               + (f"; {len(wrong)} pins differ: {'; '.join(wrong[:4])}" if wrong else "")
+               + (f"; not spares of the layout: {', '.join(unknown[:4])}" if unknown else ""))
+    figures.update({"change_pins": len(pins), "spares_used": sorted(used), "groups_used": used_groups})
+    return used_groups
+
+
+def check_ties(check, design, masters, spares, groups, figures, change=None):
+    changed = change[0] if change else {}
     cells = design["cells"]
     net_of = {}
     for net, pins in design["nets"].items():
@@ -397,7 +446,7 @@ def check_ties(check, design, masters, spares, groups, figures):
                         problems.append(f"{name}/{pin} has direction {view['direction']}")
                         continue
                     net = net_of.get((name, pin))
-                    if role in ("tiehi", "tielo"):
+                    if role in ("tiehi", "tielo") or (unescape(name), pin) in changed:
                         continue
                     if view["direction"] == "OUTPUT":
                         others = [entry for entry in design["nets"].get(net, []) if entry != (name, pin)]
@@ -431,7 +480,8 @@ def check_ties(check, design, masters, spares, groups, figures):
                 if view["direction"] != "OUTPUT":
                     continue
                 net = net_of.get((tie, pin))
-                strangers = [inst for inst, _ in design["nets"].get(net, []) if inst not in own]
+                strangers = [inst for inst, other in design["nets"].get(net, [])
+                             if inst not in own and changed.get((unescape(inst), other)) != unescape(net)]
                 if strangers:
                     problems.append(f"{tie}/{pin} also drives {unescape(strangers[0])} outside {label}")
     check.item("ties", bool(groups) and not problems,
@@ -462,9 +512,17 @@ def run(arguments):
     figures = {"level": level, "def": arguments.def_file}
     check_area(check, design, masters, spares, classes, spare_names, figures)
     judged, complete = check_groups(check, design, spares, groups, figures)
+
+    # After a metal-only change, the groups whose spares it uses leave the reach
+    change = None
+    if arguments.change:
+        change = read_change(arguments.change, spares["prefix"])
+        used_groups = check_change(check, design, groups, change, figures)
+        complete = [label for label in complete if label not in used_groups]
+        say(f"{arguments.change}: reach counts the {len(complete)} complete groups that the change leaves unused")
     check_reach(check, design, spares, judged, complete, logic, figures)
     check_places(check, design, spares, judged, complete, logic, figures)
-    check_ties(check, design, masters, spares, groups, figures)
+    check_ties(check, design, masters, spares, groups, figures, change)
     for key, rule in UNMEASURED.items():
         if key in spares:
             say(f"note: {key} = {spares[key]} is not measured, {rule}")
@@ -477,6 +535,8 @@ def parser():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs, each after its own --lef")
+    parser.add_argument("--change", help="a metal-only change of the layout: its pins are judged against it, "
+                        "and the groups whose spares it uses are left out of the reach")
     parser.add_argument("--json")
     return parser
 
