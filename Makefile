@@ -46,6 +46,7 @@ help:
 	@echo "make lec-part                prove the partition netlist equal to its RTL"
 	@echo "make lec-part-placed         the same for the placed partition"
 	@echo "make bench                   signoff lock, design, bench, coverage and mutants on both levels"
+	@echo "make bench-r13               signoff lock, design and bench on release 1.3's patched top"
 	@echo "make signoff-early           signoff's early checks on both levels"
 	@echo "make ci                      the checks that CI runs"
 	@echo "make signoff                 every level from the sources to a whole signoff run"
@@ -127,6 +128,11 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
 
+# Release 1.3's top: the patched RTL and bench
+.PHONY: bench-r13
+bench-r13: eco-sources
+	$(SIGNOFF) run signoff/$(TOP)_r13.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_r13.bench
+
 # Checks of the partition after global placement and scan stitch, one mode a session: every SDC name
 # matches, every endpoint is timed in some mode, macros are legal and every
 # supply pin is connected
@@ -153,6 +159,7 @@ part-place-check-faults: $(BUILD)/$(PART)/scan_stitch.odb
 ci:
 	$(MAKE) test-scripts
 	$(MAKE) bench
+	$(MAKE) bench-r13
 	$(MAKE) synth-part synth-top lec-part
 	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) part-place-checks part-place-check-faults lec-part-placed)
 	$(MAKE) scan-shift-part fourstate checks-cases
@@ -164,10 +171,13 @@ test-scripts:
 	python3 -m pytest -q tests
 
 # Whole signoff, the partition first since the top needs its passing run,
-# then the project's own checks and the hand-off views; each part runs, and
+# then the project's own checks and the hand-off views, the rehearsal ECOs,
+# and release 1.3's ECOs with their checks and views; each part runs, and
 # any failure fails
+SIGNOFF_ALL := signoff-part signoff-top checks handoff eco-signoff-part eco-signoff-top \
+    eco-r13-signoff-part eco-r13-signoff-top checks-r13 handoff-r13
 signoff:
-	status=0; for target in signoff-part signoff-top checks handoff; do $(MAKE) $$target || status=1; done; exit $$status
+	status=0; for target in $(SIGNOFF_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
 signoff-part: synth-part lec-part $(PART_LAYOUT)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)
