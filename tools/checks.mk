@@ -7,3 +7,6 @@ CHECK_SIM = $(SIM) sim --threads 1 --seed 1 -nospecify -f {files} --top {top}
 # seconds. OpenSTA runs the same script about ten times slower:
 #   sta -no_init -exit -threads 1 {script}
 FLAT_TIMER = $(ROUTER) -no_init -exit -threads 1 {script}
+
+# Crosstalk delay, outside the checks list
+include tools/crosstalk.mk
