@@ -692,11 +692,12 @@ register, so no input or output arc of the models is an estimate. A model's
 ``minimum_period`` for ``clk`` is the period less the worst internal setup
 slack, and it is an estimate where an SRAM path sets it.
 
-Crosstalk was not analysed at either level: the sign-off command lists no
-crosstalk or noise check, and no check of the project measures it. The
-top's repairs do not sharpen nets into and over the partitions against
-switching neighbours (runs/r27_top_power), so a chip-level noise analysis
-should include the nets that run over the partitions.
+The sign-off command lists no crosstalk or noise check. The top's repairs
+do not sharpen nets into and over the partitions against switching
+neighbours (run record "Top power of release 1.2"), and the router's
+crosstalk-aware timing, run outside sign-off, puts flat setup far below
+zero (subsection `Crosstalk`_ below). A chip-level noise analysis should
+therefore include the nets that run over the partitions.
 
 The table below holds release 1.0's figures and was not renewed for release
 1.1; each model of release 1.1 states in its header note which path sets
@@ -756,3 +757,67 @@ Not run:
   by the model timing sessions and by nothing else in ``make handoff``, and
   the shift constraints are not read there at all.
 - The obstructions of the abstracts are not compared with anything.
+
+Crosstalk
+~~~~~~~~~
+
+The router's crosstalk-aware timing was run once on release 1.2's layouts
+and sign-off extractions, with ``make crosstalk`` (run record "Crosstalk on
+the nets into and over the partitions"). It counts each net's wire as
+switched by its neighbours, against late edges and with early ones, all at
+the same time, and it hardly uses the extraction's couplings, so its
+figures are a bound. Flat timing over both levels in ``func`` and
+``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without crosstalk
+     - With crosstalk
+     - Ends failing with crosstalk
+   * - Setup at SS
+     - +20.36 ps
+     - -305.91 ps
+     - 1,818
+   * - Hold at FF
+     - +5.91 ps
+     - -22.29 ps
+     - 60
+
+The setup failures lie mostly on the write-back paths from the top's W1
+registers to the partitions' W2 registers and on the top's rename paths.
+The hold failures lie at the top's rename registers, on paths from its own
+nets and inputs. The crosstalk delay on the nets named in the table below,
+late at SS and early at FF, per net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Late at SS, worst / mean
+     - Early at FF, worst / mean
+   * - Top nets with a wire over a partition and no pin on it
+     - 162
+     - +78.1 / +30.5 ps
+     - -31.7 / -7.4 ps
+   * - Top nets with a pin on a partition
+     - 2,212
+     - +107.5 / +52.2 ps
+     - -39.7 / -20.3 ps
+   * - Partition nets behind the ``wb*`` pins, up to the W2 registers
+     - 2,168
+     - +146.9 / +51.6 ps
+     - -45.2 / -21.2 ps
+
+Your chip-level noise analysis should cover what this run leaves out:
+
+- crosstalk delay from the extracted couplings and the neighbours' timing
+  windows, on the nets above and on the failing paths that the record
+  lists,
+- glitches on quiet nets, first of all ``rst_n``, ``scan_en`` and the
+  clock gates' enables,
+- your own wires over the block on M8 and above, which neither level's
+  extraction holds,
+- any corner but SS and FF.
