@@ -447,3 +447,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 3,554
      - r25_eco_rehearsals
+   * - partition's net ``_03156_`` routed again for M5.S.5 (release 1.3)
+     - ``prf_part_r13``
+     - GDS, whole sign-off PASS, frozen passing, whole-die DRC passing
+     - +103.6
+     - 0
+     - +6.6 (FF)
+     - none short
+     - 0
+     - 1,800
+     - r29_partition_m5_line_ends
