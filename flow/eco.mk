@@ -133,13 +133,15 @@ $(eval $(call eco_r13_level,$(TOP),$(TOP_MACRO_LEFS)))
 $(R13_DIR_$(TOP))/final.gds: $(R13_DIR_$(PART))/final.gds
 
 # Write the top's change from the released layout: the word of the interface
-# specification (section Debug port) and the spare groups beside the port's
-# control registers and its read data registers
+# specification (section Debug port), the spare groups beside the port's
+# control registers and around its read data registers, and the released
+# sign-off run's setup slack, which orders the read data bits
 R13_WORD := --part-number 0x4D50 --major 1 --minor 3
 R13_GROUPS := --left 1,3 --right 2,15,37,30
 eco-r13-change:
 	python3 flow/eco_identification.py --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
-	    --settings flow/$(TOP).toml $(R13_WORD) $(R13_GROUPS) --out $(R13_CHANGE_$(TOP))
+	    --settings flow/$(TOP).toml $(R13_WORD) $(R13_GROUPS) --slack $(BUILD)/signoff/$(TOP)/timing/func/SS/sta.tsv \
+	    --out $(R13_CHANGE_$(TOP))
 
 # Synthesis of the patched RTL, which the top's ECO netlist is proved against
 R13_TOP_RTL = $(shell $(FIELD) $(ECO_DESIGN) files)
