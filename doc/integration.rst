@@ -682,6 +682,96 @@ level's routing (M6 and above in the partition, M8 and above at the top).
 partition) or three (the top) and one register onto spares with the
 function unchanged (runs/r25_eco_rehearsals).
 
+Release 1.3's changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes two metal-only changes on release 1.2's layouts, each a
+change file in ``flow/eco/`` applied by ``make eco-r13-part`` and ``make
+eco-r13-top`` into ``build/prf_part_r13/`` and ``build/milo_prf_r13/``. The
+partition's routes one net again (``reroute NET``, runs/r29_partition_m5_line_ends).
+The top's builds the identification word of the debug port (the interface
+specification, section Debug port) from 42 spares of groups 01, 02, 03,
+15, 30 and 37, and ``flow/eco_identification.py`` writes it from the
+released layout (``make eco-r13-change``). A change may create the net that
+a spare's open output drives (``net NAME``).
+
+The word address is decoded from the QN outputs of the ``dbg_addr``
+registers, together with the terms of a sampled, aligned read that is not
+being cleared, in groups 01, 03 and 30. The core's reset comes last, in
+group 37 beside the read data registers, because it is a ``clk`` path of
+one ``clk`` period. The hit drives a gate at the D input of every read data
+register whose bit is set in the word, and of each revision bit, and
+clears both response bits. The old next state of a read data bit is 0
+while the hit is high, so an XOR2 with the hit serves as an OR.
+
+Each revision bit passes the hit through a gate of its own, whose tie input
+is on a tie of its own group, and no two revision bits share a group's
+ties.
+
+.. list-table:: Revision bits of release 1.3
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Gate
+     - Tie input
+     - Tie net
+   * - 0
+     - 1
+     - ``spare_g02_oai22``
+     - A2, inverted
+     - ``spare_g02_lo``
+   * - 1
+     - 1
+     - ``spare_g37_oai22``
+     - A2, inverted
+     - ``spare_g37_lo``
+   * - 2
+     - 0
+     - ``spare_g02_aoi22``
+     - A2
+     - ``spare_g38_lo``
+   * - 3
+     - 0
+     - ``spare_g02_ao22``
+     - A2
+     - ``spare_g05_lo``
+   * - 4
+     - 1
+     - ``spare_g15_oai22``
+     - A2, inverted
+     - ``spare_g15_lo``
+   * - 5
+     - 0
+     - ``spare_g15_ao22``
+     - A2
+     - ``spare_g34_lo``
+   * - 6
+     - 0
+     - ``spare_g37_ao22``
+     - A2
+     - ``spare_g04_lo``
+   * - 7
+     - 0
+     - ``spare_g30_ao22``
+     - A2
+     - ``spare_g30_lo``
+
+To change the revision, you write a change for the release 1.3 layout
+with one line for each bit that changes, which moves the tie input to the
+other tie net of the same group. An inverted input takes the tie opposite
+to the bit. For example, minor revision 4 (bits 0 and 1 clear, bit 2 set)
+is::
+
+    connect spare_g02_oai22/A2 spare_g02_hi
+    connect spare_g37_oai22/A2 spare_g37_hi
+    connect spare_g02_aoi22/A2 spare_g38_hi
+
+You then apply it to the release 1.3 database with the ECO stage
+(``flow/eco.tcl`` with ``RELEASE`` set to ``build/milo_prf_r13``), and sign
+it off against the RTL patched with the new revision, as ``make
+eco-r13-top`` and ``signoff/milo_prf_r13.toml`` do for release 1.3.
+
 Estimates and what was not run
 ------------------------------
 
