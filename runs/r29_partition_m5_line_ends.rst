@@ -74,7 +74,7 @@ Attempts
      - Over x = 66 to 70 um, y = 32.5 to 67.5 um: both M5.S.5 markers
        gone, no new marker of any rule; the whole-die check then passed.
        Taken.
-   * - 2: ``_03156_`` held to M4 and M5 by ``set_net_routing -layers``,
+   * - 2: ``_03156_`` held to M4 and M5 by a layer range of its own,
        in a scratch copy of the stage, to keep its released layers
      - Eight M5 pieces with seven M4 jogs, and four other nets moved
        (``_01446_``, ``_01516_``, ``_03136_``, ``net218``)
