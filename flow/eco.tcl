@@ -172,6 +172,112 @@ proc add_reroute {where name} {
   dict set ::reroutes [$net getName] [list $where $net]
 }
 
+# Copy a net's wire into special wiring of the same shapes, which the router
+# keeps as it is, and mark the net special. The wire itself is detached, or
+# the router would load it as well and move it, and is given back to the
+# net by release_net.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set bounds {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    set bounds [extend_bounds $bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return [list $wire $bounds]
+}
+
+proc extend_bounds {bounds box} {
+  if {![llength $bounds]} {
+    return $box
+  }
+  lassign $bounds x1 y1 x2 y2
+  lassign $box u1 v1 u2 v2
+  return [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+}
+
+proc overlaps {a b} {
+  lassign $a x1 y1 x2 y2
+  lassign $b u1 v1 u2 v2
+  expr {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2}
+}
+
+proc shape_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL" && [$sbox getBlockVia] ne "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    return [[$sbox getTechLayer] getName]
+  }
+  set bottom [$via getBottomLayer]
+  return [list [$bottom getName] [[$bottom getUpperLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Give the held nets with special wiring on a marker's layer within MARGIN
+# um of the marker, from the router's report
+proc held_nets_at_markers {report held margin} {
+  set scale [[$::block getTech] getDbUnitsPerMicron]
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set markers {}
+  foreach {- x1 y1 x2 y2 layer} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set box [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+      expr {round($value * $scale)}
+    }]
+    lappend markers [list $box $layer]
+  }
+  if {![llength $markers]} {
+    error "eco: no marker read from $report"
+  }
+  set nets {}
+  dict for {name hold} $held {
+    lassign $hold net wire bounds
+    set near 0
+    foreach marker $markers {
+      lassign $marker box layer
+      if {![overlaps $bounds $box]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[overlaps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $box] && $layer in [shape_layers $sbox]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc release_net {net wire} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
 # Read the change
 set edits {}
 set changed_pins {}
@@ -315,37 +421,80 @@ dict for {name reroute} $reroutes {
 }
 global_route -end_incremental
 
-# Route in detail. Where the router finds no access to a pin of a net that
-# the change left alone (DRT-1231), that net's wires are taken up as well and
-# the route is run again.
-set rounds 0
-while {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-  set blocked [lsort -unique [regexp -all -inline {DRT-1231[^\n]*} $message]]
-  incr rounds
-  if {![llength $blocked] || $rounds > 2} {
-    error $message
-  }
-  set nets {}
-  foreach text $blocked {
-    foreach word [regexp -all -inline {\S+} $text] {
-      set net [$block findNet [string trim $word {,.'"}]]
-      if {$net ne "NULL"} {
-        lappend nets $net
-        dict set touched [$net getName] $net
-      }
+# Hold every net that the change leaves alone, where HOLD_WIRES is 1. The
+# router would otherwise move neighbours to make way, up to the clock nets.
+set hold_wires [expr {[info exists ::env(HOLD_WIRES)] && $::env(HOLD_WIRES) eq "1"}]
+set held {}
+if {$hold_wires} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched $name] && ![dict exists $reroutes $name]} {
+      dict set held $name [list $net {*}[hold_net $net]]
     }
   }
-  if {![llength $nets]} {
-    error "eco: no net named in '$blocked'"
+  puts "eco: [dict size $held] nets held as special wiring"
+}
+
+# Route in detail. Where the router finds no access to a pin of a net that
+# the change left alone (DRT-1231), that net's wires are taken up as well and
+# the route is run again. With held wires, the held nets beside the markers
+# that a route leaves are taken up in the same way, since they are the
+# neighbours that the router could not move.
+set rounds 0
+while 1 {
+  if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+    set blocked [lsort -unique [regexp -all -inline {DRT-1231[^\n]*} $message]]
+    incr rounds
+    if {![llength $blocked] || $rounds > 2} {
+      error $message
+    }
+    set nets {}
+    foreach text $blocked {
+      foreach word [regexp -all -inline {\S+} $text] {
+        set net [$block findNet [string trim $word {,.'"}]]
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+    if {![llength $nets]} {
+      error "eco: no net named in '$blocked'"
+    }
+    puts "eco: no pin access on [llength $nets] nets the change left alone, routing them again: [lmap net $nets {$net getName}]"
+  } elseif {[dict size $held] && [count_markers $build/reports/eco_drc.rpt] && $rounds < 3} {
+    # Take the held nets within 0.1 um, about three M2 tracks, of a marker
+    incr rounds
+    set nets [held_nets_at_markers $build/reports/eco_drc.rpt $held 0.1]
+    if {![llength $nets]} {
+      break
+    }
+    puts "eco: [count_markers $build/reports/eco_drc.rpt] violations beside [llength $nets] held nets, routing them again: [lmap net $nets {$net getName}]"
+  } else {
+    break
   }
-  puts "eco: no pin access on [llength $nets] nets the change left alone, routing them again"
   global_route -start_incremental
+  foreach net $nets {
+    dict set touched [$net getName] $net
+    if {[dict exists $held [$net getName]]} {
+      release_net {*}[lrange [dict get $held [$net getName]] 0 1]
+      dict unset held [$net getName]
+    }
+  }
   take_up_wires $nets
   global_route -end_incremental
 }
 
-# Check and write the layout, fill as released, since no cell moved
+# Give the held nets their own wires back, and check the whole layout again
 set violations [count_markers $build/reports/eco_drc.rpt]
+if {$hold_wires} {
+  dict for {name hold} $held {
+    release_net {*}[lrange $hold 0 1]
+  }
+  detailed_route -check_only -output_drc $build/reports/eco_drc_held.rpt -verbose 1
+  incr violations [count_markers $build/reports/eco_drc_held.rpt]
+}
+
+# Check and write the layout, fill as released, since no cell moved
 set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/reports/eco_grid_$net.rpt
@@ -358,6 +507,13 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
+# List the nets that the ECO routed, for the comparison with the release
+set out [open $build/reports/eco_nets.rpt w]
+foreach name [lsort [dict keys [dict merge $touched $reroutes]]] {
+  puts $out $name
+}
+close $out
+
 set out [open $build/reports/eco_summary.rpt w]
 puts $out "change $::env(CHANGE)"
 puts $out "edits [llength $edits]"
@@ -365,6 +521,9 @@ puts $out "nets_created [llength $created]"
 puts $out "reroutes [dict size $reroutes]"
 puts $out "nets_changed [dict size $touched]"
 puts $out "pin_access_rounds $rounds"
+if {$hold_wires} {
+  puts $out "nets_held [dict size $held]"
+}
 puts $out "router_violations $violations"
 puts $out "antenna_violations $antennas"
 puts $out "seconds [expr {[clock seconds] - $started}]"
