@@ -901,6 +901,14 @@ late at SS and early at FF, per net:
      - +146.9 / +51.6 ps
      - -45.2 / -21.2 ps
 
+Spacing in metal does not cure these figures. Double spacing on the 189
+top nets with the most crosstalk on the worst failing paths took 60% of
+their coupling away but only 7% of their crosstalk delay, because the
+router reads crosstalk from each net's wire. Setup at SS went from -305.91
+to -313.93 ps and hold at FF from -22.29 to -17.68 ps, within the power
+bound (run record "Double spacing on the top's nets with the most
+crosstalk"). The released layouts were not changed.
+
 Your chip-level noise analysis should cover what this run leaves out:
 
 - crosstalk delay from the extracted couplings and the neighbours' timing
