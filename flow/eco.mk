@@ -102,17 +102,22 @@ R13_GDS_$(PART) := --pin-layers M3,M5
 R13_GDS_$(TOP) := --block $(PART)=$(R13_DIR_$(PART))/final.gds --pin-layers M3,M4,M5,M6,M7
 R13_GDS_INPUTS_$(TOP) := $(R13_DIR_$(PART))/final.gds
 
+# The top's change holds every wire that it leaves alone, since the router
+# otherwise moves about 36 untouched nets, a clock leaf among them. The
+# partition's change moves its one net either way.
+R13_ENV_$(TOP) := HOLD_WIRES=1
+
 .PHONY: eco-r13 eco-r13-part eco-r13-top eco-r13-signoff-part eco-r13-signoff-top eco-r13-change eco-r13-lec
 
 # One level: LEVEL, macro LEFs
 define eco_r13_level
 $(R13_DIR_$(1))/eco.stamp: FORCE
 	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/floorplan_plan.tcl $(R13_CHANGE_$(1)) \
-	    flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON) --text "$(ECO_SPARE_PREFIX)"
+	    flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON) --text "$(strip $(ECO_SPARE_PREFIX) $(R13_ENV_$(1)))"
 
 $(R13_DIR_$(1))/final.odb: $(R13_DIR_$(1))/eco.stamp
 	@mkdir -p $(R13_DIR_$(1))/logs $(R13_DIR_$(1))/reports
-	$$($(1)_ENV) THREADS=$(ECO_THREADS) BUILD=$(R13_DIR_$(1)) RELEASE=$(BUILD)/$(1) \
+	$$($(1)_ENV) $(R13_ENV_$(1)) THREADS=$(ECO_THREADS) BUILD=$(R13_DIR_$(1)) RELEASE=$(BUILD)/$(1) \
 	    CHANGE=$(R13_CHANGE_$(1)) SPARE_PREFIX=$(ECO_SPARE_PREFIX) \
 	    $$(PNR) flow/eco.tcl 2>&1 | tee $(R13_DIR_$(1))/logs/eco.log
 

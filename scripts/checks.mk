@@ -240,9 +240,14 @@ drc-whole-top:
 SPARES := python3 scripts/spares.py
 SPARES_PART_OUT ?= $(CHECK_PART_DIR)/spares
 SPARES_TOP_OUT ?= $(CHECK_TOP_DIR)/spares
-SPARES_PART_ARGS = --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS))
+# After a metal-only change, the change file that made the layout
+SPARES_PART_CHANGE ?=
+SPARES_TOP_CHANGE ?=
+SPARES_PART_ARGS = --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS)) \
+    $(addprefix --change ,$(SPARES_PART_CHANGE))
 SPARES_TOP_ARGS = --settings flow/$(TOP).toml \
-    $(addprefix --lef ,$(KIT_CELL_LEFS) $(subst $(BUILD)/$(PART)/,$(CHECK_PART_DIR)/,$(TOP_MACRO_LEFS)))
+    $(addprefix --lef ,$(KIT_CELL_LEFS) $(subst $(BUILD)/$(PART)/,$(CHECK_PART_DIR)/,$(TOP_MACRO_LEFS))) \
+    $(addprefix --change ,$(SPARES_TOP_CHANGE))
 
 .PHONY: spares-part spares-top spares-case
 spares-part:
@@ -352,4 +357,5 @@ checks-r13:
 	    PART_CHECK_NETLIST=$(R13_PART_DIR)/final.v TOP_CHECK_NETLIST=$(R13_TOP_DIR)/final.v \
 	    PART_CHECK_DEF=$(R13_PART_DIR)/final.def TOP_CHECK_DEF=$(R13_TOP_DIR)/final.def \
 	    CHECK_PART_FLOORPLAN=$(R13_PART_FLOORPLAN) \
-	    SPARES_PART_OUT=$(R13_CHECKS)/spares_$(PART) SPARES_TOP_OUT=$(R13_CHECKS)/spares_$(TOP)
+	    SPARES_PART_OUT=$(R13_CHECKS)/spares_$(PART) SPARES_TOP_OUT=$(R13_CHECKS)/spares_$(TOP) \
+	    SPARES_PART_CHANGE=flow/eco/$(PART)_r13.eco SPARES_TOP_CHANGE=flow/eco/$(TOP)_r13.eco
