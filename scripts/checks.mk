@@ -240,14 +240,16 @@ drc-whole-top:
 SPARES := python3 scripts/spares.py
 SPARES_PART_OUT ?= $(CHECK_PART_DIR)/spares
 SPARES_TOP_OUT ?= $(CHECK_TOP_DIR)/spares
-# After a metal-only change, the change file that made the layout
+# After a metal-only change, the change file that made the layout. The
+# arguments are stripped, so that without a change file the commands keep
+# their single spaces.
 SPARES_PART_CHANGE ?=
 SPARES_TOP_CHANGE ?=
-SPARES_PART_ARGS = --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS)) \
-    $(addprefix --change ,$(SPARES_PART_CHANGE))
-SPARES_TOP_ARGS = --settings flow/$(TOP).toml \
+SPARES_PART_ARGS = $(strip --settings flow/$(PART).toml $(addprefix --lef ,$(KIT_CELL_LEFS) $(PART_MACRO_LEFS)) \
+    $(addprefix --change ,$(SPARES_PART_CHANGE)))
+SPARES_TOP_ARGS = $(strip --settings flow/$(TOP).toml \
     $(addprefix --lef ,$(KIT_CELL_LEFS) $(subst $(BUILD)/$(PART)/,$(CHECK_PART_DIR)/,$(TOP_MACRO_LEFS))) \
-    $(addprefix --change ,$(SPARES_TOP_CHANGE))
+    $(addprefix --change ,$(SPARES_TOP_CHANGE)))
 
 .PHONY: spares-part spares-top spares-case
 spares-part:
