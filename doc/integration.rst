@@ -214,9 +214,10 @@ same checks as ``make handoff``, from the ECO layouts in
 runs in ``build/signoff/prf_part_r13/`` and ``build/signoff/milo_prf_r13/``.
 The partition's abstract, models and extraction are the ones written in
 ``build/prf_part_r13/``. The ECO does not change the clock tree, so the
-top's H-tree files are taken from release 1.2's ``build/milo_prf/``. You
-run both levels' ECO and sign-off first, because a missing input fails the
-target.
+top's H-tree files are taken from release 1.2's ``build/milo_prf/``.
+``make signoff`` runs it last, after release 1.3's sign-off runs and
+checks. When you run it alone, run both levels' ECO and sign-off first,
+because a missing input fails the target.
 
 Outline and pins
 ----------------
