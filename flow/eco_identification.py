@@ -178,8 +178,9 @@ def main():
     bit6 = inverted[0]
 
     # Decode the word address. The registers give QN, so q[i] is the
-    # complement of address bit i. The axi_clk terms are taken first, far
-    # from the read data; the core's reset, a clk path of one clk period,
+    # complement of address bit i. The registers' terms are taken first, far
+    # from the read data, then the sampled read, whose clear follows the
+    # s_axi_rready input; the core's reset, a clk path of one clk period,
     # comes last and beside the read data registers.
     q = address
     net = lambda label: f"{PREFIX}_{label}"
@@ -194,9 +195,9 @@ def main():
     change.gate("decode", second, "nand2", {"A": read_open, "B": sampled}, net("sampled_n"), "a read sampled and not cleared, low")
     change.gate("decode", second, "oai22", {"A1": net("a64_n"), "A2": net("sampled_n")}, net("a64_sampled"),
                 "address bits 6 and 4 on a sampled read")
-    change.gate("decode", second, "ao22", {"A1": net("a9875"), "A2": net("a64_sampled")}, net("upper_sampled"),
-                "upper address bits on a sampled read")
-    change.gate("decode", first, "ao22", {"A1": net("upper_sampled"), "A2": unaligned}, net("upper"),
+    change.gate("decode", first, "ao22", {"A1": net("a9875"), "A2": unaligned}, net("a9875_aligned"),
+                "address bits 9, 8, 7 and 5 clear on an aligned read")
+    change.gate("decode", second, "ao22", {"A1": net("a9875_aligned"), "A2": net("a64_sampled")}, net("upper"),
                 "upper address bits on an aligned sampled read")
     change.gate("decode", west, "inv0", {"A": net("upper")}, net("upper_n"), "upper address bits, low")
     change.gate("decode", west, "aoi22", {"A1": q[1], "A2": q[0]}, net("a10_n"), "address bits 1 and 0 clear, low")
