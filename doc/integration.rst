@@ -669,8 +669,13 @@ shift check must then be run with the new chain length.
 
 You make a metal-only change as a change file of connections to named
 spares and existing nets (``flow/eco/``, one line each: ``connect
-CELL/PIN NET``, ``disconnect CELL/PIN`` for an output, or ``move CELL
-SPARE`` to hand a cell's connections to a spare of the same function).
+CELL/PIN NET``, ``disconnect CELL/PIN`` for an output, ``move CELL
+SPARE`` to hand a cell's connections to a spare of the same function,
+``net NAME`` for a new net that a spare's open output drives, or
+``reroute NET`` to route a net again with its pins unchanged). With
+``HOLD_WIRES=1`` the stage holds every wire that the change leaves alone
+while it routes, and routes again only the held nets beside a marker that
+the first route leaves, which its log names; release 1.3's top is made so.
 ``make eco-part`` or ``make eco-top`` applies it to the released database,
 routes again only the nets whose pins changed, keeps every cell and the
 fill where they are, and writes the variant's database, DEF, netlist and
