@@ -40,13 +40,13 @@ milo_prf_r13,core_area_um2,56929.5
 milo_prf_r13,die_area_um2,57405.3
 milo_prf_r13,excepted_endpoints,0
 milo_prf_r13,exceptions,2
-milo_prf_r13,hold_slack_ns,0.007987
+milo_prf_r13,hold_slack_ns,0.008616
 milo_prf_r13,period_ns,1.111
-milo_prf_r13,power_mw,375.49
-milo_prf_r13,setup_slack_ns,0.021657
+milo_prf_r13,power_mw,375.493
+milo_prf_r13,setup_slack_ns,0.021164
 milo_prf_r13,synth_cells,19679
 milo_prf_r13,timed_endpoints,17020
-milo_prf_r13,wire_length_um,456214
+milo_prf_r13,wire_length_um,456172
 prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
