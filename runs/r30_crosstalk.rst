@@ -318,11 +318,41 @@ layout is missing from the netlists, when a session ends early and on any
 report line of its own that it cannot read. Only the grounded parasitics
 were tried.
 
-Not run
--------
+Release 1.3's layouts
+---------------------
 
-Release 1.3's layouts were not built when this ran. The same target
-measures them with the folders given:
+The same target ran on release 1.3's ECO layouts and their sign-off
+extractions (``make crosstalk`` with the ``CROSSTALK_*`` folders of
+``build/prf_part_r13``, ``build/milo_prf_r13`` and their sign-off runs,
+output in ``build/checks/crosstalk_r13``)::
+
+    crosstalk: MEASURED: 4542 nets in 4 sessions; setup at SS +19.77 ps without crosstalk and -427.34 ps with it, hold at FF +5.89 and -22.73 ps
+
+.. list-table:: Worst ends with crosstalk, release 1.3, func at SS
+   :header-rows: 1
+
+   * - End
+     - Without, ps
+     - With, ps
+   * - ``u_axi.s_axi_rdata[22]``
+     - +54.77
+     - -427.34
+   * - ``u_axi.s_axi_rdata[4]``
+     - +34.04
+     - -360.62
+   * - ``u_axi.s_axi_rdata[7]``
+     - +69.74
+     - -312.46
+   * - ``u_part0/u_wb_a.g_port[2].w2_data_q[22]``
+     - +94.46
+     - -306.44
+
+The three new worst ends are read data registers of the debug port that
+the identification word's hit and merge nets reach, which run up to 46 um
+from x1 and x2 spares (runs/r32_identification_eco). The write-back ends
+stay as on release 1.2. 1,862 setup ends fail with crosstalk against 1,818.
+
+The command was:
 
 .. code-block:: sh
 
