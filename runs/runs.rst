@@ -457,3 +457,53 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 1,800
      - r29_partition_m5_line_ends
+   * - identification word, first change on spares (release 1.3)
+     - ``milo_prf_r13``
+     - ECO route; slack and electrical FAIL (18 pins over the slew limit)
+     - -170.2
+     - -521
+     - +8.0 (FF)
+     - none short
+     - 0
+     - 3,554
+     - r32_identification_eco
+   * - identification word, reset term last and nearest spares (release 1.3)
+     - ``milo_prf_r13``
+     - GDS, whole sign-off PASS, frozen passing
+     - +21.7
+     - 0
+     - +8.0 (FF)
+     - none short
+     - 0
+     - 3,554
+     - r32_identification_eco
+   * - that change with the untouched wires held (release 1.3)
+     - ``milo_prf_r13``
+     - GDS, whole sign-off FAIL on slack alone
+     - -25.8
+     - -26
+     - +8.6 (FF)
+     - none short
+     - 0
+     - 3,554
+     - r32_identification_eco
+   * - identification word, unaligned term with the registers' (release 1.3)
+     - ``milo_prf_r13``
+     - GDS, whole sign-off and release run PASS, frozen passing; flat timing
+     - +21.2 (flat +19.77)
+     - 0
+     - +8.6 (FF; flat +5.89)
+     - none short
+     - 0
+     - 3,554
+     - r32_identification_eco
+   * - double spacing on 189 top nets, trial in a copy (release 1.2's top)
+     - ``milo_prf``
+     - route; sign-off parasitics, routing and power PASS; crosstalk timing
+     - flat +17.62 (-313.93 with crosstalk)
+     - 0
+     - flat +5.78 (FF)
+     - none short
+     - 0
+     - 3,554
+     - r33_crosstalk_cure_attempt
