@@ -120,8 +120,8 @@ The runs are on commit 2437ed7, after ``make eco-sources``:
        build/eco_bench/base -j 4``
      - release 1.2: lock 3 of 3, design 14 of 14, bench 16 of 16, twelve
        runs pass; 63 s
-   * - The twelve runs of release 1.3 in the four-state simulator
-       (``poppy sim``)
+   * - The twelve runs of release 1.3 in the simulator's four-state mode
+       (command in tools/log_excerpts.rst)
      - all pass
 
 The only survivor is 10, a W2 clock gate's test enable inverted
@@ -150,9 +150,8 @@ word's test and ``test=axi``::
   ERROR cycle 156: debug port: read of 110 gave 3/00000000, expected 0/4d500013 (mask ffffffff)
   ERROR cycle 157: ident: quiet: read of 110 gave 3/00000000, expected 0/4d500013
 
-The four-state simulator gives the same lines
-(``poppy sim -f build/eco_bench/poppy/files_r12_rtl.f --top milo_prf_tb
-+test=ident +period_ns=1.111 --seed 1``). The other way round, release
+The simulator's four-state mode gives the same lines (command in
+tools/log_excerpts.rst). The other way round, release
 1.2's bench fails on the patched RTL in ``test=axi``, which expects DECERR
 at ``0x110``::
 

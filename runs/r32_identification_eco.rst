@@ -134,11 +134,8 @@ Equivalence
 
 ``make eco-r13-lec`` proves the ECO netlist equal to the patched RTL, the
 partitions compared at their pins, with ``scan_en`` held at 0 and the scan
-outputs left out::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-
-Every compare point is proven. The sign-off ``rtl`` check lists no point
+outputs left out: the checker's verdict is equivalent, with exit 0 (its
+line stands in tools/log_excerpts.rst). Every compare point is proven. The sign-off ``rtl`` check lists no point
 left to random cycles (its points.txt is empty), so the 22 points of
 ``u_rename.u_input.r0_*`` that the release 1.2 rehearsal rested on random
 runs are proven here by both. The rehearsal's list of the 22 names was not
