@@ -140,3 +140,38 @@ left to random cycles (its points.txt is empty), so the 22 points of
 ``u_rename.u_input.r0_*`` that the release 1.2 rehearsal rested on random
 runs are proven here by both. The rehearsal's list of the 22 names was not
 kept, so they are named here by their module only.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup at SS, on the partitions' views
+     - +20.8 ps
+     - +21.2 ps
+   * - Hold at FF, on the views
+     - +8.5 ps
+     - +8.6 ps
+   * - Flat setup at SS / hold at FF over both levels
+     - +20.36 / +5.91 ps
+     - +19.77 / +5.89 ps
+   * - Power
+     - 375.487 mW
+     - 375.493 mW
+   * - Wire
+     - 454,719 um
+     - 456,172 um
+   * - ``frozen``: cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 91
+
+The whole run (``signoff run signoff/milo_prf_r13.toml -j 6 --record``)
+and the release run (``--release``, 31 checks) gave SIGNOFF PASS on the
+final layout; ``make checks-r13`` and ``make handoff-r13`` passed on it.
+The project's whole-die DRC check was started on this layout and stopped
+after 15 of its 162 tiles for time, so it was not run; the sign-off DRC
+drew 119 of the 595 windows, as on release 1.2.
