@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $build/floorplan_plan.tcl
 read_stage place
-read_constraints
+read_constraints 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 # M6 and M7 hold no cell pins, and over the first bank M6 alone carries the

@@ -37,6 +37,7 @@ puts $out "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 close $out
 report_wns
 report_tns
+report_crosstalk place
 report_design_area
 
 save_stage place

@@ -111,12 +111,6 @@ pull_stranded_cells
 add_spares
 detailed_placement
 
-# The router's settings of the level, which the database keeps for the
-# later stages
-if {[info exists ::env(ROUTER_SETTINGS)]} {
-  source $::env(ROUTER_SETTINGS)
-}
-
 # Repair slew and load. The repair leaves the loads of a port under case
 # analysis alone, so scan_en is freed for it to get its buffer tree.
 estimate_parasitics -placement
@@ -147,6 +141,7 @@ puts $out "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 close $out
 report_wns
 report_tns
+report_crosstalk place
 report_design_area
 
 save_stage place

@@ -108,10 +108,19 @@ proc check_final {} {
 # Write the database, the DEF and the netlist before the extraction, which
 # drops the router's patches, then report on the extracted wires
 proc write_final {fill_cells violations antennas} {
+  set aim [info exists ::env(ROUTER_AIM)]
+  if {$aim} {
+    router_aim_off
+  }
   save_stage final
   write_def $::build/final.def
   write_verilog -remove_cells $fill_cells $::build/final.v
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  if {$aim} {
+    router_aim_on
+    report_crosstalk final
+    router_aim_off
+  }
   report_routed final 1
   add_to_summary final router_violations $violations antenna_violations $antennas
   report_design_area

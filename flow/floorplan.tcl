@@ -6,7 +6,7 @@ source $build/floorplan_plan.tcl
 # Read the netlist and its constraints
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
-read_constraints
+read_constraints 0
 
 # Make the die, the rows and the tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t

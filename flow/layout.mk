@@ -32,7 +32,9 @@ PART_PLACED_DEF := $(BUILD)/$(PART)/place.def
 PART_PLACED_NETLIST := $(BUILD)/$(PART)/place.v
 CI_LAYOUT := part-place part-check part-check-case
 
-LAYOUT_COMMON := flow/platform.tcl
+# Every layout stage times with crosstalk counted (tools/router_aim.tcl)
+ROUTER_AIM := tools/router_aim.tcl
+LAYOUT_COMMON := flow/platform.tcl $(ROUTER_AIM) tools/crosstalk.tcl
 
 # Steps that the route and finish scripts of both levels source
 ROUTE_COMMON := flow/route_common.tcl
@@ -52,9 +54,6 @@ $(PART)_PLACE := detail_place
 # The placement stages of both levels add the spare groups
 SPARE_INPUTS := flow/spares.tcl flow/spares.py flow/clock_port.tcl
 $(TOP)_PLACE := detail_place_repair
-# The router's settings of the top, which its placement stage sources and
-# its database keeps
-$(TOP)_PLACE_INPUTS += tools/router_top.tcl
 
 .PHONY: part-place part-congestion part-abstract part-views part-check part-check-case part-image top-place top-congestion top-cts top-groute top-check top-image layout-images
 
@@ -71,7 +70,7 @@ endef
 
 # Stages of one level: LEVEL, SDC, macro LEFs, macro Liberty, extra inputs
 define layout_level
-$(1)_ENV := FLOW_DIR=flow BUILD=$(BUILD)/$(1) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) \
+$(1)_ENV := FLOW_DIR=flow BUILD=$(BUILD)/$(1) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) ROUTER_AIM=$(ROUTER_AIM) \
     NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) MACRO_LEFS="$(3)" MACRO_LIBS="$(4)"
 
 $(BUILD)/$(1)/facts.stamp: $(BUILD)/$(1)/synth.v $(5) FORCE
@@ -111,7 +110,6 @@ endef
 $(eval $(call layout_level,$(PART),$(PART_SDC),$(PART_MACRO_LEFS),$(PART_MACRO_VIEWS),))
 $(eval $(call layout_level,$(TOP),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_VIEWS),$(BUILD)/$(PART)/$(PART).lef))
 $(TOP)_ENV += THREADS=$(TOP_LAYOUT_THREADS)
-$(TOP)_ENV += ROUTER_SETTINGS=tools/router_top.tcl
 
 # Top clock tree and global route. The H-tree's commands come from the
 # floorplan, and the stages read the partition's fast view beside its slow one.

@@ -96,6 +96,7 @@ proc cell_areas {} {
 
 # Write the slack, clock and area figures of a stage
 proc report_stage {stage} {
+  report_crosstalk $stage
   set out [open $::build/reports/${stage}_summary.rpt w]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/part_common.tcl
 source $::env(FLOW_DIR)/clock_trees.tcl
 read_partition place 0
+
+# Build the trees on plain timing. With crosstalk counted the builder aimed
+# its leaves at sharper edges, and the registers came 76 ps earlier at SS,
+# far ahead of the spine's.
+time_plainly
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -286,6 +291,10 @@ foreach port [get_ports -filter "direction == input"] {
   set delay [$block findInst [get_full_name $delay]]
   insert_buffer -buffer_cell $port_driver -net [get_nets [[[$delay findITerm Y] getNet] getName]] -location $location \
     -buffer_name ${hold_prefix}_port_driver_$index -net_name ${hold_prefix}_port_driver_$index
+  # Hold the driver as a buffer. Hold repair sized such drivers to slow hold
+  # cells, whose edge on the wire to the loads then took up to 280 ps at SS
+  # with crosstalk.
+  set_dont_touch [get_cells ${hold_prefix}_port_driver_$index]
   incr index
 }
 puts "put hold cells at $index input ports"

@@ -62,7 +62,6 @@ if {$step == "global"} {
   set from $::env(ECO_FROM)
   set to $::env(ECO_TO)
   read_partition $from 1
-  unset_dont_use $hold_cells
   set before [start_eco $from]
 
   # Buffer the inputs that still meet logic at their pins, since signoff
@@ -93,6 +92,7 @@ if {$step == "global"} {
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 10 -hold_missed_only
   keep_hold_cells
   detailed_placement

@@ -34,9 +34,29 @@ proc read_stage {name} {
   read_db $::build/$name.odb
 }
 
-proc read_constraints {} {
+proc read_constraints {{aim 1}} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
+  # Time the repairs with crosstalk counted, where the level's settings name
+  # the router's aim
+  if {$aim && [info exists ::env(ROUTER_AIM)]} {
+    source $::env(ROUTER_AIM)
+    router_aim_on
+  }
+}
+
+# Time plainly until the constraints are read again
+proc time_plainly {} {
+  if {[info exists ::env(ROUTER_AIM)]} {
+    router_plain_timing
+  }
+}
+
+# Worst slack with and without crosstalk, where the stages count it
+proc report_crosstalk {stage} {
+  if {[info exists ::env(ROUTER_AIM)]} {
+    report_crosstalk_slacks $stage
+  }
 }
 
 proc save_stage {name} {

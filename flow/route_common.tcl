@@ -20,6 +20,7 @@ proc add_to_summary {stage args} {
 # Report the routed timing of a stage at both corners, and the slew,
 # capacitance and fanout limits when asked
 proc report_routed {stage limits} {
+  report_crosstalk $stage
   foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $::build/reports/${stage}_setup_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::build/reports/${stage}_hold_$corner.rpt

@@ -82,6 +82,7 @@ proc left_end_mean {sinks corner} {
 
 # Write the slack and clock figures of a stage at both corners
 proc report_stage {stage} {
+  report_crosstalk $stage
   set out [open $::build/reports/${stage}_summary.rpt w]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

@@ -17,7 +17,6 @@ if {$step == "detail"} {
   set from $::env(ECO_FROM)
   set to $::env(ECO_TO)
   read_top $from 1
-  unset_dont_use $hold_cells
   set before [start_eco $from]
 
   # Read the constraints again on the extracted wires. The port budgets count
@@ -35,6 +34,9 @@ if {$step == "detail"} {
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -skip_pin_swap
+  # Free the hold cells for hold repair alone. Freed for the slew repair as
+  # well, they served it as slow buffers on long write-back wires.
+  unset_dont_use $hold_cells
   # Hold to a margin of 8 ps: the flat target of 5 ps and 3 ps for the top's
   # timing of the partitions by their views, which flat timing may read
   # lower. No padding at ends that meet it (see the clock-tree stage).
