@@ -31,7 +31,6 @@ CI_LAYOUT ?=
 -include flow/part_backend.mk
 -include flow/handoff.mk
 -include flow/eco.mk
--include eco/sources.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 
@@ -46,7 +45,6 @@ help:
 	@echo "make lec-part                prove the partition netlist equal to its RTL"
 	@echo "make lec-part-placed         the same for the placed partition"
 	@echo "make bench                   signoff lock, design, bench, coverage and mutants on both levels"
-	@echo "make bench-r13               signoff lock, design and bench on release 1.3's patched top"
 	@echo "make signoff-early           signoff's early checks on both levels"
 	@echo "make ci                      the checks that CI runs"
 	@echo "make signoff                 every level from the sources to a whole signoff run"
@@ -128,11 +126,6 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
 
-# Release 1.3's top: the patched RTL and bench
-.PHONY: bench-r13
-bench-r13: eco-sources
-	$(SIGNOFF) run signoff/$(TOP)_r13.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_r13.bench
-
 # Checks of the partition after global placement and scan stitch, one mode a session: every SDC name
 # matches, every endpoint is timed in some mode, macros are legal and every
 # supply pin is connected
@@ -159,7 +152,6 @@ part-place-check-faults: $(BUILD)/$(PART)/scan_stitch.odb
 ci:
 	$(MAKE) test-scripts
 	$(MAKE) bench
-	$(MAKE) bench-r13
 	$(MAKE) synth-part synth-top lec-part
 	$(if $(strip $(CI_LAYOUT)),$(MAKE) $(CI_LAYOUT) part-place-checks part-place-check-faults lec-part-placed)
 	$(MAKE) scan-shift-part fourstate checks-cases
@@ -170,14 +162,40 @@ ci:
 test-scripts:
 	python3 -m pytest -q tests
 
-# Whole signoff, the partition first since the top needs its passing run,
-# then the project's own checks and the hand-off views, the rehearsal ECOs,
-# and release 1.3's ECOs with their checks and views; each part runs, and
-# any failure fails
-SIGNOFF_ALL := signoff-part signoff-top checks handoff eco-signoff-part eco-signoff-top \
-    eco-r13-signoff-part eco-r13-signoff-top checks-r13 handoff-r13
+# Whole signoff: both levels' layouts, then their whole sign-off runs, the
+# partition's first since the top's reads it, and behind them the project's
+# checks, the crosstalk measurement, the whole-die DRC of both levels, the
+# hand-off views, the rehearsal ECOs and the proofs of the final netlists.
+# Independent streams run side by side, SIGNOFF_STREAMS at a time, each at
+# its own pinned thread count. Every stream runs whatever fails elsewhere,
+# and any failure fails.
+SIGNOFF_STREAMS ?= 3
+SIGNOFF_STEPS := signoff-layouts signoff-part-run signoff-top-run signoff-checks signoff-crosstalk \
+    signoff-drc-part signoff-drc-top signoff-handoff signoff-eco signoff-lec
+.PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
-	status=0; for target in $(SIGNOFF_ALL); do $(MAKE) $$target || status=1; done; exit $$status
+	$(MAKE) -k -j $(SIGNOFF_STREAMS) --output-sync=target $(SIGNOFF_STEPS)
+
+signoff-layouts:
+	$(MAKE) -j1 synth-part lec-part $(PART_LAYOUT) synth-top $(TOP_LAYOUT)
+signoff-part-run: signoff-layouts
+	$(MAKE) -j1 signoff-part
+signoff-top-run: signoff-part-run
+	$(MAKE) -j1 signoff-top
+signoff-checks: signoff-top-run
+	$(MAKE) -j1 checks
+signoff-crosstalk: signoff-top-run
+	$(MAKE) -j1 crosstalk
+signoff-drc-part: signoff-part-run
+	$(MAKE) -j1 drc-whole-part
+signoff-drc-top: signoff-top-run
+	$(MAKE) -j1 drc-whole-top
+signoff-handoff: signoff-top-run
+	$(MAKE) -j1 handoff
+signoff-eco: signoff-top-run
+	$(MAKE) -j1 eco-rehearsal
+signoff-lec: signoff-layouts
+	$(MAKE) -j1 lec-final
 
 signoff-part: synth-part lec-part $(PART_LAYOUT)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)

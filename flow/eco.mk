@@ -87,109 +87,40 @@ eco-signoff-part: eco-part
 eco-signoff-top: eco-top
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES)
 
-# Both levels' rehearsal and sign-off; each part runs, and any failure fails
+# Both levels' rehearsal, its proofs and sign-off; each part runs, and any
+# failure fails
 eco-rehearsal:
-	status=0; for target in eco-signoff-part eco-signoff-top; do $(MAKE) $$target || status=1; done; exit $$status
+	status=0; for target in eco-signoff-part eco-signoff-top lec-eco-part lec-eco-top; do \
+	    $(MAKE) $$target || status=1; done; exit $$status
 
-# Release 1.3: metal-only ECOs of both levels on release 1.2's final
-# databases. The partition's change routes one net again; the top's builds
-# the identification word from spares, on the partition's ECO layout.
-R13_DIR_$(PART) := $(BUILD)/$(PART)_r13
-R13_DIR_$(TOP) := $(BUILD)/$(TOP)_r13
-R13_CHANGE_$(PART) := flow/eco/$(PART)_r13.eco
-R13_CHANGE_$(TOP) := flow/eco/$(TOP)_r13.eco
-R13_GDS_$(PART) := --pin-layers M3,M5
-R13_GDS_$(TOP) := --block $(PART)=$(R13_DIR_$(PART))/final.gds --pin-layers M3,M4,M5,M6,M7
-R13_GDS_INPUTS_$(TOP) := $(R13_DIR_$(PART))/final.gds
+# Equivalence of each level's final netlist and of each rehearsal netlist
+# with the RTL, in functional mode without the scan outputs, the top's
+# partitions compared at their pins. Synthesis's stages are the hints.
+LEC_LAYOUT_$(PART) := clock=clk hold=scan_en:0 remove=scan_out
+LEC_LAYOUT_$(TOP) := clock=clk clock=axi_clk blackbox=$(PART) hold=scan_en:0 remove=scan_out
+LEC_RTL_$(PART) = $(PART_RTL)
+LEC_RTL_$(TOP) = $(TOP_RTL)
 
-# The top's change holds every wire that it leaves alone, since the router
-# otherwise moves about 36 untouched nets, a clock leaf among them. The
-# partition's change moves its one net either way.
-R13_ENV_$(TOP) := HOLD_WIRES=1
+# One proof: target, level, netlist, folder
+define lec_layout
+.PHONY: $(1)
+$(1): $(4)/pass
 
-.PHONY: eco-r13 eco-r13-part eco-r13-top eco-r13-signoff-part eco-r13-signoff-top eco-r13-change eco-r13-lec
+$(4).stamp: $(3) FORCE
+	@mkdir -p $$(dir $$@)
+	@$$(STAMP) $$@ --text "$$(LEC_VERSION)" --text "$$(LEC_RUN)" --text "$$(LEC_LAYOUT_$(2))" \
+	    $$(LEC_RTL_$(2)) $(3) $(BUILD)/$(2)/synth.v tools/lec.py tools/lec_job.yaml.in tools/tools.mk
 
-# One level: LEVEL, macro LEFs
-define eco_r13_level
-$(R13_DIR_$(1))/eco.stamp: FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/floorplan_plan.tcl $(R13_CHANGE_$(1)) \
-	    flow/eco.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON) --text "$(strip $(ECO_SPARE_PREFIX) $(R13_ENV_$(1)))"
-
-$(R13_DIR_$(1))/final.odb: $(R13_DIR_$(1))/eco.stamp
-	@mkdir -p $(R13_DIR_$(1))/logs $(R13_DIR_$(1))/reports
-	$$($(1)_ENV) $(R13_ENV_$(1)) THREADS=$(ECO_THREADS) BUILD=$(R13_DIR_$(1)) RELEASE=$(BUILD)/$(1) \
-	    CHANGE=$(R13_CHANGE_$(1)) SPARE_PREFIX=$(ECO_SPARE_PREFIX) \
-	    $$(PNR) flow/eco.tcl 2>&1 | tee $(R13_DIR_$(1))/logs/eco.log
-
-$(R13_DIR_$(1))/final.def $(R13_DIR_$(1))/final.v: $(R13_DIR_$(1))/final.odb ;
-
-$(R13_DIR_$(1))/gds.stamp: $(R13_DIR_$(1))/final.def FORCE
-	@$$(STAMP) $$@ $(R13_DIR_$(1))/final.def flow/gds.py $(KIT_CELL_GDS) $(2) $(R13_GDS_INPUTS_$(1))
-
-$(R13_DIR_$(1))/final.gds: $(R13_DIR_$(1))/gds.stamp
-	$$(GDS_MERGE) --def $(R13_DIR_$(1))/final.def --top $(1) $(addprefix --lef ,$(2)) \
-	    --allow-empty 'fake.*' $(R13_GDS_$(1)) --out $$@ 2>&1 | tee $(R13_DIR_$(1))/logs/gds.log
+$(4)/pass: $(4).stamp
+	$$(LEC_RUN) top=$(2) out=$(4) netlist=$(3) stages=$(BUILD)/$(2)/stages \
+	    $$(LEC_LAYOUT_$(2)) $$(LEC_RTL_$(2)) 2>&1 | tee $(4).log
 endef
 
-$(eval $(call eco_r13_level,$(PART),$(PART_MACRO_LEFS)))
-$(eval $(call eco_r13_level,$(TOP),$(TOP_MACRO_LEFS)))
+$(eval $(call lec_layout,lec-part-final,$(PART),$(BUILD)/$(PART)/final.v,$(BUILD)/lec/$(PART)_final))
+$(eval $(call lec_layout,lec-top-final,$(TOP),$(BUILD)/$(TOP)/final.v,$(BUILD)/lec/$(TOP)_final))
+$(eval $(call lec_layout,lec-eco-part,$(PART),$(ECO_DIR_$(PART))/final.v,$(BUILD)/lec/$(PART)_eco))
+$(eval $(call lec_layout,lec-eco-top,$(TOP),$(ECO_DIR_$(TOP))/final.v,$(BUILD)/lec/$(TOP)_eco))
 
-# The top's GDS takes the partition's ECO layout
-$(R13_DIR_$(TOP))/final.gds: $(R13_DIR_$(PART))/final.gds
-
-# Write the top's change from the released layout: the word of the interface
-# specification (section Debug port), the spare groups beside the port's
-# control registers and around its read data registers, and the released
-# sign-off run's setup slack, which orders the read data bits
-R13_WORD := --part-number 0x4D50 --major 1 --minor 3
-R13_GROUPS := --left 1,3 --right 2,15,37,30
-eco-r13-change:
-	python3 flow/eco_identification.py --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
-	    --settings flow/$(TOP).toml $(R13_WORD) $(R13_GROUPS) --slack $(BUILD)/signoff/$(TOP)/timing/func/SS/sta.tsv \
-	    --out $(R13_CHANGE_$(TOP))
-
-# Synthesis of the patched RTL, which the top's ECO netlist is proved against
-R13_TOP_RTL = $(shell $(FIELD) $(ECO_DESIGN) files)
-R13_SYNTH_SETTINGS := reset=rst_n reset=s_axi_aresetn blackbox=$(PART) lib=$(BUILD)/$(PART)/$(PART)_slow.lib
-
-$(R13_DIR_$(TOP))/synth.stamp: eco-sources FORCE
-	@$(STAMP) $@ --text "$(SYNTH_VERSION)" --text "$(SYNTH_RUN)" --text "$(R13_SYNTH_SETTINGS)" \
-	    $(R13_TOP_RTL) constraints/$(TOP).func.sdc /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk $(ECO_DESIGN) \
-	    $(BUILD)/$(PART)/$(PART)_slow.lib
-
-$(R13_DIR_$(TOP))/synth.v: $(R13_DIR_$(TOP))/synth.stamp
-	@mkdir -p $(@D)/synth
-	rm -f $@
-	$(SYNTH_RUN) top=$(TOP) out=$(@D)/synth sdc=constraints/$(TOP).func.sdc $(R13_SYNTH_SETTINGS) \
-	    $(R13_TOP_RTL) 2>&1 | tee $(@D)/synth/synth.log
-	cp $(@D)/synth/synth.v $@
-
-# Equivalence of the top's ECO netlist with the patched RTL, in functional
-# mode without the scan outputs, the partitions compared at their pins. The
-# hints are release 1.2's synthesis stages, which the released netlist and so
-# all of the ECO netlist but the change come from.
-eco-r13-lec: $(R13_DIR_$(TOP))/lec/pass
-
-$(R13_DIR_$(TOP))/lec.stamp: $(R13_DIR_$(TOP))/final.v $(R13_DIR_$(TOP))/synth.v FORCE
-	@$(STAMP) $@ --text "$(LEC_VERSION)" --text "$(LEC_RUN)" $(R13_TOP_RTL) $(R13_DIR_$(TOP))/final.v \
-	    tools/lec.py tools/lec_job.yaml.in tools/tools.mk
-
-$(R13_DIR_$(TOP))/lec/pass: $(R13_DIR_$(TOP))/lec.stamp
-	$(LEC_RUN) top=$(TOP) out=$(@D) netlist=$(R13_DIR_$(TOP))/final.v stages=$(BUILD)/$(TOP)/stages \
-	    clock=clk clock=axi_clk blackbox=$(PART) hold=scan_en:0 remove=scan_out \
-	    $(R13_TOP_RTL) 2>&1 | tee $(R13_DIR_$(TOP))/lec.log
-
-eco-r13-part: $(R13_DIR_$(PART))/final.gds
-eco-r13-top: $(R13_DIR_$(TOP))/final.gds $(R13_DIR_$(TOP))/synth.v
-
-# Sign-off of each level's release 1.3 configuration; the top's reads the
-# partition's ECO views
-eco-r13-signoff-part: eco-r13-part part-routed-views-r13
-	$(SIGNOFF) run signoff/$(PART)_r13.toml -j $(SIGNOFF_CORES)
-
-eco-r13-signoff-top: eco-r13-top part-routed-views-r13 eco-r13-lec
-	$(SIGNOFF) run signoff/$(TOP)_r13.toml -j $(SIGNOFF_CORES)
-
-# Both levels' release 1.3 ECOs and sign-off; each part runs, and any failure fails
-eco-r13:
-	status=0; for target in eco-r13-signoff-part eco-r13-signoff-top; do $(MAKE) $$target || status=1; done; exit $$status
+.PHONY: lec-final lec-eco
+lec-final: lec-part-final lec-top-final
+lec-eco: lec-eco-part lec-eco-top

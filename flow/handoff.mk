@@ -259,20 +259,3 @@ handoff-cases: $(HANDOFF)/$(TOP)/$(TOP).sha256 $(HANDOFF)/$(PART)/$(PART).sha256
 	    ESTIMATES=$(HANDOFF_CASES)/port_buffers.txt $(PNR) flow/macro_ports.tcl > $(HANDOFF_CASES)/port_buffers.log 2>&1
 	grep -q '^input ' $(HANDOFF_CASES)/port_buffers.txt
 	@echo "handoff: every check failed on its bad input"
-
-# Release 1.3's views, from the metal-only ECOs on release 1.2's layouts and
-# their sign-off runs, in a folder of their own
-R13_PART_DIR ?= $(BUILD)/$(PART)_r13
-R13_TOP_DIR ?= $(BUILD)/$(TOP)_r13
-R13_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART)_r13
-R13_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_r13
-R13_HANDOFF ?= $(BUILD)/handoff_r13
-
-# The ECO leaves the clock tree as release 1.2 built it, and its folder holds
-# no H-tree files, so the top's are taken from release 1.2's folder.
-R13_TOP_HTREE ?= $(BUILD)/$(TOP)/htree.tcl $(BUILD)/$(TOP)/htree.json
-
-.PHONY: handoff-r13
-handoff-r13:
-	$(MAKE) handoff HANDOFF=$(R13_HANDOFF) HANDOFF_PART_DIR=$(R13_PART_DIR) HANDOFF_TOP_DIR=$(R13_TOP_DIR) \
-	    HANDOFF_PART_SIGNOFF=$(R13_PART_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(R13_TOP_SIGNOFF) HANDOFF_TOP_HTREE="$(R13_TOP_HTREE)"

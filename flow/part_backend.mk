@@ -6,7 +6,7 @@ PART_BACKEND_ENV = $($(PART)_ENV) THREADS=$(PART_BACKEND_THREADS)
 PART_BACKEND_COMMON := $(LAYOUT_COMMON) flow/part_common.tcl $(PART_DIR)/floorplan_plan.tcl
 PART_ROUTED_VIEWS := $(PART_DIR)/views.txt
 
-.PHONY: part-cts part-route part-final part-gds part-routed-views part-routed-views-r13 part-backend
+.PHONY: part-cts part-route part-final part-gds part-routed-views part-backend
 
 # One stage: name, script, product, inputs, settings. The product is made
 # again only when the content of an input or a setting changes.
@@ -84,12 +84,7 @@ $(1)/views.txt: $(1)/views.stamp
 	    final.def final.v $(PART).func.sdc > $$(notdir $$@)
 endef
 
-# Release 1.2's views, and release 1.3's from the metal-only ECO in a folder
-# of its own, whose sessions read its final database
-PART_R13_DIR := $(BUILD)/$(PART)_r13
-PART_R13_VIEWS_ENV = $(PART_BACKEND_ENV) BUILD=$(PART_R13_DIR)
 $(eval $(call part_views,$(PART_DIR),PART_BACKEND_ENV))
-$(eval $(call part_views,$(PART_R13_DIR),PART_R13_VIEWS_ENV))
 
 # The router's own abstract, one supply pin a strap, which the top's IR
 # check is run on for comparison
@@ -114,7 +109,6 @@ part-route: $(PART_DIR)/route.odb
 part-final: $(PART_DIR)/final.odb
 part-gds: $(PART_DIR)/final.gds
 part-routed-views: $(PART_ROUTED_VIEWS)
-part-routed-views-r13: $(PART_R13_DIR)/views.txt
 part-backend: part-gds part-routed-views
 
 # Picture of the routed partition, drawn large and scaled down, since the

@@ -331,33 +331,3 @@ skew-split-case:
 	    > $(SKEW_CASE)_limit.txt || status=$$?; cat $(SKEW_CASE)_limit.txt; test $$status -eq 1
 	grep -q "failure: SS: skew .* ps, over the limit of 20 ps" $(SKEW_CASE)_limit.txt
 	@echo "skew-split-case: PASS, the spare flop without a clock failed, and so did the skew against a limit of 20 ps"
-
-# Release 1.3, the metal-only ECOs on release 1.2's layouts
-R13_PART_DIR ?= $(BUILD)/$(PART)_r13
-R13_TOP_DIR ?= $(BUILD)/$(TOP)_r13
-R13_PART_SIGNOFF ?= $(BUILD)/signoff/$(PART)_r13
-R13_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_r13
-R13_PART_CONFIG ?= signoff/$(PART)_r13.toml
-R13_TOP_CONFIG ?= signoff/$(TOP)_r13.toml
-R13_TOP_DESIGN ?= eco/$(TOP).json
-R13_TOP_SOURCES ?= eco-sources
-R13_CHECKS ?= $(BUILD)/checks_r13
-
-# The ECO folders hold no floorplan figures. A metal-only change keeps the
-# floorplan, so the design targets show release 1.2's.
-R13_PART_FLOORPLAN ?= $(BUILD)/$(PART)/floorplan_plan.json
-
-# Run the same checks on release 1.3. The final netlists and DEFs are named
-# outright, so that a missing one fails instead of falling back to placement.
-.PHONY: checks-r13
-checks-r13:
-	@mkdir -p $(R13_CHECKS)
-	$(MAKE) checks CHECKS=$(R13_CHECKS) CHECK_PART_DIR=$(R13_PART_DIR) CHECK_TOP_DIR=$(R13_TOP_DIR) \
-	    CHECK_PART_SIGNOFF=$(R13_PART_SIGNOFF) CHECK_TOP_SIGNOFF=$(R13_TOP_SIGNOFF) \
-	    CHECK_PART_CONFIG=$(R13_PART_CONFIG) CHECK_TOP_CONFIG=$(R13_TOP_CONFIG) \
-	    CHECK_TOP_DESIGN=$(R13_TOP_DESIGN) CHECK_TOP_SOURCES=$(R13_TOP_SOURCES) \
-	    PART_CHECK_NETLIST=$(R13_PART_DIR)/final.v TOP_CHECK_NETLIST=$(R13_TOP_DIR)/final.v \
-	    PART_CHECK_DEF=$(R13_PART_DIR)/final.def TOP_CHECK_DEF=$(R13_TOP_DIR)/final.def \
-	    CHECK_PART_FLOORPLAN=$(R13_PART_FLOORPLAN) \
-	    SPARES_PART_OUT=$(R13_CHECKS)/spares_$(PART) SPARES_TOP_OUT=$(R13_CHECKS)/spares_$(TOP) \
-	    SPARES_PART_CHANGE=flow/eco/$(PART)_r13.eco SPARES_TOP_CHANGE=flow/eco/$(TOP)_r13.eco
