@@ -17,6 +17,7 @@
     "rtl/rn_ckpt_ctrl.sv",
     "rtl/rn_restore.sv",
     "rtl/rn_output_stage.sv",
+    "rtl/milo_revision_bit.sv",
     "rtl/rn_debug_read.sv",
     "rtl/milo_rename.sv",
     "rtl/milo_reset_pipe.sv",

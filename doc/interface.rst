@@ -598,10 +598,10 @@ depends on no state: resets and writes leave it as it is.
      - 0
    * - [7:4]
      - Major revision
-     - 1 in release 1.3
+     - 2 in release 2.0 (1 in release 1.3)
    * - [3:0]
      - Minor revision
-     - 3 in release 1.3
+     - 0 in release 2.0 (3 in release 1.3)
 
 .. list-table:: Reads of ``0x110`` by release
    :header-rows: 1
@@ -615,6 +615,9 @@ depends on no state: resets and writes leave it as it is.
    * - 1.3
      - OKAY (0)
      - ``0x4D500013``
+   * - 2.0
+     - OKAY (0)
+     - ``0x4D500020``
 
 From release 1.3 a read of ``0x110`` follows the rules of every other
 mapped address, as the table of read responses gives them: OKAY (0) with

@@ -26,9 +26,27 @@ module rn_debug_read
   input  logic [LIST_LEN-1:0][PREG_BITS-1:0]  slots
 );
 
+  // identification word at byte address 0x110, from release 1.3
+  localparam logic [15:0] PART_NUMBER    = 16'h4D50;
+  localparam logic [3:0]  REVISION_MAJOR = 4'd2;
+  localparam logic [3:0]  REVISION_MINOR = 4'd0;
+  localparam logic [7:0]  REVISION       = {REVISION_MAJOR, REVISION_MINOR};
+
   logic [PREG_BITS-1:0] map_entry;
   logic [PREG_BITS-1:0] commit_entry;
   logic [PREG_BITS-1:0] slot_entry;
+  logic                 ident_hit;
+  logic [7:0]           revision;
+
+  // revision bits, each from a tie cell of its own
+  assign ident_hit = dbg_addr == 10'h044;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    milo_revision_bit #(.VALUE(REVISION[b])) u_revision_bit (
+      .hit      (ident_hit),
+      .revision (revision[b])
+    );
+  end
 
   // read the tables by the low address bits
   assign map_entry    = spec_map[dbg_addr[4:0]];
@@ -72,6 +90,10 @@ module rn_debug_read
             5'd3: begin
               dbg_hit  = 1'b1;
               dbg_data = {1'b0, next_entries[3], 1'b0, next_entries[2], 1'b0, next_entries[1], 1'b0, next_entries[0]};
+            end
+            5'd4: begin
+              dbg_hit  = 1'b1;
+              dbg_data = {PART_NUMBER, 8'd0, revision};
             end
             default: begin
               dbg_hit = 1'b0;

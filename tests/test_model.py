@@ -386,6 +386,16 @@ def test_restore_after_core_reset_is_undefined():
         model.step(Inputs())
 
 
+def test_identification_word():
+    model = MiloPrfModel(128)
+    reset(model)
+    assert model.debug_read(0x110) == (0, 0x4D500020)
+    assert model.debug_read(0x111) == (2, 0)
+    assert model.debug_read(0x114) == (3, 0)
+    model.step(Inputs(rst_n=False))
+    assert model.debug_read(0x110) == (2, 0)
+
+
 @pytest.mark.parametrize("num_pregs", [96, 128])
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_random_ownership(num_pregs, seed):
