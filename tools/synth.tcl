@@ -76,6 +76,16 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep every revision bit's tie and gate
+# Each bit of the identification word's revision is a tie cell and a gate of its own, so that a later
+# revision is one metal connection a bit. Ties and gates count as plain logic, which a rebuild of cells
+# would dissolve into the constant.
+set revision_cells [concat [get_cells -hierarchical *u_revision_bit.*u_tie] [get_cells -hierarchical *u_revision_bit.u_gate]]
+puts "synth: [llength $revision_cells] revision bit cells kept"
+if {[llength $revision_cells]} {
+    set_dont_touch $revision_cells
+}
+
 # Synthesize with stages for the equivalence check
 synthesize -stages $out/stages
 
