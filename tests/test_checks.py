@@ -75,6 +75,7 @@ def test_scan_shift_fails_without_template(tmp_path):
 def fourstate_arguments(out):
     return ["--design", ROOT / "design.json", "--bench", ROOT / "tb" / "fourstate_tb.sv",
             "--cell-model", KIT / "verilog" / "stdcell" / "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+            "--cell-model", KIT / "verilog" / "stdcell" / "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
             "--macro-model", ROOT / "macros" / "fakeregfile_128x64.sv", "--macro-model", ROOT / "macros" / "fakeram7_64x256.sv",
             "--simulator", make_variable("CHECK_SIM", "check-sim-command"), "--out", out, "--cycles", 1500]
 
