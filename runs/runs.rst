@@ -507,3 +507,13 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 3,554
      - r33_crosstalk_cure_attempt
+   * - identification word in the RTL, revision 2.0, without the partition's view (release 2.0)
+     - ``milo_prf``
+     - synthesis; equivalence proved
+     - -26.7
+     -
+     -
+     -
+     -
+     - 5,679
+     - r34_identification_word_in_rtl
