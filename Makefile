@@ -32,6 +32,7 @@ CI_LAYOUT ?=
 -include flow/handoff.mk
 -include flow/eco.mk
 include scripts/checks.mk
+include scripts/revision.mk
 -include model/murphi/model.mk
 
 # The Murphi models, outside CI

@@ -53,7 +53,8 @@ flat_spefs = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(1)/parasitics/$(corner
 
 # Each check runs even when one before it fails, and any failure fails
 CHECKS_ALL := scan-shift-part scan-shift-top fourstate design-targets-part design-targets-top flat-timing flat-timing-case power-breakdown \
-    spares-part spares-top spares-case port-arrivals port-arrivals-case skew-split skew-split-case
+    spares-part spares-top spares-case port-arrivals port-arrivals-case skew-split skew-split-case \
+    revision-bits revision-bits-final
 checks:
 	status=0; for target in $(CHECKS_ALL); do $(MAKE) $$target || status=1; done; exit $$status
 
