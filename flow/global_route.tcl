@@ -101,6 +101,16 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 set_dont_use $hold_cells
+
+# Repair slew and setup on the global routes with crosstalk counted, so that
+# the nets into the partitions are cut and driven by the routes that they
+# take. Left to the routed rounds, each round's noise cures put about 250
+# buffers on those nets, whose new routes then missed setup by up to 160 ps.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
 

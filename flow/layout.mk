@@ -144,13 +144,15 @@ endef
 
 $(eval $(call top_route_stage,droute,top_route,$(BUILD)/$(TOP)/groute.odb $(ROUTE_COMMON),ROUTE_STEP=detail))
 $(eval $(call top_route_stage,eco1,top_route,$(BUILD)/$(TOP)/droute.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=droute ECO_TO=eco1))
-$(eval $(call top_route_stage,route,top_route,$(BUILD)/$(TOP)/eco1.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=route))
+$(eval $(call top_route_stage,eco2,top_route,$(BUILD)/$(TOP)/eco1.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=eco1 ECO_TO=eco2))
+$(eval $(call top_route_stage,route,top_route,$(BUILD)/$(TOP)/eco2.odb $(ROUTE_COMMON),ROUTE_STEP=eco ECO_FROM=eco2 ECO_TO=route))
 $(eval $(call top_route_stage,final,top_finish,$(BUILD)/$(TOP)/route.odb $(FINISH_COMMON),))
 
 # The empty recipes have make look at these files again once their stage has
 # run. Without them the GDS was not made again after a new final stage.
 $(BUILD)/$(TOP)/droute.spef: $(BUILD)/$(TOP)/droute.odb ;
 $(BUILD)/$(TOP)/eco1.spef: $(BUILD)/$(TOP)/eco1.odb ;
+$(BUILD)/$(TOP)/eco2.spef: $(BUILD)/$(TOP)/eco2.odb ;
 $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.v: $(BUILD)/$(TOP)/final.odb ;
 
 # Merge the kit's cell layouts and the partition's layout into the routed DEF.

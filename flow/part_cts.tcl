@@ -289,12 +289,12 @@ foreach port [get_ports -filter "direction == input"] {
   set delay [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -location $location \
     -buffer_name ${hold_prefix}_port_$index -net_name ${hold_prefix}_port_$index]
   set delay [$block findInst [get_full_name $delay]]
-  insert_buffer -buffer_cell $port_driver -net [get_nets [[[$delay findITerm Y] getNet] getName]] -location $location \
-    -buffer_name ${hold_prefix}_port_driver_$index -net_name ${hold_prefix}_port_driver_$index
+  set driver [insert_buffer -buffer_cell $port_driver -net [get_nets [[[$delay findITerm Y] getNet] getName]] -location $location \
+    -buffer_name ${hold_prefix}_port_driver_$index -net_name ${hold_prefix}_port_driver_$index]
   # Hold the driver as a buffer. Hold repair sized such drivers to slow hold
   # cells, whose edge on the wire to the loads then took up to 280 ps at SS
   # with crosstalk.
-  set_dont_touch [get_cells ${hold_prefix}_port_driver_$index]
+  set_dont_touch $driver
   incr index
 }
 puts "put hold cells at $index input ports"

@@ -40,11 +40,14 @@ if {$step == "global"} {
 
   # Report, and stop short of the detailed route while the data paths miss
   # setup by more than 5% of the period. They are judged with an ideal clock,
-  # since these routes read the clock 40 to 70 ps later than its extraction.
+  # since these routes read the clock 40 to 70 ps later than its extraction,
+  # and plainly, since with crosstalk these routes read setup about 120 ps
+  # worse than the first routed repair round leaves it.
   estimate_parasitics -global_routing
   report_routed groute $limits
   add_to_summary groute edges_into_reserve $crowded
   unset_propagated_clock [all_clocks]
+  time_plainly
   set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
   foreach corner {slow fast} {
     set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
