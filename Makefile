@@ -198,13 +198,15 @@ signoff-eco: signoff-top-run
 signoff-lec: signoff-layouts
 	$(MAKE) -j1 lec-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs
+SIGNOFF_FLAGS ?=
 signoff-part: synth-part lec-part $(PART_LAYOUT)
-	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The top's run reads the partition's whole run, which signoff-part makes;
 # within make signoff that has just run, so it is not run again here
 signoff-top: synth-top $(TOP_LAYOUT)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP) $(BUILD)/signoff

@@ -82,10 +82,10 @@ eco-rehearsal-change-top: eco-rehearsal-change-$(TOP)
 
 # Sign-off of each variant against its released layout
 eco-signoff-part: eco-part
-	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 eco-signoff-top: eco-top
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Both levels' rehearsal, its proofs and sign-off; each part runs, and any
 # failure fails
