@@ -45,3 +45,14 @@ crosstalk-case:
 .PHONY: crosstalk-timer-command
 crosstalk-timer-command:
 	@echo '$(CROSSTALK_TIMER)'
+
+# The same measurement on the layouts as they stand, on sign-off's extraction
+# alone, so that a layout can be judged before its whole sign-off runs
+CROSSTALK_TRY ?= $(BUILD)/signoff/crosstalk_try
+CROSSTALK_TRY_CORES ?= 3
+.PHONY: crosstalk-try
+crosstalk-try:
+	$(SIGNOFF) run signoff/$(PART).toml -j $(CROSSTALK_TRY_CORES) --only parasitics --out $(CROSSTALK_TRY)/$(PART)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CROSSTALK_TRY_CORES) --only parasitics --out $(CROSSTALK_TRY)/$(TOP)
+	$(MAKE) crosstalk CROSSTALK_PART_SIGNOFF=$(CROSSTALK_TRY)/$(PART) CROSSTALK_TOP_SIGNOFF=$(CROSSTALK_TRY)/$(TOP) \
+	    CROSSTALK_OUT=$(CROSSTALK_TRY)/measure
