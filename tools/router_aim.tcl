@@ -12,10 +12,18 @@ source [file join [file dirname [info script]] crosstalk.tcl]
 
 # The aim's layout parts stay off, so that placement, trees and routes are
 # made as without it and only timing, repairs and noise cures change
+# The partition's repairs price speed higher than by default: with
+# crosstalk counted its last ends stopped short of the margin where further
+# steps were judged to cost more area than they gained. The top keeps the
+# default, since at a higher price its repairs may change the clock tree,
+# whose balance the tree stage sets.
 proc router_aim_on {} {
   unset -nocomplain ::router_aim_ended
   crosstalk_on
   set_signoff_parts -layout 0 -timecheck_fences 0
+  if {$::env(LEVEL) eq "prf_part"} {
+    set_opt_config -area_per_period 10
+  }
 }
 
 # The final database is read by views and checks that time plainly, as
