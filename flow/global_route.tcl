@@ -106,6 +106,17 @@ set_dont_use $hold_cells
 # the nets into the partitions are cut and driven by the routes that they
 # take. Left to the routed rounds, each round's noise cures put about 250
 # buffers on those nets, whose new routes then missed setup by up to 160 ps.
+# Hold the H-tree's nets: the repair took its trunk and arms for long wires
+# and put five buffers ahead of each tap, 150 ps of insertion.
+set tree_nets {}
+foreach name $htree_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tree_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_nets]
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports $scan_enable]
 repair_design

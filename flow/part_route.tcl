@@ -94,7 +94,7 @@ if {$step == "global"} {
   unset_case_analysis [get_ports $scan_enable]
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
-  repair_timing -setup
+  repair_timing -setup -setup_margin $routed_setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 10 -hold_missed_only
   keep_hold_cells

@@ -9,6 +9,11 @@ proc count_markers {file} {
 }
 
 # Add names and values to the summary of a stage
+# Setup slack that the routed repair rounds aim to keep with crosstalk
+# counted, in ps, for the difference between the router's extraction and
+# sign-off's
+set routed_setup_margin 5
+
 proc add_to_summary {stage args} {
   set out [open $::build/reports/${stage}_summary.rpt a]
   foreach {name value} $args {

@@ -33,14 +33,16 @@ if {$step == "detail"} {
   unset_case_analysis [get_ports $scan_enable]
   repair_design
   set_case_analysis 0 [get_ports $scan_enable]
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
   # Free the hold cells for hold repair alone. Freed for the slew repair as
   # well, they served it as slow buffers on long write-back wires.
   unset_dont_use $hold_cells
-  # Hold to a margin of 8 ps: the flat target of 5 ps and 3 ps for the top's
-  # timing of the partitions by their views, which flat timing may read
-  # lower. No padding at ends that meet it (see the clock-tree stage).
-  repair_timing -hold -hold_margin 8 -hold_missed_only
+  # Hold to a margin of 15 ps: the flat target of 5 ps, and 10 ps that flat
+  # timing on sign-off's extraction read lower than these rounds at the W1
+  # input registers, on the first layout with crosstalk counted (+0.91 ps
+  # without crosstalk against +11.4 here). No padding at ends that meet it
+  # (see the clock-tree stage).
+  repair_timing -hold -hold_margin 15 -hold_missed_only
   detailed_placement
   end_eco $to $before $limits
 }
