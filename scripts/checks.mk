@@ -220,8 +220,11 @@ ir-pin-model: $(BUILD)/$(PART)/$(PART).$(IR_PIN_MODEL).lef
 # runs flat in tiles of 20 um with 1 um of halo, side by side, because its
 # hierarchical run took an hour on the partition and had not passed a
 # tenth of its rules on the top after half an hour.
+# The top's 162 tiles took about 100 minutes on three jobs, so the deck
+# runs on six
+DRC_THREADS ?= 6
 DRC_WHOLE = python3 scripts/drc_whole_die.py --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-    --tile 20 --halo 1 --jobs $(CHECK_THREADS)
+    --tile 20 --halo 1 --jobs $(DRC_THREADS)
 drc_whole = $(DRC_WHOLE) --gds $(2)/final.gds --top $(1) --reference $(3) \
     --out $(CHECKS)/drc_whole_$(1) | tee $(CHECKS)/drc_whole_$(1).txt
 
