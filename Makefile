@@ -198,7 +198,8 @@ signoff-eco: signoff-top-run
 signoff-lec: signoff-layouts
 	$(MAKE) -j1 lec-final
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs
+# SIGNOFF_FLAGS="--release --record" makes the whole runs release runs and
+# renews runs/signoff.csv from them
 SIGNOFF_FLAGS ?=
 signoff-part: synth-part lec-part $(PART_LAYOUT)
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -80,12 +80,14 @@ eco-candidates-top: $(ECO_DIR_$(TOP))/eco_candidates.txt
 eco-rehearsal-change-part: eco-rehearsal-change-$(PART)
 eco-rehearsal-change-top: eco-rehearsal-change-$(TOP)
 
-# Sign-off of each variant against its released layout
+# Sign-off of each variant against its released layout. A release run of
+# the levels renews the rehearsals' figures too.
+ECO_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS))
 eco-signoff-part: eco-part
-	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS)
 
 eco-signoff-top: eco-top
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS)
 
 # Both levels' rehearsal, its proofs and sign-off; each part runs, and any
 # failure fails

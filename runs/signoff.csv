@@ -31,22 +31,6 @@ milo_prf_eco,setup_slack_ns,0.024764
 milo_prf_eco,synth_cells,19689
 milo_prf_eco,timed_endpoints,17024
 milo_prf_eco,wire_length_um,454733
-milo_prf_r13,bench_cycles,1197
-milo_prf_r13,bench_reads_per_cycle,8
-milo_prf_r13,bench_renames_per_cycle,4
-milo_prf_r13,bench_writes_per_cycle,6
-milo_prf_r13,cell_area_um2,3553.92
-milo_prf_r13,core_area_um2,56929.5
-milo_prf_r13,die_area_um2,57405.3
-milo_prf_r13,excepted_endpoints,0
-milo_prf_r13,exceptions,2
-milo_prf_r13,hold_slack_ns,0.008616
-milo_prf_r13,period_ns,1.111
-milo_prf_r13,power_mw,375.493
-milo_prf_r13,setup_slack_ns,0.021164
-milo_prf_r13,synth_cells,19679
-milo_prf_r13,timed_endpoints,17020
-milo_prf_r13,wire_length_um,456172
 prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
@@ -79,19 +63,3 @@ prf_part_eco,setup_slack_ns,0.103599
 prf_part_eco,synth_cells,9354
 prf_part_eco,timed_endpoints,12588
 prf_part_eco,wire_length_um,186170
-prf_part_r13,bench_cycles,1197
-prf_part_r13,bench_reads_per_cycle,8
-prf_part_r13,bench_renames_per_cycle,4
-prf_part_r13,bench_writes_per_cycle,6
-prf_part_r13,cell_area_um2,1800.21
-prf_part_r13,core_area_um2,9661.47
-prf_part_r13,die_area_um2,9854.04
-prf_part_r13,excepted_endpoints,0
-prf_part_r13,exceptions,2
-prf_part_r13,hold_slack_ns,0.006597
-prf_part_r13,period_ns,1.111
-prf_part_r13,power_mw,87.5924
-prf_part_r13,setup_slack_ns,0.103599
-prf_part_r13,synth_cells,9354
-prf_part_r13,timed_endpoints,12584
-prf_part_r13,wire_length_um,186148
