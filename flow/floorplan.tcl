@@ -8,6 +8,15 @@ read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 read_constraints 0
 
+# Hold the revision bits' ties and gates as synthesized. The placement's
+# repair removed three of the eight ties, whose gates a neighbour's tie then
+# served, so that a revision change would no longer be one connection a bit.
+set revision_cells [get_cells -quiet -hierarchical *u_revision_bit*]
+if {[llength $revision_cells]} {
+  set_dont_touch $revision_cells
+}
+puts "held [llength $revision_cells] revision bit cells"
+
 # Make the die, the rows and the tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
