@@ -177,8 +177,11 @@ SIGNOFF_STEPS := signoff-layouts signoff-part-run signoff-top-run signoff-checks
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_STREAMS) --output-sync=target $(SIGNOFF_STEPS)
 
+# The top's synthesis reads the partition's slow view once it exists, which
+# make looks for as it starts, so the top is made by a make of its own
 signoff-layouts:
-	$(MAKE) -j1 synth-part lec-part $(PART_LAYOUT) synth-top $(TOP_LAYOUT)
+	$(MAKE) -j1 synth-part lec-part $(PART_LAYOUT)
+	$(MAKE) -j1 synth-top $(TOP_LAYOUT)
 signoff-part-run: signoff-layouts
 	$(MAKE) -j1 signoff-part
 signoff-top-run: signoff-part-run
