@@ -170,9 +170,9 @@ test-scripts:
 # Independent streams run side by side, SIGNOFF_STREAMS at a time, each at
 # its own pinned thread count. Every stream runs whatever fails elsewhere,
 # and any failure fails.
-SIGNOFF_STREAMS ?= 3
+SIGNOFF_STREAMS ?= 4
 SIGNOFF_STEPS := signoff-layouts signoff-part-run signoff-top-run signoff-checks signoff-crosstalk \
-    signoff-drc-part signoff-drc-top signoff-handoff signoff-eco signoff-lec
+    signoff-drc-part signoff-drc-top signoff-handoff signoff-eco-part signoff-eco-top signoff-lec
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_STREAMS) --output-sync=target $(SIGNOFF_STEPS)
@@ -196,8 +196,10 @@ signoff-drc-top: signoff-top-run
 	$(MAKE) -j1 drc-whole-top
 signoff-handoff: signoff-top-run
 	$(MAKE) -j1 handoff
-signoff-eco: signoff-top-run
-	$(MAKE) -j1 eco-rehearsal
+signoff-eco-part: signoff-top-run
+	$(MAKE) -j1 eco-signoff-part lec-eco-part
+signoff-eco-top: signoff-top-run
+	$(MAKE) -j1 eco-signoff-top lec-eco-top
 signoff-lec: signoff-layouts
 	$(MAKE) -j1 lec-final
 

@@ -3,6 +3,7 @@
   "files": [
     "rtl/milo_prf_pkg.sv",
     "rtl/milo_clock_gate.sv",
+    "rtl/milo_revision_bit.sv",
     "rtl/milo_ram_regfile.sv",
     "rtl/prf_wb_stage.sv",
     "rtl/prf_read_port.sv",
