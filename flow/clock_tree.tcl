@@ -202,10 +202,6 @@ for {set round 0} {$round < 4} {incr round} {
 # release 1.2") the stage read -10.8 and -13.0 ps without delays, behind
 # both targets, so no delay is built; flat timing then put the spine 0.1 ps
 # behind the partitions' mean at SS and 3.7 ps behind at FF.
-# With crosstalk counted in the repairs (release 2.0) the partition's
-# registers came 20 ps earlier at SS, the stage read -15.3 and -11.4 ps
-# without delays, and flat timing put the spine 15 to 19 ps behind at SS
-# (record "Spine clock of release 2.0").
 set spine_targets {slow -2 fast -4}
 # Cell, place (after the tap) and most copies
 set spine_steps {
