@@ -204,21 +204,6 @@ against the SS routed timing differs by up to 436 ps. The timer stops on a model
 short. The port tracing behind the models' notes, given the input port
 buffer in place of the SRAMs, finds 583 input ports.
 
-Release 1.3's views
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is made by metal-only ECOs on release 1.2's layouts.
-``make handoff-r13`` writes its views into ``build/handoff_r13/`` with the
-same checks as ``make handoff``, from the ECO layouts in
-``build/prf_part_r13/`` and ``build/milo_prf_r13/`` and their whole sign-off
-runs in ``build/signoff/prf_part_r13/`` and ``build/signoff/milo_prf_r13/``.
-The partition's abstract, models and extraction are the ones written in
-``build/prf_part_r13/``. The ECO does not change the clock tree, so the
-top's H-tree files are taken from release 1.2's ``build/milo_prf/``.
-``make signoff`` runs it last, after release 1.3's sign-off runs and
-checks. When you run it alone, run both levels' ECO and sign-off first,
-because a missing input fails the target.
-
 Outline and pins
 ----------------
 
@@ -688,95 +673,44 @@ level's routing (M6 and above in the partition, M8 and above at the top).
 partition) or three (the top) and one register onto spares with the
 function unchanged (runs/r25_eco_rehearsals).
 
-Release 1.3's changes
-~~~~~~~~~~~~~~~~~~~~~
+Revision changes
+~~~~~~~~~~~~~~~~
 
-Release 1.3 makes two metal-only changes on release 1.2's layouts, each a
-change file in ``flow/eco/`` applied by ``make eco-r13-part`` and ``make
-eco-r13-top`` into ``build/prf_part_r13/`` and ``build/milo_prf_r13/``. The
-partition's routes one net again (``reroute NET``, runs/r29_partition_m5_line_ends).
-The top's builds the identification word of the debug port (the interface
-specification, section Debug port) from 42 spares of groups 01, 02, 03,
-15, 30 and 37, and ``flow/eco_identification.py`` writes it from the
-released layout (``make eco-r13-change``). A change may create the net that
-a spare's open output drives (``net NAME``).
+The identification word of the debug port (the interface specification,
+section Debug port) is in the RTL from release 2.0. Each of its eight
+revision bits is a ``milo_revision_bit``: a tie cell of its own (TIEHIx1
+for a 1, TIELOx1 for a 0) on the B input of an AND2x2 of its own, whose A
+input is the decoded hit of the word's address. Synthesis and layout keep
+both cells of every bit as they are, and ``make revision-bits`` and ``make
+revision-bits-final`` check the synthesized and the routed top for exactly
+that structure.
 
-The word address is decoded from the QN outputs of the ``dbg_addr``
-registers, together with the terms of a sampled, aligned read that is not
-being cleared, in groups 01, 03 and 30. The core's reset comes last, in
-group 37 beside the read data registers, because it is a ``clk`` path of
-one ``clk`` period. The hit drives a gate at the D input of every read data
-register whose bit is set in the word, and of each revision bit, and
-clears both response bits. The old next state of a read data bit is 0
-while the hit is high, so an XOR2 with the hit serves as an OR.
-
-Each revision bit passes the hit through a gate of its own, whose tie input
-is on a tie of its own group, and no two revision bits share a group's
-ties.
-
-.. list-table:: Revision bits of release 1.3
+.. list-table:: Revision bits of release 2.0 (revision 2.0, ``0x20``)
    :header-rows: 1
 
-   * - Bit
+   * - Bits
      - Value
      - Gate
-     - Tie input
-     - Tie net
-   * - 0
-     - 1
-     - ``spare_g02_oai22``
-     - A2, inverted
-     - ``spare_g02_lo``
-   * - 1
-     - 1
-     - ``spare_g37_oai22``
-     - A2, inverted
-     - ``spare_g37_lo``
-   * - 2
+   * - 7, 6, 4, 3, 2, 1, 0
      - 0
-     - ``spare_g02_aoi22``
-     - A2
-     - ``spare_g38_lo``
-   * - 3
-     - 0
-     - ``spare_g02_ao22``
-     - A2
-     - ``spare_g05_lo``
-   * - 4
-     - 1
-     - ``spare_g15_oai22``
-     - A2, inverted
-     - ``spare_g15_lo``
+     - ``u_rename.u_debug.g_revision[N].u_revision_bit.u_gate``
    * - 5
-     - 0
-     - ``spare_g15_ao22``
-     - A2
-     - ``spare_g34_lo``
-   * - 6
-     - 0
-     - ``spare_g37_ao22``
-     - A2
-     - ``spare_g04_lo``
-   * - 7
-     - 0
-     - ``spare_g30_ao22``
-     - A2
-     - ``spare_g30_lo``
+     - 1
+     - ``u_rename.u_debug.g_revision[5].u_revision_bit.u_gate``
 
-To change the revision, you write a change for the release 1.3 layout
-with one line for each bit that changes, which moves the tie input to the
-other tie net of the same group. An inverted input takes the tie opposite
-to the bit. For example, minor revision 4 (bits 0 and 1 clear, bit 2 set)
-is::
+To change the revision on release 2.0's layout, you write a change file
+with one line for each bit that changes, which moves the gate's B pin to a
+tie net of the other value. Every spare group has both (``spare_gNN_hi``
+and ``spare_gNN_lo``), and the gates stand beside group 02, whose TIEHI
+is 2.8 to 11.6 um from them. For example, revision 2.1 (bit 0 set) is::
 
-    connect spare_g02_oai22/A2 spare_g02_hi
-    connect spare_g37_oai22/A2 spare_g37_hi
-    connect spare_g02_aoi22/A2 spare_g38_hi
+    connect u_rename.u_debug.g_revision\[0\].u_revision_bit.u_gate/B spare_g02_hi
 
-You then apply it to the release 1.3 database with the ECO stage
-(``flow/eco.tcl`` with ``RELEASE`` set to ``build/milo_prf_r13``), and sign
-it off against the RTL patched with the new revision, as ``make
-eco-r13-top`` and ``signoff/milo_prf_r13.toml`` do for release 1.3.
+You then apply it to the released database with the ECO stage
+(``flow/eco.tcl``, as ``make eco-top`` does with ``ECO_CHANGE_milo_prf``
+naming your file), and sign it off with a configuration like
+``signoff/milo_prf_eco.toml`` whose RTL gives the new revision. The
+bit's own tie is then left with no load, as a spare's is.
 
 Estimates and what was not run
 ------------------------------
@@ -788,12 +722,11 @@ register, so no input or output arc of the models is an estimate. A model's
 ``minimum_period`` for ``clk`` is the period less the worst internal setup
 slack, and it is an estimate where an SRAM path sets it.
 
-The sign-off command lists no crosstalk or noise check. The top's repairs
-do not sharpen nets into and over the partitions against switching
-neighbours (run record "Top power of release 1.2"), and the router's
-crosstalk-aware timing, run outside sign-off, puts flat setup far below
-zero (subsection `Crosstalk`_ below). A chip-level noise analysis should
-therefore include the nets that run over the partitions.
+The sign-off command lists no crosstalk or noise check. Both levels'
+repairs count crosstalk with the router's crosstalk-aware timing, run
+outside sign-off, which passes on the release layouts (subsection
+`Crosstalk`_ below). A chip-level noise analysis should still include the
+nets that run over the partitions.
 
 The table below holds release 1.0's figures and was not renewed for release
 1.1; each model of release 1.1 states in its header note which path sets
@@ -857,13 +790,15 @@ Not run:
 Crosstalk
 ~~~~~~~~~
 
-The router's crosstalk-aware timing was run on release 1.2's layouts
-and sign-off extractions, with ``make crosstalk`` (run record "Crosstalk on
-the nets into and over the partitions"). It counts each net's wire as
-switched by its neighbours, against late edges and with early ones, all at
-the same time, and it hardly uses the extraction's couplings, so its
-figures are a bound. Flat timing over both levels in ``func`` and
-``shift``:
+From release 2.0 every repair of both levels after placement, clock tree
+and route counts crosstalk with the router's crosstalk-aware timing, at
+the settings that ``make crosstalk`` measures with, and the router's noise
+cures are on at both levels (run record "Crosstalk counted in the
+closure"). The router counts each net's wire as switched by its
+neighbours, against late edges and with early ones, all at the same time,
+and it hardly uses the extraction's couplings, so its figures are a bound.
+Flat timing over both levels in ``func`` and ``shift``, on sign-off's
+extraction of the release layouts:
 
 .. list-table::
    :header-rows: 1
@@ -871,27 +806,18 @@ figures are a bound. Flat timing over both levels in ``func`` and
    * - Check
      - Without crosstalk
      - With crosstalk
-     - Ends failing with crosstalk
+     - Release 1.3 with crosstalk
    * - Setup at SS
-     - +20.36 ps
-     - -305.91 ps
-     - 1,818
+     - XT_SETUP_WITHOUT
+     - XT_SETUP_WITH
+     - -427.34 ps
    * - Hold at FF
-     - +5.91 ps
-     - -22.29 ps
-     - 60
+     - XT_HOLD_WITHOUT
+     - XT_HOLD_WITH
+     - -22.73 ps
 
-On release 1.3's layouts the same run gives setup at SS of -427.34 ps and
-hold at FF of -22.73 ps with crosstalk (+19.77 and +5.89 ps without). The
-three worst ends there are the debug port's read data registers that the
-identification word's spare-driven nets reach. Include those nets
-(``eco_ident_*``) in your noise analysis with the others.
-
-The setup failures lie mostly on the write-back paths from the top's W1
-registers to the partitions' W2 registers and on the top's rename paths.
-The hold failures lie at the top's rename registers, on paths from its own
-nets and inputs. The crosstalk delay on the nets named in the table below,
-late at SS and early at FF, per net:
+The crosstalk delay on the nets of the three groups, late at SS and early
+at FF, per net:
 
 .. list-table::
    :header-rows: 1
@@ -901,31 +827,20 @@ late at SS and early at FF, per net:
      - Late at SS, worst / mean
      - Early at FF, worst / mean
    * - Top nets with a wire over a partition and no pin on it
-     - 162
-     - +78.1 / +30.5 ps
-     - -31.7 / -7.4 ps
+     - XT_OVER
    * - Top nets with a pin on a partition
-     - 2,212
-     - +107.5 / +52.2 ps
-     - -39.7 / -20.3 ps
+     - XT_INTO
    * - Partition nets behind the ``wb*`` pins, up to the W2 registers
-     - 2,168
-     - +146.9 / +51.6 ps
-     - -45.2 / -21.2 ps
+     - XT_PART
 
-Spacing in metal does not cure these figures. Double spacing on the 189
-top nets with the most crosstalk on the worst failing paths took 60% of
-their coupling away but only 7% of their crosstalk delay, because the
-router reads crosstalk from each net's wire. Setup at SS went from -305.91
-to -313.93 ps and hold at FF from -22.29 to -17.68 ps, within the power
-bound (run record "Double spacing on the top's nets with the most
-crosstalk"). The released layouts were not changed.
+The noise cures sharpen the edges of nets among the partitions, and at the
+top they take nearly every net of the spine. They cost standard-cell power
+(section `Power`_ and the README's table).
 
 Your chip-level noise analysis should cover what this run leaves out:
 
 - crosstalk delay from the extracted couplings and the neighbours' timing
-  windows, on the nets above and on the failing paths that the record
-  lists,
+  windows,
 - glitches on quiet nets, first of all ``rst_n``, ``scan_en`` and the
   clock gates' enables,
 - your own wires over the block on M8 and above, which neither level's

@@ -517,3 +517,53 @@ ideal clocks before the clock tree. Area is standard-cell area.
      -
      - 5,679
      - r34_identification_word_in_rtl
+   * - crosstalk in every stage, floorplan and global placement too (release 2.0, round 1)
+     - ``prf_part``
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     - 16% of the die
+     -
+     -
+     - r35_crosstalk_closure
+   * - top with routed-round cures only (round 5)
+     - ``milo_prf``
+     - route; -96.7 with crosstalk in the level
+     - +66.4
+     - 0
+     - +10.0 (FF)
+     - none short
+     - 0
+     -
+     - r35_crosstalk_closure
+   * - top with global-route repair, H-tree held (round 7)
+     - ``milo_prf``
+     - route; flat crosstalk setup -4.85, hold -3.62
+     - flat +89.77
+     - 0
+     - flat +0.91 (FF)
+     - none short
+     - 0
+     -
+     - r35_crosstalk_closure
+   * - release 2.0 layouts, clean build
+     - ``prf_part``
+     - sign-off PASS, release PASS
+     - +86.1
+     - 0
+     - +11.0 (FF)
+     - none short
+     - 0
+     - 1,918
+     - r37_release_2_0
+   * - release 2.0 layouts, clean build
+     - ``milo_prf``
+     - sign-off FAIL (one port without a buffer); flat crosstalk +9.69, +3.92
+     - +83.1; flat +92.19
+     - 0
+     - +15.5; flat +7.78 (FF)
+     - none short
+     - 0
+     - 4,225
+     - r37_release_2_0

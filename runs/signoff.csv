@@ -3,18 +3,18 @@ milo_prf,bench_cycles,1197
 milo_prf,bench_reads_per_cycle,8
 milo_prf,bench_renames_per_cycle,4
 milo_prf,bench_writes_per_cycle,6
-milo_prf,cell_area_um2,3553.92
+milo_prf,cell_area_um2,4225.27
 milo_prf,core_area_um2,56929.5
 milo_prf,die_area_um2,57405.3
 milo_prf,excepted_endpoints,0
 milo_prf,exceptions,2
-milo_prf,hold_slack_ns,0.008512
+milo_prf,hold_slack_ns,0.015463
 milo_prf,period_ns,1.111
-milo_prf,power_mw,375.487
-milo_prf,setup_slack_ns,0.020827
-milo_prf,synth_cells,19689
+milo_prf,power_mw,380.324
+milo_prf,setup_slack_ns,0.083068
+milo_prf,synth_cells,19791
 milo_prf,timed_endpoints,17020
-milo_prf,wire_length_um,454719
+milo_prf,wire_length_um,503867
 milo_prf_eco,bench_cycles,1197
 milo_prf_eco,bench_reads_per_cycle,8
 milo_prf_eco,bench_renames_per_cycle,4
@@ -35,18 +35,18 @@ prf_part,bench_cycles,1197
 prf_part,bench_reads_per_cycle,8
 prf_part,bench_renames_per_cycle,4
 prf_part,bench_writes_per_cycle,6
-prf_part,cell_area_um2,1800.21
+prf_part,cell_area_um2,1918.07
 prf_part,core_area_um2,9661.47
 prf_part,die_area_um2,9854.04
 prf_part,excepted_endpoints,0
 prf_part,exceptions,2
-prf_part,hold_slack_ns,0.006597
+prf_part,hold_slack_ns,0.011039
 prf_part,period_ns,1.111
-prf_part,power_mw,87.5924
-prf_part,setup_slack_ns,0.103599
+prf_part,power_mw,88.1659
+prf_part,setup_slack_ns,0.086147
 prf_part,synth_cells,9354
 prf_part,timed_endpoints,12584
-prf_part,wire_length_um,186146
+prf_part,wire_length_um,193009
 prf_part_eco,bench_cycles,1197
 prf_part_eco,bench_reads_per_cycle,8
 prf_part_eco,bench_renames_per_cycle,4
