@@ -808,12 +808,12 @@ extraction of the release layouts:
      - With crosstalk
      - Release 1.3 with crosstalk
    * - Setup at SS
-     - XT_SETUP_WITHOUT
-     - XT_SETUP_WITH
+     - +92.19 ps
+     - +9.69 ps
      - -427.34 ps
    * - Hold at FF
-     - XT_HOLD_WITHOUT
-     - XT_HOLD_WITH
+     - +7.78 ps
+     - +3.92 ps
      - -22.73 ps
 
 The crosstalk delay on the nets of the three groups, late at SS and early
@@ -827,11 +827,17 @@ at FF, per net:
      - Late at SS, worst / mean
      - Early at FF, worst / mean
    * - Top nets with a wire over a partition and no pin on it
-     - XT_OVER
+     - 193
+     - +45.2 / +22.7 ps
+     - -19.9 / -11.3 ps
    * - Top nets with a pin on a partition
-     - XT_INTO
+     - 2,364
+     - +63.6 / +26.5 ps
+     - -24.3 / -13.1 ps
    * - Partition nets behind the ``wb*`` pins, up to the W2 registers
-     - XT_PART
+     - 2,884
+     - +97.7 / +21.4 ps
+     - -37.7 / -9.2 ps
 
 The noise cures sharpen the edges of nets among the partitions, and at the
 top they take nearly every net of the spine. They cost standard-cell power

@@ -153,3 +153,40 @@ What was not tried
 - A third setting of the top's repair price. Round 9's higher price was not
   judged apart at the top, since the same round also let the H-tree be
   rebuffered.
+
+The release layouts
+-------------------
+
+``make crosstalk`` on the clean build of the release (runs/r37_release_2_0),
+with release 1.3's settings, on the whole runs' extraction::
+
+    crosstalk: MEASURED: 5441 nets in 4 sessions; setup at SS +92.19 ps without crosstalk and +9.69 ps with it, hold at FF +7.78 and +3.92 ps
+
+No end fails in func or shift at SS or FF. Per group, per net (release
+1.3's in brackets, runs/r30_crosstalk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets
+     - Late at SS, worst / mean
+     - Early at FF, worst / mean
+   * - Top, over the partitions
+     - 193 [162]
+     - +45.19 / +22.71 [+78.08 / +30.51]
+     - -19.90 / -11.26 [-31.68 / -7.44]
+   * - Top, into the partitions
+     - 2,364 [2,212]
+     - +63.64 / +26.51 [+107.50 / +52.18]
+     - -24.33 / -13.09 [-39.73 / -20.33]
+   * - Partition, write-back
+     - 2,884 [2,168]
+     - +97.69 / +21.43 [+146.90 / +51.57]
+     - -37.72 / -9.23 [-45.19 / -21.16]
+
+The worst path with crosstalk runs from ``clk`` through the partition's
+scan logic to ``scan_out[6]`` (+9.69 ps); the worst write-back path to a
+W2 register keeps +104.00 ps with crosstalk. The router's own figures in
+the levels' final stages were +6.3 ps (partition) and +6.0 ps (top) with
+crosstalk, on the router's extraction and the partitions' views.
