@@ -68,6 +68,20 @@ Results
    * - ``make flat-timing``
      - PASS (setup and hold in four sessions); insertion 452.6 ps, skew
        99.9 ps at SS and 45.0 at FF, taps within 6.0 and 3.3 ps
+   * - ``make checks``
+     - FAIL on ``spares-top``: 41 of 43 groups complete (g34 and g41 have
+       cells over 3 um from their centre), 21 logic cells beyond 20 um of a
+       complete group, worst 21.154 um (``load_slew16495``); so its case
+       ``spares-case`` fails to start. Every other check passes: scan shift
+       at both levels, the four-state run, the design targets, flat timing
+       and its case, the power breakdown, the partition's spares (2.486%,
+       13.516 um), the port arrivals (least margin 17.1 ps at ``rst_n``),
+       the skew split and the revision bits of the synthesized and routed
+       top
+   * - ``make handoff``
+     - the views of both levels and their checks; every timed port within
+       2 ps of the routed timing at SS, TT and FF (largest 0.8 ps at the
+       top, 1.1 ps in the partition)
    * - ``bash .ci/run`` (empty HOME, fresh clone of 3482cf8)
      - passed in 840 s
 

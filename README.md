@@ -311,7 +311,9 @@ project's checks and the crosstalk measurement on the same build.
 | Equivalence, final netlists | every compare point proven | both levels proven | `make lec-final` |
 | Whole-die DRC | no class of error beyond a stock block's | `prf_part` PASS, 33,530 markers in 9 stock rules; `milo_prf` not completed (open) | `make drc-whole-part`, `drc-whole-top` |
 | Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | not completed (open) | `make eco-rehearsal` |
-| Hand-off views | within 2 ps of the sign-off-extracted level | HANDOFF_FIGURE | `make handoff` |
+| Hand-off views | within 2 ps of the sign-off-extracted level, every port, SS, TT and FF | 0.8 ps at most (top), 1.1 (partition) [1.3, 0.9] | `make handoff` |
+| Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | partition 2.486%, 13.52 um, 27 of 27 groups complete; top 1.795%, 41 of 43 groups complete, 21.15 um at worst, 21 cells beyond 20 um (open) [2.744%, 13.25; 2.234%, 18.43] | `make spares-part`, `spares-top` |
+| Partition port arrivals against the min budgets | at least 5 ps | 17.1 ps least, at `rst_n` [5.6] | `make port-arrivals` |
 | Cells | about 94,000 (estimate) | 88,358 placed over both levels (35,750 top and 4 x 13,152) | design targets |
 
 ## What is closed and what is open
@@ -328,7 +330,9 @@ crosstalk counted in every repair and the noise cures on, the crosstalk
 target over both levels in func and shift, flat timing over both levels,
 the partition's whole run and release run, its whole-die DRC, the
 equivalence of both final netlists, the design targets of cell budgets,
-IR and utilization, the partition's power bound, CI, and `signoff lock`.
+IR and utilization, the partition's power bound, the partition's port
+arrivals, the skew split, the revision bits in both netlists, the hand-off
+views with their checks, CI, and `signoff lock`.
 
 Open, each in signoff/pending with its figure:
 
@@ -345,12 +349,19 @@ Open, each in signoff/pending with its figure:
   23.4 ps in the level (runs/r35_crosstalk_closure). Release 1.1's
   targets (9.118 and 13.03 mW), missed by releases 1.1 to 1.3 (partition
   9.442 to 9.469 mW, top 13.996 to 14.312 mW), are replaced by this bound.
+- The top's spare cells: two of its 43 groups have cells more than 3 um
+  from their centre (g34 and g41), so they no longer count as complete,
+  and 21 logic cells, buffers that the noise cures added in the spine, lie
+  up to 21.15 um from a complete group against the 20 um of the plan.
+  `make checks` fails on it, and its failing case cannot run on a layout
+  that fails. The cause was not looked into.
 - The spine's mean register arrival, 15.2 to 18.7 ps behind the
   partitions at SS and 9.4 to 12.7 ps at FF (runs/r36_spine_clock_release_2_0).
-- The top's whole-die DRC and both rehearsal ECOs with their proofs: make
-  skips them once the top's whole run fails, and they were started by hand
-  on the release build but had not ended when this README was written
-  (runs/r37_release_2_0).
+- The top's whole-die DRC, both rehearsal ECOs and their proofs: make
+  skips them once the top's whole run fails. The top's whole-die DRC and
+  the partition's rehearsal were started by hand on the release build and
+  had not ended when this README was written; the top's rehearsal was not
+  started (runs/r37_release_2_0).
 - Two rows marked "tool:", because the sign-off command draws its DRC
   windows with weight on the windows that hold cells: 36 of 104 windows in
   the partition's run and 119 of 595 in the top's, again on release 2.0's
