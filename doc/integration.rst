@@ -636,21 +636,21 @@ output, hand that flop's old load to the spare's QN, and connect SE to
 ``scan_en``, so that the chain grows by one inverting stage. The scan
 shift check must then be run with the new chain length.
 
-.. list-table:: Spares as released (release 1.2)
+.. list-table:: Spares as released (release 2.0)
    :header-rows: 1
 
    * - Level
      - Groups
      - Share of standard-cell area
-     - Farthest logic cell from a group's centre
+     - Farthest logic cell from a complete group's centre
    * - ``prf_part``
      - 28
-     - 2.744%
-     - 13.25 um (limit 15 um)
+     - 2.486%
+     - 13.52 um (limit 15 um)
    * - ``milo_prf``
-     - 45
-     - 2.234%
-     - 18.43 um (limit 20 um)
+     - 43 complete of 45
+     - 1.795%
+     - 21.15 um (limit 20 um, missed by 21 buffers in the spine)
 
 You make a metal-only change as a change file of connections to named
 spares and existing nets (``flow/eco/``, one line each: ``connect
