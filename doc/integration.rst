@@ -648,7 +648,7 @@ shift check must then be run with the new chain length.
      - 2.486%
      - 13.52 um (limit 15 um)
    * - ``milo_prf``
-     - 43 complete of 45
+     - 43, 41 of them complete
      - 1.795%
      - 21.15 um (limit 20 um, missed by 21 buffers in the spine)
 
