@@ -35,8 +35,8 @@ Rounds
    * - 1
      - The aim in every stage, floorplan and global placement too
      - The partition's global placement placed 176,375 um of wire against
-       151,991 um, and its global route overflowed (GRT-0116, 16% of the
-       die over what detailed routing can fill). Not kept.
+       151,991 um, and its global route overflowed (16% of the die over
+       what detailed routing can fill). Not kept.
    * - 2
      - Floorplan and global placement read their constraints plainly (the
        database keeps the aim, so the floorplan must not set it), the
@@ -101,9 +101,9 @@ Rounds
 Noise cures
 -----------
 
-The router states the nets that its cures take (RSZ-9972, nets into or
-over hardened blocks that need sharper edges; RSZ-0037, long wires) and
-the buffers that its slew repair adds. From the stage logs of round 10:
+The router's log states the nets that its cures take (nets into or over
+hardened blocks that need sharper edges, and long wires) and the buffers
+that its slew repair adds. From the stage logs of round 10:
 
 .. list-table::
    :header-rows: 1

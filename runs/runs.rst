@@ -519,7 +519,7 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - r34_identification_word_in_rtl
    * - crosstalk in every stage, floorplan and global placement too (release 2.0, round 1)
      - ``prf_part``
-     - global route, stopped (GRT-0116)
+     - global route, stopped on congestion
      -
      -
      -
