@@ -77,11 +77,11 @@ Rounds
        without and -4.85 with crosstalk (one end, ``scan_out[9]``), hold
        +0.91 without and -3.62 with (92 ends, W1 input registers).
        Top standard-cell power 16.584 mW (``--only power``), 18% over
-       release 1.3's 14.002 mW: the global-route cures put 8,072 buffers
-       on 7,548 nets.
+       release 1.3's 14.002 mW: the global-route cures put about 8,000
+       buffers in.
    * - 8
      - As round 7, cures off in the global-route repair only
-     - 543 buffers there instead of 8,072, 31,486 top cells against
+     - 543 buffers there instead of about 8,000, 31,486 top cells against
        37,720, but -23.4 with crosstalk in the level after the routed
        rounds. Not kept.
    * - 9
@@ -137,7 +137,10 @@ that its slew repair adds. From the stage logs of round 10:
      - 0
      - 35 on 34
 
-The partition names no net into or over a block: its register files are
+On the release build, whose top differs from round 10's by the held
+revision ties, the top's placement put 1,015 buffers on 774 nets (1,469
+nets into or over blocks) and its global-route repair 8,161 on 7,684
+(7,086 nets). The partition names no net into or over a block: its register files are
 macros, not hardened blocks. At the top nearly every net of the spine lies
 among the partitions, so the cures take far more than the 2,212 nets with
 a pin on a partition and the 162 over them that runs/r30_crosstalk

@@ -51,8 +51,8 @@ build. Changed from release 1.3 (release 1.3's figure in brackets):
   views [+21.2, +8.6]. The flow's fix (a buffer at every input that meets
   logic, as the partition's routed round puts) is described under "Open"
   and was not laid out here.
-- Noise cures at both levels: at the top, 8,072 buffers on 7,548 nets at
-  the global-route repair, 994 at placement (runs/r35_crosstalk_closure).
+- Noise cures at both levels: at the top, 8,161 buffers on 7,684 nets at
+  the global-route repair of the release build (runs/r35_crosstalk_closure).
   Top standard-cell power 16.54 mW against the bound of 15.40 mW (10% over
   release 1.3's 14.002), partition 10.04 mW against 10.42 [9.469];
   power_mw 88.166 and 380.324 mW [87.592, 375.493].
