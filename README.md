@@ -11,10 +11,10 @@ write-back stage, the clock H-tree and an AXI4-Lite debug port.
 
 <img src="doc/images/milo_prf_routed.png" width="300" alt="Routed top level milo_prf with its four partitions">
 
-The picture shows the routed top of release 1.2, 167.9 x 341.8 um (release
-1.3 changes the wires of 91 nets only), with the four
-partitions as blocks around the spine; doc/images/prf_part_routed.png shows
-the routed partition, 77.7 x 126.9 um.
+The picture shows the routed top of release 2.0, 167.9 x 341.8 um, with the
+four partitions as blocks around the spine; doc/images/prf_part_routed.png
+shows the routed partition, 77.7 x 126.9 um. Both were drawn from the
+release build by `make top-routed-image` and `make part-routed-image`.
 
 **Release 2.0.** Both levels are laid out again on release 1.3's outlines,
 pins, macro placement, H-tree plan and spare-cell plan, with crosstalk
