@@ -27,6 +27,31 @@ if {$step == "detail"} {
   read_constraints
   set_propagated_clock [all_clocks]
 
+  # Buffer the inputs that still meet logic at their pins, since sign-off
+  # wants a buffer at every port that switches. With crosstalk counted the
+  # repairs left rn_out_ready on a gate and a register's D.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk axi_clk}} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set logic [lmap iterm [$net getITerms] {
+      expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+    }]
+    if {[llength $logic]} {
+      set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name ${to}_port_buffer_$index -net_name ${to}_port_buffer_$index
+      incr index
+    }
+  }
+  puts "buffered $index input ports"
+
   # Repair slew, setup and hold on the extracted wires, then route what
   # changed. The repair leaves the loads of a port under case analysis alone,
   # so scan_en is freed for its slew repair.
