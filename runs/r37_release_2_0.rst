@@ -100,8 +100,11 @@ top's flow puts no buffer at its inputs, and with crosstalk counted the
 repairs left none there. A buffer at every input that still meets logic,
 put by the top's routed repair rounds as the partition's rounds already
 do, buffered that one port on a working copy of the release layout
-(``buffered 1 input ports`` in its first round's log). It is not in the
-release layouts, and the top was not signed off with it.
+(``buffered 1 input ports`` in its first round's log), and
+``signoff run signoff/milo_prf.toml -j 4 --only parasitics,electrical``
+on that copy passed electrical with 13 of 13 items, in 417 s. The fix is
+in the flow from commit 49f7b14. It is not in the release layouts, and no
+whole run was made with it.
 
 
 Not run

@@ -319,8 +319,9 @@ project's checks and the crosstalk measurement on the same build.
 ## What is closed and what is open
 
 The figures above come from the build of commit 3482cf8 (layouts of
-37dafb4, whose flow files equal 3482cf8's); later commits change records
-and documents only.
+37dafb4, whose flow files equal 3482cf8's). Later commits change records
+and documents, and commit 49f7b14 adds the top's input buffers below,
+which changes the top's layout from its routed rounds on.
 
 Closed: the specification with release 2.0's identification word, the RTL
 with the word and its revision bits, the reference model, the testbench
@@ -339,10 +340,14 @@ Open, each in signoff/pending with its figure:
 - The top's whole run fails sign-off's electrical check on one port:
   `rn_out_ready` meets a gate and a register with no buffer. The fix is a
   buffer at every top input that meets logic, in the top's routed repair
-  rounds, as the partition's rounds already put; it was written and tried
-  on a working copy of the layout after the release build, and is not in
-  the release layouts, so the top is not signed off in release 2.0.
-  Release runs (`--release`) of the top were not made for the same reason.
+  rounds, as the partition's rounds already put. It is in the flow from
+  commit 49f7b14, after the release build: on a copy of the release
+  layout built with it, its first routed round buffered that one port, and
+  sign-off's parasitics and electrical checks passed (`--only
+  parasitics,electrical`); no whole run was made on it. The release
+  layouts predate it, so the top is not signed off in release 2.0, and a
+  make at a later commit rebuilds the top with the buffer. Release runs
+  (`--release`) of the top were not made.
 - The top's standard-cell power, 16.54 mW against the bound of 15.40 mW:
   the noise cures sharpen nearly every net of the spine. With the cures
   off in the global-route repair alone, setup with crosstalk missed by
