@@ -51,7 +51,7 @@ prf_part_eco,bench_cycles,1197
 prf_part_eco,bench_reads_per_cycle,8
 prf_part_eco,bench_renames_per_cycle,4
 prf_part_eco,bench_writes_per_cycle,6
-prf_part_eco,cell_area_um2,1800.21
+prf_part_eco,cell_area_um2,1918.07
 prf_part_eco,core_area_um2,9661.47
 prf_part_eco,die_area_um2,9854.04
 prf_part_eco,excepted_endpoints,0
@@ -62,4 +62,4 @@ prf_part_eco,power_mw,87.5925
 prf_part_eco,setup_slack_ns,0.103599
 prf_part_eco,synth_cells,9354
 prf_part_eco,timed_endpoints,12588
-prf_part_eco,wire_length_um,186170
+prf_part_eco,wire_length_um,193042

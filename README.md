@@ -310,7 +310,7 @@ project's checks and the crosstalk measurement on the same build.
 | Power | stated | partition 88.166 mW, top 380.324 mW [87.592, 375.493] | sign-off power |
 | Equivalence, final netlists | every compare point proven | both levels proven | `make lec-final` |
 | Whole-die DRC | no class of error beyond a stock block's | `prf_part` PASS, 33,530 markers in 9 stock rules; `milo_prf` not completed (open) | `make drc-whole-part`, `drc-whole-top` |
-| Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | not completed (open) | `make eco-rehearsal` |
+| Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | partition: 29 checks passed with `frozen`, `record` failed against release 1.3's rows; top and proofs not run (open) | `make eco-rehearsal` |
 | Hand-off views | within 2 ps of the sign-off-extracted level, every port, SS, TT and FF | 0.8 ps at most (top), 1.1 (partition) [1.3, 0.9] | `make handoff` |
 | Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | partition 2.486%, 13.52 um, 27 of 27 groups complete; top 1.795%, 41 of 43 groups complete, 21.15 um at worst, 21 cells beyond 20 um (open) [2.744%, 13.25; 2.234%, 18.43] | `make spares-part`, `spares-top` |
 | Partition port arrivals against the min budgets | at least 5 ps | 17.1 ps least, at `rst_n` [5.6] | `make port-arrivals` |
@@ -363,10 +363,12 @@ Open, each in signoff/pending with its figure:
 - The spine's mean register arrival, 15.2 to 18.7 ps behind the
   partitions at SS and 9.4 to 12.7 ps at FF (runs/r36_spine_clock_release_2_0).
 - The top's whole-die DRC, both rehearsal ECOs and their proofs: make
-  skips them once the top's whole run fails. The top's whole-die DRC and
-  the partition's rehearsal were started by hand on the release build and
-  had not ended when this README was written; the top's rehearsal was not
-  started (runs/r37_release_2_0).
+  skips them once the top's whole run fails. By hand on the release build,
+  the partition's rehearsal passed 29 checks, `frozen`, `equiv` and `rtl`
+  among them, and failed `record` against release 1.3's rows, whose two
+  moved figures were then written again; the top's whole-die DRC had not
+  ended when this README was written, and the top's rehearsal and the
+  rehearsal proofs were not started (runs/r37_release_2_0).
 - Two rows marked "tool:", because the sign-off command draws its DRC
   windows with weight on the windows that hold cells: 36 of 104 windows in
   the partition's run and 119 of 595 in the top's, again on release 2.0's
