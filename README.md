@@ -48,9 +48,9 @@ build. Changed from release 1.3 (release 1.3's figure in brackets):
   register with no buffer, since the repairs no longer happen to put one
   there (release 1.3's had a repair buffer on it). The other 28 checks
   passed: setup +83.1 ps at SS and hold +15.5 ps at FF on the partitions'
-  views [+21.2, +8.6]. The flow's fix (a buffer at every input that meets
-  logic, as the partition's routed round puts) is described under "Open"
-  and was not laid out here.
+  views [+21.2, +8.6]. The flow's fix, a buffer at every top input that
+  meets logic (commit 49f7b14), came after the release build and is
+  described under "Open".
 - Noise cures at both levels: at the top, 8,161 buffers on 7,684 nets at
   the global-route repair of the release build (runs/r35_crosstalk_closure).
   Top standard-cell power 16.54 mW against the bound of 15.40 mW (10% over
