@@ -111,8 +111,10 @@ do, buffered that one port on a working copy of the release layout
 (``buffered 1 input ports`` in its first round's log), and
 ``signoff run signoff/milo_prf.toml -j 4 --only parasitics,electrical``
 on that copy passed electrical with 13 of 13 items, in 417 s. The fix is
-in the flow from commit 49f7b14. It is not in the release layouts, and no
-whole run was made with it.
+in the flow from commit 49f7b14. ``make crosstalk-try`` on that copy gave
+setup at SS +93.10 ps without crosstalk and +10.13 ps with it, and hold at
+FF +6.99 and +3.15 ps. It is not in the release layouts, and no whole run
+was made with it.
 
 
 Not run
@@ -123,6 +125,6 @@ Not run
   passes on the release commit.
 - The top's release run, since its whole run fails.
 - The top's rehearsal ECO and the proofs of both rehearsal netlists.
-- The top's whole-die DRC, started by hand at 23:04 on six jobs, had
-  checked 38 of its 162 tiles after 14 minutes and had not ended when this
-  record was written.
+- The top's whole-die DRC, started by hand on six jobs, was stopped at the
+  end of the session after 61 of its 162 tiles (27 minutes), so it gives no
+  verdict.

@@ -309,7 +309,7 @@ project's checks and the crosstalk measurement on the same build.
 | Standard-cell power (sign-off power, macros and partitions left out) | at most 10% over release 1.3's | partition 10.04 mW against 10.42 [9.469]; top 16.54 mW against 15.40 (open) [14.002] | sign-off power |
 | Power | stated | partition 88.166 mW, top 380.324 mW [87.592, 375.493] | sign-off power |
 | Equivalence, final netlists | every compare point proven | both levels proven | `make lec-final` |
-| Whole-die DRC | no class of error beyond a stock block's | `prf_part` PASS, 33,530 markers in 9 stock rules; `milo_prf` not completed (open) | `make drc-whole-part`, `drc-whole-top` |
+| Whole-die DRC | no class of error beyond a stock block's | `prf_part` PASS, 33,530 markers in 9 stock rules; `milo_prf` stopped after 61 of 162 tiles, no verdict (open) | `make drc-whole-part`, `drc-whole-top` |
 | Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | partition: 29 checks passed with `frozen`, `record` failed against release 1.3's rows; top and proofs not run (open) | `make eco-rehearsal` |
 | Hand-off views | within 2 ps of the sign-off-extracted level, every port, SS, TT and FF | 0.8 ps at most (top), 1.1 (partition) [1.3, 0.9] | `make handoff` |
 | Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | partition 2.486%, 13.52 um, 27 of 27 groups complete; top 1.795%, 41 of 43 groups complete, 21.15 um at worst, 21 cells beyond 20 um (open) [2.744%, 13.25; 2.234%, 18.43] | `make spares-part`, `spares-top` |
@@ -344,7 +344,8 @@ Open, each in signoff/pending with its figure:
   commit 49f7b14, after the release build: on a copy of the release
   layout built with it, its first routed round buffered that one port, and
   sign-off's parasitics and electrical checks passed (`--only
-  parasitics,electrical`); no whole run was made on it. The release
+  parasitics,electrical`), and crosstalk stayed met (setup +10.13 ps and
+  hold +3.15 ps with it); no whole run was made on it. The release
   layouts predate it, so the top is not signed off in release 2.0, and a
   make at a later commit rebuilds the top with the buffer. Release runs
   (`--release`) of the top were not made.
@@ -366,8 +367,8 @@ Open, each in signoff/pending with its figure:
   skips them once the top's whole run fails. By hand on the release build,
   the partition's rehearsal passed 29 checks, `frozen`, `equiv` and `rtl`
   among them, and failed `record` against release 1.3's rows, whose two
-  moved figures were then written again; the top's whole-die DRC had not
-  ended when this README was written, and the top's rehearsal and the
+  moved figures were then written again; the top's whole-die DRC was
+  stopped at the end of the session after 61 of 162 tiles, and the top's rehearsal and the
   rehearsal proofs were not started (runs/r37_release_2_0).
 - Two rows marked "tool:", because the sign-off command draws its DRC
   windows with weight on the windows that hold cells: 36 of 104 windows in
