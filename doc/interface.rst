@@ -242,7 +242,9 @@ Accepting a group
 ~~~~~~~~~~~~~~~~~
 
 A group transfers in a cycle in which ``rn_in_valid`` and ``rn_in_ready``
-are both high. ``rn_in_ready`` is a register. Each transferred group appears
+are both high. Until a group transfers, the front end can change or
+withdraw it, because the block renames only what transfers.
+``rn_in_ready`` is a register. Each transferred group appears
 at ``rn_out`` exactly once, in order, unless a restore, a flush or a reset
 discards it. A group with no valid slot passes through like any other.
 
@@ -264,8 +266,9 @@ of these holds at the start of that cycle:
 - rename is held by a reset, restore or flush (see those sections).
 
 Pushes and checkpoint frees by a retire count from the cycle after they are
-made. While one group waits, the block can accept one more group, into its
-skid buffer; ``rn_in_ready`` is then low until the waiting group renames.
+made. While one group waits, ``rn_in_ready`` stays high until the skid
+buffer takes one more group. ``rn_in_ready`` is then low from the next cycle
+through the cycle in which the waiting group renames.
 The order in which a waiting group is released relative to other events is
 as given by these conditions, so a group can wait any number of cycles.
 
@@ -478,6 +481,7 @@ Register file
 A write-back port writes ``wbW_data`` to register ``wbW_tag`` in a cycle t
 with ``wbW_valid`` high. A read port reads register ``rdN_addr`` in a cycle
 s with ``rdN_en`` high, and returns the data on ``rdN_data`` in cycle s+3.
+``rdN_addr`` and ``wbW_tag`` must be below ``NUM_PREGS``.
 In a cycle with no read returning, ``rdN_data`` holds its value. Every read
 port sees every write-back port.
 
@@ -576,7 +580,11 @@ is low.
 
 The port accepts no request (``s_axi_arready``, ``s_axi_awready`` and
 ``s_axi_wready`` are low) in an ``axi_clk`` cycle that follows an edge at
-which the core was in reset, and none while its own reset is asserted.
+which the core was in reset, and none in cycles 1 to k of a debug port reset
+(see `Debug port reset`_). Outside these cases each ready is high while no
+request accepted on its channel waits for its response. Reads and writes
+never wait for each other, because the read and write channels are
+independent.
 
 Identification word
 ~~~~~~~~~~~~~~~~~~~

@@ -922,13 +922,34 @@ driver. The scan wire runs about 210 um, from the top's left edge to the
 inner-edge pins of the right partitions. In ``shift`` the top's sign-off
 timing has +5,033 ps of setup slack at SS.
 
-Minimum delays are 0 ps at both levels, so neither level's own timing sees
-W1's lead on the partitions' registers or the hold margin that OCV takes on
-the uncommon H-tree branches of the write-back crossing (about 30 ps). Both
-show only in the flat timing check over both levels. On the final layouts
-its worst hold at FF is +1.25 ps, on ``wb4_valid`` into W1
-(``u_wb_in.w1_valid[4]``), and that margin is thin. A hold miss on the
-crossing is repaired at the partition input.
+The top's minimum input and output delays are 0 ps at every port in both
+modes. The partition's minimum budgets come from the flat timing check over
+both levels with the early derates on, which gives the earliest arrival at
+each partition input and how long the top needs each partition output held.
+Each figure is adjusted for the spine's clock balance at FF, tap mismatch
+and a 5 ps margin (record "Partition min budgets and hold attribution").
+The partition's own timing therefore sees W1's lead on its registers and
+the hold margin that OCV takes on the write-back crossing. The budgets are
+the same in ``func`` and ``shift``. The port-arrival check compares them
+with the flat arrivals at SS and FF in both modes.
+
+.. list-table:: prf_part minimum budgets
+   :header-rows: 1
+
+   * - Ports
+     - Minimum delay
+   * - ``wbN_valid``, ``wbN_tag``, ``wbN_data`` (in)
+     - 45 ps
+   * - ``rst_n`` (in)
+     - 60 ps
+   * - ``rdN_en``, ``rdN_addr`` (in)
+     - -30 ps
+   * - ``rdN_data`` (out)
+     - -35 ps
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - -15 ps
+   * - ``scan_en`` (in)
+     - 0 ps
 
 Scan and clock gating
 ---------------------

@@ -14,7 +14,8 @@ partition's design file and the top's rehearsal change only. The causes:
 
 - the whole runs were first given ``--release --record``, which the
   sign-off command refuses ("write it in a run of your own"), so the
-  whole runs record and no release run was made (below);
+  whole runs record, and the release runs were left to runs of their own
+  (below);
 - the partition's run failed its bench, coverage, mutants, gate-level,
   power and IR checks, because the partition's bench runs the whole top,
   whose revision bits need the models of their tie and gate cells, which
@@ -120,10 +121,10 @@ was made with it.
 Not run
 -------
 
-- ``signoff run --release`` on either level: the release runs, with the
-  locked files compared, were not made for release 2.0. ``signoff lock``
-  passes on the release commit.
-- The top's release run, since its whole run fails.
+- The top's release run (``signoff run --release``, with the locked files
+  compared) was not made, since its whole run fails. The partition's
+  release run was made and passed (above). ``signoff lock`` passes on the
+  release commit.
 - The top's rehearsal ECO and the proofs of both rehearsal netlists.
 - The top's whole-die DRC, started by hand on six jobs, was stopped at the
   end of the session after 61 of its 162 tiles (27 minutes), so it gives no
