@@ -134,9 +134,13 @@ design-targets-top:
 	    --ir $(PART)=$(CHECK_PART_SIGNOFF)/report.json --ir $(TOP)=$(CHECK_TOP_SIGNOFF)/report.json \
 	    | tee $(CHECKS)/design_targets_$(TOP).txt
 
-# Flat timing in func and shift at SS and FF
+# Flat timing in func and shift at SS and FF, against the README's +5 ps
+# slack target, with the partition's macro derates added to the top's
+# constraints
 FLAT_TIMING = python3 scripts/flat_timing.py --top $(TOP) --partition $(PART) \
     --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
+    --partition-sdc func=constraints/$(PART).func.sdc --partition-sdc shift=constraints/$(PART).shift.sdc \
+    --slack-limit 5 \
     $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
     --timer '$(FLAT_TIMER)' --jobs $(CHECK_THREADS)
 

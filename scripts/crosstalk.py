@@ -14,6 +14,9 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import macro_derates  # noqa: E402
+
 GROUPS = {
     "over": "top nets over the partitions",
     "into": "top nets into the partitions",
@@ -187,6 +190,7 @@ LINES = {
     "failing": re.compile(r"^crosstalk: failing (setup|hold) (\S+) with (\S+) without (\S+) stages (\d+)$"),
     "cause": re.compile(r"^crosstalk: cause (setup|hold) (\S+) net (\S+) driver (\S+) (launch|capture) (\S+) group (\S+)$"),
     "done": re.compile(r"^crosstalk: done$"),
+    "derate": re.compile(r"^crosstalk: (" + macro_derates.LINE.pattern.rstrip("$") + r")$"),
 }
 
 
@@ -217,7 +221,7 @@ def session(arguments, mode, sdc, corner, libs, out):
                        PARTITION=arguments.partition, TOP_SPEF=arguments.top_spefs[corner],
                        PARTITION_SPEF=arguments.partition_spefs[corner], SDC=sdc, NETS=str(out / "nets.txt"),
                        PARTITION_PINS=" ".join(arguments.partition_pins), SETTINGS=arguments.settings,
-                       PATHS_LIMIT=str(arguments.paths))
+                       PATHS_LIMIT=str(arguments.paths), MACRO_DERATES=macro_derates.environment(arguments.derates[mode]))
     words = [word.replace("{script}", arguments.script) for word in shlex.split(arguments.timer)]
     start = time.monotonic()
     say(f"{name}: started")
@@ -233,7 +237,9 @@ def session(arguments, mode, sdc, corner, libs, out):
     found, unparsed = parse_session(run.stdout)
     say(f"{name}: finished in {time.monotonic() - start:.0f} s with exit code {run.returncode}")
     return name, {"code": run.returncode, "log": log, "found": found, "unparsed": unparsed,
-                  "seconds": time.monotonic() - start}
+                  "seconds": time.monotonic() - start,
+                  "derate_failures": macro_derates.failures(run.stdout, arguments.derates[mode], name),
+                  "derates": macro_derates.summary(run.stdout)}
 
 
 def spef_by_corner(entries, corners, what):
@@ -267,6 +273,8 @@ def main():
     parser.add_argument("--partition-pins", action="append", required=True,
                         help="pattern of the partition's pins whose nets behind the first cells are measured")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC of the top")
+    parser.add_argument("--partition-sdc", action="append", required=True,
+                        help="MODE=SDC of the partition, whose macro derates the session adds to the top's")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=Liberty file, cells first")
     parser.add_argument("--late-corner", default="SS", help="corner of the setup and late figures")
     parser.add_argument("--early-corner", default="FF", help="corner of the hold and early figures")
@@ -294,7 +302,9 @@ def main():
     # Every input must be there
     spefs = sorted(set(arguments.top_spefs.values()) | set(arguments.partition_spefs.values()))
     inputs = arguments.netlist + spefs + [arguments.top_def, arguments.partition_lef, arguments.script, arguments.settings]
+    partition_modes = pairs(arguments.partition_sdc, "--partition-sdc")
     inputs += [sdc for files in modes.values() for sdc in files] + [lib for libs in corners.values() for lib in libs]
+    inputs += [sdc for files in partition_modes.values() for sdc in files]
     for name in arguments.netlist:
         say(f"netlist {name}")
     for corner in corners:
@@ -311,6 +321,20 @@ def main():
         sys.exit(1)
     if any(len(files) != 1 for files in modes.values()):
         sys.exit("crosstalk: give each mode one SDC")
+    if sorted(partition_modes) != sorted(modes) or any(len(files) != 1 for files in partition_modes.values()):
+        sys.exit("crosstalk: give each mode one partition SDC")
+
+    # Macro derates of the partition that the top's SDC lacks
+    arguments.derates = {}
+    for mode in modes:
+        try:
+            arguments.derates[mode] = macro_derates.partition_derates(partition_modes[mode][0], modes[mode][0])
+        except ValueError as error:
+            say(f"FAIL: {error}")
+            sys.exit(1)
+        for entry in arguments.derates[mode]:
+            say(f"mode {mode}: {entry['cell']} derated {entry['early']:.2f} early and {entry['late']:.2f} late "
+                f"from {partition_modes[mode][0]}")
 
     # The parasitics must hold couplings, or there is nothing to measure
     couplings = {}
@@ -383,6 +407,9 @@ def main():
         if result["code"] != 0 or not found["done"]:
             failures.append(f"{name}: the timer exited with {result['code']} before the end, log {result['log']}")
             continue
+        failures.extend(result["derate_failures"])
+        if result["derates"]:
+            say(f"{name}: {result['derates']}")
         if len(found["read"]) != len(outlines):
             failures.append(f"{name}: partition parasitics read at {len(found['read'])} instances, the layout has {len(outlines)}")
         listed, total, wire, coupled = found["couplings"][0]

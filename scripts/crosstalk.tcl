@@ -33,6 +33,10 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Add the partition's macro derates, which the top's constraints lack
+source [file join [file dirname [info script]] macro_derates.tcl]
+apply_macro_derates crosstalk
+
 # Leaf pins that drive a net, across the hierarchy
 proc net_drivers {net} {
   set found {}

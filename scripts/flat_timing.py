@@ -12,6 +12,9 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import macro_derates  # noqa: E402
+
 FIGURES = {
     "setup_wns": r"^worst slack max (\S+)",
     "setup_tns": r"^tns max (\S+)",
@@ -193,13 +196,14 @@ def driver_class(name, driver, layouts):
 
 def session(arguments, mode, sdc, corner, libs, out):
     name = f"{mode}_{corner}"
+    derates = arguments.derates[mode]
     clock_session = arguments.clock is not None and mode == arguments.clock_mode
     environment = dict(os.environ, LIBS=" ".join(libs), NETLISTS=" ".join(arguments.netlist), TOP=arguments.top,
                        PARTITION=arguments.partition, TOP_SPEF=arguments.top_spefs[corner],
                        PARTITION_SPEF=arguments.partition_spefs[corner],
                        PROPAGATED="1" if arguments.propagated else "0", SDC=sdc, PATHS=str(out / name),
                        CLOCK=arguments.clock if clock_session else "", MACRO_CELLS=" ".join(arguments.macro_cell),
-                       TAPS=" ".join(arguments.tap))
+                       TAPS=" ".join(arguments.tap), MACRO_DERATES=macro_derates.environment(derates))
     words = [word.replace("{script}", arguments.script) for word in shlex.split(arguments.timer)]
     start = time.monotonic()
     try:
@@ -220,7 +224,20 @@ def session(arguments, mode, sdc, corner, libs, out):
     result["drivers"] = drivers(run.stdout)
     result["done"] = "flat_timing: done" in run.stdout
     result["clock"] = clock_figures(run.stdout) if clock_session else None
+    result["derate_failures"] = macro_derates.failures(run.stdout, derates, name)
+    result["derates"] = macro_derates.summary(run.stdout)
     return name, result
+
+
+# Sessions whose worst setup or hold slack is under the limit
+def slack_failures(results, limit):
+    found = []
+    for name, result in results.items():
+        for side in ("setup", "hold"):
+            slack = result[f"{side}_wns"]
+            if slack < limit:
+                found.append(f"{name}: {side} slack {slack:.2f} ps under the {limit:+.0f} ps limit")
+    return found
 
 
 def main():
@@ -234,6 +251,10 @@ def main():
     parser.add_argument("--top-def", help="routed DEF of the top, for the nets without parasitics")
     parser.add_argument("--partition-def", help="routed DEF of the partition, for the nets without parasitics")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC of the top")
+    parser.add_argument("--partition-sdc", action="append", required=True,
+                        help="MODE=SDC of the partition, whose macro derates the session adds to the top's")
+    parser.add_argument("--slack-limit", type=float, required=True,
+                        help="least setup and hold slack in ps that every session must have")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=Liberty file, cells first")
     parser.add_argument("--timer", required=True, help="timer command with {script}")
     parser.add_argument("--script", default=str(Path(__file__).with_name("flat_timing.tcl")))
@@ -263,7 +284,9 @@ def main():
     spefs = sorted(set(arguments.top_spefs.values()) | set(arguments.partition_spefs.values()))
     defs = {level: path for level, path in (("top", arguments.top_def), ("partition", arguments.partition_def)) if path}
     inputs = arguments.netlist + spefs + list(defs.values()) + [arguments.script]
+    partition_modes = pairs(arguments.partition_sdc, "--partition-sdc")
     inputs += [sdc for files in modes.values() for sdc in files] + [lib for libs in corners.values() for lib in libs]
+    inputs += [sdc for files in partition_modes.values() for sdc in files]
     missing = [name for name in inputs if not Path(name).is_file()]
     for name in arguments.netlist:
         say(f"netlist {name}")
@@ -284,6 +307,20 @@ def main():
         sys.exit(1)
     if any(len(files) != 1 for files in modes.values()):
         sys.exit("flat_timing: give each mode one SDC")
+    if sorted(partition_modes) != sorted(modes) or any(len(files) != 1 for files in partition_modes.values()):
+        sys.exit("flat_timing: give each mode one partition SDC")
+
+    # Macro derates of the partition that the top's SDC lacks
+    arguments.derates = {}
+    for mode in modes:
+        try:
+            arguments.derates[mode] = macro_derates.partition_derates(partition_modes[mode][0], modes[mode][0])
+        except ValueError as error:
+            say(f"FAIL: {error}")
+            sys.exit(1)
+        for entry in arguments.derates[mode]:
+            say(f"mode {mode}: {entry['cell']} derated {entry['early']:.2f} early and {entry['late']:.2f} late "
+                f"from {partition_modes[mode][0]}")
 
     # One session for each mode and corner
     jobs = [(mode, files[0], corner, libs) for mode, files in modes.items() for corner, libs in corners.items()]
@@ -344,6 +381,7 @@ def main():
             continue
         if result["instances"] == 0:
             failures.append(f"{name}: no partition parasitics were read")
+        failures.extend(result["derate_failures"])
         if len(result["drivers"]) != result["unannotated"]:
             failures.append(f"{name}: {len(result['drivers'])} of {result['unannotated']} drivers without parasitics "
                             f"are named in {result['log']}")
@@ -354,8 +392,8 @@ def main():
         say(f"{name:<12} {result['setup_wns']:>10.2f} {result['setup_tns']:>10.2f} {result['hold_wns']:>10.2f} "
             f"{result['hold_tns']:>10.2f}   {result['seconds']:.0f} s, {result['instances']} partitions, "
             f"{result['unannotated']} drivers without parasitics ({counts['constant']} constant, {wireless} without wire "
-            f"of which {counts['abutted']} abutted, {counts[None]} failing)")
-        worst[name] = min(result["setup_wns"], result["hold_wns"])
+            f"of which {counts['abutted']} abutted, {counts[None]} failing), {result['derates'] or 'no macro derated'}")
+        worst[name] = result
 
     # Drivers without parasitics by class, with the evidence
     for kind, title in (("constant", "constant"), ("no load", "without wire, no load"), ("abutted", "without wire, abutted")):
@@ -371,7 +409,7 @@ def main():
             say(f"note: {text}")
     else:
         failures.extend(shown)
-    negative = [name for name, slack in worst.items() if slack < 0]
+    negative = [name for name, result in worst.items() if min(result["setup_wns"], result["hold_wns"]) < 0]
 
     # Clock figures over both levels
     if arguments.clock and arguments.propagated:
@@ -420,14 +458,14 @@ def main():
         say(f"DRY RUN: every session ran on placement estimates with ideal clocks; "
             f"{len(negative)} of {len(worst)} have negative slack. This is no flat timing result.")
         return
-    failures.extend(f"{name}: negative slack {worst[name]:.2f} ps" for name in negative)
+    failures.extend(slack_failures(worst, arguments.slack_limit))
     if failures:
         for failure in failures:
             say(f"failure: {failure}")
         say(f"FAIL: {len(failures)} failures")
         sys.exit(1)
     kinds = [classes[driver] for driver in classes]
-    say(f"PASS: setup and hold met in {len(worst)} sessions, and of {len(kinds)} drivers without parasitics "
+    say(f"PASS: setup and hold at least {arguments.slack_limit:+.0f} ps in {len(worst)} sessions, and of {len(kinds)} drivers without parasitics "
         f"{kinds.count('constant')} are constant and {len(kinds) - kinds.count('constant')} have no wire")
 
 

@@ -30,6 +30,10 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Add the partition's macro derates, which the top's constraints lack
+source [file join [file dirname [info script]] macro_derates.tcl]
+apply_macro_derates flat_timing
+
 # Check that every net has parasitics and every endpoint a constraint
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts -nonewline $annotation

@@ -13,6 +13,9 @@ from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import macro_derates  # noqa: E402
+
 CORNER_ORDER = ("FF", "SS")
 
 
@@ -64,6 +67,8 @@ def parse(text):
         elif match := HOLD.match(line):
             group, port, point, rest = match.groups()
             found["holds"][(group, port)] = (point, state(rest))
+        elif macro_derates.LINE.search(line) and line.startswith("port_arrivals: "):
+            continue
         elif line != "port_arrivals: done":
             found["unread"].append(line)
     return found
@@ -88,7 +93,7 @@ def session(arguments, level, mode, sdc, corner, out):
                        PARTITION_SPEF=arguments.partition_spefs[corner])
     if level == "flat":
         environment.update(NETLISTS=" ".join([arguments.partition_netlist, arguments.top_netlist]),
-                           TOP_SPEF=arguments.top_spefs[corner])
+                           TOP_SPEF=arguments.top_spefs[corner], MACRO_DERATES=macro_derates.environment(arguments.derates[mode]))
     else:
         environment.update(NETLISTS=arguments.partition_netlist)
     words = [word.replace("{script}", arguments.script) for word in shlex.split(arguments.timer)]
@@ -108,6 +113,11 @@ def session(arguments, level, mode, sdc, corner, out):
     result.update(seconds=time.monotonic() - start, log=log)
     if result["unread"]:
         return name, {"error": f"{len(result['unread'])} lines of {log} were not understood, first: {result['unread'][0]}"}
+    if level == "flat":
+        problems = macro_derates.failures(run.stdout, arguments.derates[mode], name)
+        if problems:
+            return name, {"error": "; ".join(problems)}
+        result["derates"] = macro_derates.summary(run.stdout)
     return name, result
 
 
@@ -170,6 +180,19 @@ def main():
     for mode in modes:
         say(f"mode {mode}: top {modes[mode]}, partition {partition_sdcs.get(mode)}")
     say(f"least margin over each min budget {arguments.margin:.1f} ps")
+
+    # Macro derates of the partition that the top's SDC lacks, for the flat sessions
+    arguments.derates = {}
+    for mode in modes:
+        if mode in partition_sdcs and Path(partition_sdcs[mode]).is_file() and Path(modes[mode]).is_file():
+            try:
+                arguments.derates[mode] = macro_derates.partition_derates(partition_sdcs[mode], modes[mode])
+            except ValueError as error:
+                failures.append(str(error))
+                continue
+            for entry in arguments.derates[mode]:
+                say(f"mode {mode}: flat sessions derate {entry['cell']} {entry['early']:.2f} early and "
+                    f"{entry['late']:.2f} late, from {partition_sdcs[mode]}")
     if failures:
         for failure in failures:
             say(f"failure: {failure}")
@@ -186,7 +209,7 @@ def main():
         if "error" in results[name]:
             failures.append(f"{name}: {results[name]['error']}")
         else:
-            say(f"{name}: {results[name]['seconds']:.0f} s")
+            say(f"{name}: {results[name]['seconds']:.0f} s" + (f", {results[name]['derates']}" if results[name].get("derates") else ""))
     if failures:
         for failure in failures:
             say(f"failure: {failure}")

@@ -81,6 +81,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set clock $::env(CLOCK)
 
+# Add the partition's macro derates to the top's constraints
+if {$flat} {
+  source [file join [file dirname [info script]] macro_derates.tcl]
+  apply_macro_derates port_arrivals
+}
+
 # Earliest and latest arrival of the clock's rising-edge data at a pin, over
 # both data edges, or nothing
 proc data_arrival {pin clock} {

@@ -22,6 +22,11 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Add the partition's macro derates (MACRO_DERATES, as flat timing gives
+# them), which the top's constraints lack
+source [file join [file dirname [info script]] macro_derates.tcl]
+apply_macro_derates port_budgets
+
 # Earliest arrival at a pin, over both edges, from the clock's rising edge
 proc early_arrival {pin clock} {
   with_output_to_variable text {report_arrival -digits 4 $pin}

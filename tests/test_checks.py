@@ -9,6 +9,8 @@ from functools import lru_cache
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import flat_timing  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBS = KIT / "lib" / "NLDM"
@@ -125,19 +127,20 @@ def test_design_targets_fail_over_limits(tmp_path):
 
 # Flat timing
 
-def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef", top="flat_small_top", extra=(),
+def flat(out, *modes, partition_spef=CASES / "flat_small_part.spef", top="flat_small_top", extra=("--slack-limit", "0"),
          partition=CASES / "flat_small_part.v"):
     libs = [f"{corner}={LIBS / name.format(corner=corner.upper())}" for corner in ("ss", "ff")
             for name in ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib")]
     return run("scripts/flat_timing.py", "--netlist", partition, "--netlist", CASES / f"{top}.v",
                "--top", top, "--partition", "flat_small_part", "--top-spef", CASES / f"{top}.spef",
                "--partition-spef", partition_spef, *[word for mode in modes for word in ("--mode", mode)],
+               *[word for mode in modes for word in ("--partition-sdc", f"{mode.split('=')[0]}={CASES / 'flat_small_part.sdc'}")],
                *[word for lib in libs for word in ("--lib", lib)], "--timer", make_variable("FLAT_TIMER", "check-timer-command"),
                "--out", out, *extra)
 
 
 def flat_clock(out, limits, **files):
-    extra = ["--propagated", "--clock", "clk", "--tap", "u_part0/clk", "--tap", "u_part1/clk"]
+    extra = ["--slack-limit", "0", "--propagated", "--clock", "clk", "--tap", "u_part0/clk", "--tap", "u_part1/clk"]
     extra += [word for limit in limits for word in ("--limit", limit)]
     return flat(out, f"func={CASES / 'flat_small.sdc'}", top="flat_clock_top", extra=extra, **files)
 
@@ -146,13 +149,44 @@ def test_flat_timing_passes_on_small_hierarchy(tmp_path):
     code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}")
     assert code == 0
     assert "2 partitions, 0 drivers without parasitics" in output
-    assert "flat_timing: PASS: setup and hold met in 2 sessions" in output
+    assert "flat_timing: PASS: setup and hold at least +0 ps in 2 sessions" in output
 
 
 def test_flat_timing_fails_on_negative_slack(tmp_path):
     code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}", f"tight={CASES / 'flat_small_tight.sdc'}")
     assert code == 1
-    assert "failure: tight_ss: negative slack" in output
+    assert "failure: tight_ss: setup slack -" in output
+
+
+def test_flat_timing_fails_under_the_slack_limit(tmp_path):
+    code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}", extra=("--slack-limit", "1000"))
+    assert code == 1
+    assert "failure: func_ss: hold slack" in output and "under the +1000 ps limit" in output
+    assert "flat_timing: PASS" not in output
+
+
+def test_flat_timing_hold_between_zero_and_limit_fails():
+    results = {"func_FF": {"setup_wns": 80.0, "hold_wns": 2.0}, "shift_FF": {"setup_wns": 300.0, "hold_wns": 9.0}}
+    found = flat_timing.slack_failures(results, 5)
+    assert found == ["func_FF: hold slack 2.00 ps under the +5 ps limit"]
+
+
+def test_flat_timing_applies_the_partition_macro_derate(tmp_path):
+    code, output = flat(tmp_path, f"func={CASES / 'flat_small.sdc'}")
+    assert code == 0, output
+    assert "DFFHQNx1_ASAP7_75t_R x2 derated 0.9/1.1" in output
+    assert "mode func: DFFHQNx1_ASAP7_75t_R derated 0.90 early and 1.10 late" in output
+
+
+def test_flat_timing_fails_on_a_session_without_the_macro_derate(tmp_path):
+    script = tmp_path / "flat_timing.tcl"
+    text = (ROOT / "scripts" / "flat_timing.tcl").read_text()
+    assert "apply_macro_derates flat_timing\n" in text
+    script.write_text(text.replace("apply_macro_derates flat_timing\n", ""))
+    (tmp_path / "macro_derates.tcl").write_text((ROOT / "scripts" / "macro_derates.tcl").read_text())
+    code, output = flat(tmp_path / "run", f"func={CASES / 'flat_small.sdc'}", extra=("--slack-limit", "0", "--script", script))
+    assert code == 1
+    assert "failure: func_ss: no derate of DFFHQNx1_ASAP7_75t_R was applied" in output
 
 
 def test_flat_timing_fails_without_parasitics(tmp_path):

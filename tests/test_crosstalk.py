@@ -74,7 +74,7 @@ def coupled(tmp_path):
     return tmp_path / "top.spef", tmp_path / "part.spef"
 
 
-def run(tmp_path, top_spef, part_spef):
+def run(tmp_path, top_spef, part_spef, script=None):
     (tmp_path / "top.def").write_text(TOP_DEF)
     (tmp_path / "part.lef").write_text(PART_LEF)
     names = ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib",
@@ -84,8 +84,10 @@ def run(tmp_path, top_spef, part_spef):
                "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / "flat_small_top.v",
                "--top-def", tmp_path / "top.def", "--partition-lef", tmp_path / "part.lef",
                "--top-spef", top_spef, "--partition-spef", part_spef, "--partition-pins", "d",
-               "--mode", f"func={CASES / 'flat_small.sdc'}", *[word for lib in libs for word in ("--lib", lib)],
+               "--mode", f"func={CASES / 'flat_small.sdc'}", "--partition-sdc", f"func={CASES / 'flat_small_part.sdc'}",
+               *[word for lib in libs for word in ("--lib", lib)],
                "--timer", timer(), "--settings", ROOT / "tools" / "crosstalk.tcl", "--out", tmp_path / "out"]
+    command += ["--script", script] if script else []
     done = subprocess.run([str(word) for word in command], cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                           text=True, timeout=600)
     return done.returncode, done.stdout
@@ -111,6 +113,24 @@ def test_measures_with_couplings(tmp_path):
     assert "crosstalk: MEASURED: 7 nets in 2 sessions" in output
     assert "group over (top nets over the partitions): 1 nets" in output
     assert "group partition (partition write-back nets): 2 nets" in output
+
+
+def test_measures_with_the_partition_macro_derate(tmp_path):
+    code, output = run(tmp_path, *coupled(tmp_path))
+    assert code == 0, output
+    assert "func_SS: DFFHQNx1_ASAP7_75t_R x2 derated 0.9/1.1" in output
+
+
+def test_fails_on_a_session_without_the_macro_derate(tmp_path):
+    text = (ROOT / "scripts" / "crosstalk.tcl").read_text()
+    assert "apply_macro_derates crosstalk\n" in text
+    (tmp_path / "script").mkdir()
+    script = tmp_path / "script" / "crosstalk.tcl"
+    script.write_text(text.replace("apply_macro_derates crosstalk\n", ""))
+    (tmp_path / "script" / "macro_derates.tcl").write_text((ROOT / "scripts" / "macro_derates.tcl").read_text())
+    code, output = run(tmp_path, *coupled(tmp_path), script=script)
+    assert code == 1, output
+    assert "failure: func_SS: no derate of DFFHQNx1_ASAP7_75t_R was applied" in output
 
 
 def test_fails_without_couplings(tmp_path):

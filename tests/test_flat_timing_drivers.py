@@ -35,6 +35,8 @@ def check_command(out, partition_spef=CASES / "flat_drivers_part.spef", top_def=
                "--netlist", CASES / "flat_drivers_top.v", "--top", "flat_drivers_top", "--partition", "flat_drivers_part",
                "--top-spef", CASES / "flat_drivers_top.spef", "--partition-spef", partition_spef,
                *[word for mode in modes for word in ("--mode", mode.replace("=", f"={CASES}/", 1))],
+               *[word for mode in modes for word in ("--partition-sdc", f"{mode.split('=')[0]}={CASES / 'flat_small_part.sdc'}")],
+               "--slack-limit", "0",
                *[word for lib in libs for word in ("--lib", lib)],
                "--timer", timer(), "--out", out]
     command += ["--top-def", top_def] if top_def else []
@@ -60,7 +62,7 @@ def test_every_driver_is_constant_or_without_wire(tmp_path):
     assert ("without wire, abutted: u_part0/spare_buffer/Y net u_part0/abutted: BUFx2_ASAP7_75t_R with 1 load in the "
             "netlist (first u_part0/spare_gate/A), and line 65") in output
     assert "gives no wire: - abutted ( spare_buffer Y ) ( spare_gate A ) + USE SIGNAL ;" in output
-    assert "PASS: setup and hold met in 2 sessions, and of 7 drivers without parasitics 2 are constant and 5 have no wire" in output
+    assert "PASS: setup and hold at least +0 ps in 2 sessions, and of 7 drivers without parasitics 2 are constant and 5 have no wire" in output
 
 
 def test_routed_net_taken_out_of_the_parasitics_fails(tmp_path):
