@@ -20,6 +20,7 @@ CROSSTALK_INPUTS = --top $(TOP) --partition $(PART) \
     --top-def $(CROSSTALK_TOP_LAYOUT)/final.def --partition-lef $(CROSSTALK_PART_LAYOUT)/$(PART).lef \
     $(addprefix --partition-spef ,$(call crosstalk_spefs,$(CROSSTALK_PART_SIGNOFF))) \
     --mode func=constraints/$(TOP).func.sdc --mode shift=constraints/$(TOP).shift.sdc \
+    --partition-sdc func=constraints/$(PART).func.sdc --partition-sdc shift=constraints/$(PART).shift.sdc \
     $(foreach corner,$(FLAT_CORNERS),$(addprefix --lib $(corner)=,$(call check_libs,$(corner)))) \
     --partition-pins '$(CROSSTALK_PINS)' --late-corner SS --early-corner FF \
     --timer '$(CROSSTALK_TIMER)' --settings tools/crosstalk.tcl --jobs $(CROSSTALK_JOBS)
