@@ -645,7 +645,7 @@ shift check must then be run with the new chain length.
      - Farthest logic cell from a complete group's centre
    * - ``prf_part``
      - 28
-     - 2.486%
+     - 2.575%
      - 13.52 um (limit 15 um)
    * - ``milo_prf``
      - 43, 41 of them complete
@@ -798,7 +798,8 @@ closure"). The router counts each net's wire as switched by its
 neighbours, against late edges and with early ones, all at the same time,
 and it hardly uses the extraction's couplings, so its figures are a bound.
 Flat timing over both levels in ``func`` and ``shift``, on sign-off's
-extraction of the release layouts:
+extraction of the release layouts, with the partitions' register files
+derated 10% as sign-off derates them:
 
 .. list-table::
    :header-rows: 1
@@ -808,12 +809,12 @@ extraction of the release layouts:
      - With crosstalk
      - Release 1.3 with crosstalk
    * - Setup at SS
-     - +92.19 ps
-     - +9.69 ps
+     - +93.10 ps
+     - +10.13 ps
      - -427.34 ps
    * - Hold at FF
-     - +7.78 ps
-     - +3.92 ps
+     - +6.99 ps
+     - +3.15 ps
      - -22.73 ps
 
 The crosstalk delay on the nets of the three groups, late at SS and early
@@ -828,8 +829,8 @@ at FF, per net:
      - Early at FF, worst / mean
    * - Top nets with a wire over a partition and no pin on it
      - 193
-     - +45.2 / +22.7 ps
-     - -19.9 / -11.3 ps
+     - +45.2 / +22.6 ps
+     - -18.5 / -11.2 ps
    * - Top nets with a pin on a partition
      - 2,364
      - +63.6 / +26.5 ps
@@ -837,7 +838,7 @@ at FF, per net:
    * - Partition nets behind the ``wb*`` pins, up to the W2 registers
      - 2,884
      - +97.7 / +21.4 ps
-     - -37.7 / -9.2 ps
+     - -37.6 / -9.2 ps
 
 The noise cures sharpen the edges of nets among the partitions, and at the
 top they take nearly every net of the spine. They cost standard-cell power

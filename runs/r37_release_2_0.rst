@@ -83,7 +83,7 @@ Results
        complete group, worst 21.154 um (``load_slew16495``); so its case
        ``spares-case`` fails to start. Every other check passes: scan shift
        at both levels, the four-state run, the design targets, flat timing
-       and its case, the power breakdown, the partition's spares (2.486%,
+       and its case, the power breakdown, the partition's spares (2.575%,
        13.516 um), the port arrivals (least margin 17.1 ps at ``rst_n``),
        the skew split and the revision bits of the synthesized and routed
        top

@@ -567,3 +567,23 @@ ideal clocks before the clock tree. Area is standard-cell area.
      - 0
      - 4,225
      - r37_release_2_0
+   * - release 2.0 layouts with the top's input buffers
+     - ``prf_part``
+     - sign-off PASS, release PASS
+     - +86.1
+     - 0
+     - +11.0 (FF)
+     - none short
+     - 0
+     - 1,918
+     - r38_flat_timing_limit_and_derate
+   * - release 2.0 layouts with the top's input buffers
+     - ``milo_prf``
+     - sign-off PASS, release PASS; flat crosstalk +10.13, +3.15, register files derated 10%
+     - +83.0; flat +93.10
+     - 0
+     - +15.5; flat +6.99 (FF)
+     - none short
+     - 0
+     - 4,225
+     - r38_flat_timing_limit_and_derate

@@ -14,7 +14,8 @@ write-back stage, the clock H-tree and an AXI4-Lite debug port.
 The picture shows the routed top of release 2.0, 167.9 x 341.8 um, with the
 four partitions as blocks around the spine; doc/images/prf_part_routed.png
 shows the routed partition, 77.7 x 126.9 um. Both were drawn from the
-release build by `make top-routed-image` and `make part-routed-image`.
+build of runs/r38_flat_timing_limit_and_derate by `make top-routed-image`
+and `make part-routed-image`.
 
 **Release 2.0.** Both levels are laid out again on release 1.3's outlines,
 pins, macro placement, H-tree plan and spare-cell plan, with crosstalk
@@ -30,34 +31,34 @@ longer applies release 1.3's patches. Release 1.3 stays buildable from its
 commit (e09a50c for its layouts, 8c19c63 for its documents), as 1.0 to 1.2
 from theirs.
 
-The release layouts were built in a clean clone of the repository with an
-empty build folder (runs/r37_release_2_0 gives its commits, 37dafb4 for the
-layouts and 3482cf8 for the runs), and the figures below come from that
-build. Changed from release 1.3 (release 1.3's figure in brackets):
+The layouts behind the figures below were built from an empty build
+folder with the flow of commit 49f7b14, which buffers every top input that
+meets logic, and `make signoff SIGNOFF_FLAGS=--record` ran on them at
+commit ba649ef (runs/r38_flat_timing_limit_and_derate). The first release
+build (runs/r37_release_2_0, layouts of commit 37dafb4) predates those
+buffers, and its top failed sign-off on one unbuffered input. The
+partition is the same in both builds. Flat timing and the crosstalk
+measurement give the partitions' register files the 10% derate of
+sign-off's timing rule. Changed from release 1.3 (release 1.3's figure in
+brackets):
 
 - Crosstalk, flat over both levels with the router's crosstalk-aware
   timing on the whole runs' extraction (`make crosstalk`): setup at SS
-  +9.69 ps and hold at FF +3.92 ps in func and shift, no end failing
+  +10.13 ps and hold at FF +3.15 ps in func and shift, no end failing
   [-427.34, -22.73, 1,862 setup ends failing]. Without crosstalk, setup
-  +92.19 ps and hold +7.78 ps [+19.77, +5.89].
-- The partition's whole run gave SIGNOFF PASS (28 checks passed) and its
-  release run, with the locked files compared, SIGNOFF PASS (29 passed):
-  setup +86.1 ps at SS and hold +11.0 ps at FF [+103.6, +6.6].
-- The top's whole run gave SIGNOFF FAIL on one item: sign-off's
-  electrical check finds the input port `rn_out_ready` on a gate and a
-  register with no buffer, since the repairs no longer happen to put one
-  there (release 1.3's had a repair buffer on it). The other 28 checks
-  passed: setup +83.1 ps at SS and hold +15.5 ps at FF on the partitions'
-  views [+21.2, +8.6]. The flow's fix, a buffer at every top input that
-  meets logic (commit 49f7b14), came after the release build and is
-  described under "Open".
+  +93.10 ps and hold +6.99 ps [+19.77, +5.89].
+- Both whole runs gave SIGNOFF PASS, `prf_part` with 28 checks passed and
+  `milo_prf` with 29, and both release runs, with the locked files
+  compared, SIGNOFF PASS (29 and 30 passed). Partition setup +86.1 ps at
+  SS and hold +11.0 ps at FF [+103.6, +6.6]; top setup +83.0 ps and hold
+  +15.5 ps on the partitions' views [+21.2, +8.6].
 - Noise cures at both levels: at the top, 8,161 buffers on 7,684 nets at
-  the global-route repair of the release build (runs/r35_crosstalk_closure).
-  Top standard-cell power 16.54 mW against the bound of 15.40 mW (10% over
+  the global-route repair (runs/r35_crosstalk_closure). Top
+  standard-cell power 16.54 mW against the bound of 15.40 mW (10% over
   release 1.3's 14.002), partition 10.04 mW against 10.42 [9.469];
-  power_mw 88.166 and 380.324 mW [87.592, 375.493].
-- Clocks, flat: insertion 452.6 ps at SS [463.5], skew 99.9 ps at SS and
-  45.0 ps at FF [90.9, 48.4], taps within 6.0 and 3.3 ps. The spine is
+  power_mw 88.166 and 380.325 mW [87.592, 375.493].
+- Clocks, flat: insertion 452.5 ps at SS [463.5], skew 99.9 ps at SS and
+  44.9 ps at FF [90.9, 48.4], taps within 6.0 and 3.3 ps. The spine is
   15.2 to 18.7 ps behind the partitions at SS and 9.4 to 12.7 ps at FF
   [up to 6.5 at FF], outside 5 ps (runs/r36_spine_clock_release_2_0).
 - Hold buffers 3.97% of cell area over both levels [2.62%], SLVT 7.81% of
@@ -65,12 +66,11 @@ build. Changed from release 1.3 (release 1.3's figure in brackets):
   utilization 55.3% as routed [54.07%].
 - Equivalence: both levels' final netlists proved equal to the RTL with
   every compare point proven (`make lec-final`).
-- Whole-die DRC of the partition (`make drc-whole-part`): PASS, 33,530
-  markers in the 9 stock rules.
-- CI (`bash .ci/run`, with an empty HOME) passed on a fresh clone of
-  commit 3482cf8 in 840 s; its release 1.3 bench run is gone, and the
-  lock, design, bench, coverage and mutant runs of both base
-  configurations remain.
+- Whole-die DRC (`make drc-whole`): PASS at both levels, 33,530 markers
+  in the partition's 9 stock rules and 398,173 in the top's 13.
+- Rehearsal ECOs: SIGNOFF PASS at both levels with `frozen` (29 and 30
+  checks passed); the top's rehearsal netlist is proved equal to the RTL,
+  the partition's proof ends inconclusive (open).
 
 **Release 1.3** (the make targets named here are those of its commit, 8c19c63). The debug port answers a read-only identification word at
 byte address `0x110` (part number `0x4D50`, major revision 1, minor
@@ -280,26 +280,27 @@ coverage of the sign-off DRC, below.
 
 The RTL is frozen at commit 0dd81a8, with release 2.0's identification
 word added (runs/r34_identification_word_in_rtl). The figures below are
-those of release 2.0, from the clean build of runs/r37_release_2_0 (layouts
-of commit 37dafb4, runs of commit 3482cf8), with release 1.3's in brackets.
+those of release 2.0, from the build of runs/r38_flat_timing_limit_and_derate
+(layouts with the flow of commit 49f7b14, runs of commit ba649ef), with
+release 1.3's in brackets.
 The sign-off figures come from the whole runs, the others from the
 project's checks and the crosstalk measurement on the same build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Setup at SS, `prf_part` | slack >= 0 at 1.111 ns | +86.1 ps [+103.6] | sign-off |
-| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +83.1 ps on the partitions' views [+21.2]; +92.19 ps flat [+19.77] | sign-off; flat timing |
+| Setup at SS, `milo_prf` | slack >= 0 at 1.111 ns | +83.0 ps on the partitions' views [+21.2]; +93.10 ps flat [+19.77] | sign-off; flat timing |
 | Hold at FF, `prf_part` | slack >= 0 | +11.0 ps [+6.6] | sign-off |
-| Hold at FF, `milo_prf` | slack >= 0 | +15.5 ps on the views [+8.6]; +7.78 ps flat [+5.89] | sign-off; flat timing |
-| Flat timing over both levels, extracted | at least +5 ps setup at SS and hold at FF, func and shift | setup +92.19 ps, hold +7.78 ps | flat timing |
-| Crosstalk, flat | setup at SS and hold at FF at least 0, func and shift | setup +9.69 ps, hold +3.92 ps [-427.34, -22.73] | `make crosstalk` |
-| Sign-off, both levels | SIGNOFF PASS | `prf_part` PASS, and PASS with `--release`; `milo_prf` FAIL on `electrical` (port `rn_out_ready` without a buffer), 28 other checks passed (open) | sign-off |
+| Hold at FF, `milo_prf` | slack >= 0 | +15.5 ps on the views [+8.6]; +6.99 ps flat [+5.89] | sign-off; flat timing |
+| Flat timing over both levels, extracted, register files derated 10% | at least +5 ps setup at SS and hold at FF, func and shift | setup +93.10 ps, hold +6.99 ps | `make flat-timing` |
+| Crosstalk, flat, register files derated 10% | setup at SS and hold at FF at least 0, func and shift | setup +10.13 ps, hold +3.15 ps [-427.34, -22.73] | `make crosstalk` |
+| Sign-off, both levels | SIGNOFF PASS | PASS at both levels, and PASS with `--release` | sign-off |
 | Rename throughput, reads, write-backs | 4, 8, 6 per cycle | 4.000, 8.000, 6.000 | bench `+test=workload` |
 | Read and rename latency | at most 4 and 3 cycles | 3 and 2 (asserted) | bench, every run |
 | Identification word | `0x4D500020` at `0x110`, OKAY | as specified, in every listed case | bench, `+test=axi` |
 | Revision bits | a tie and a gate of their own each, kept through synthesis and layout | 8 of 8 in the synthesized and the routed top | `make revision-bits`, `revision-bits-final` |
-| Insertion delay, port to any sink | at most 595 ps | 452.6 ps at SS [463.5] | flat timing |
-| Skew over both levels, spare flops among the sinks | at most 100 ps | 99.9 ps at SS, 45.0 at FF [90.9, 48.4] | flat timing |
+| Insertion delay, port to any sink | at most 595 ps | 452.5 ps at SS [463.5] | flat timing |
+| Skew over both levels, spare flops among the sinks | at most 100 ps | 99.9 ps at SS, 44.9 at FF [90.9, 48.4] | flat timing |
 | Tap arrivals, SS and FF | within 15 ps | 6.0 and 3.3 ps [4.9, 4.5] | flat timing |
 | Spine against each partition, mean register arrival | within 5 ps at SS and FF | 15.2 to 18.7 ps behind at SS, 9.4 to 12.7 at FF (open) [up to 6.5 at FF] | flat timing |
 | Hold buffers | under 10% of cell area | 3.97% over both levels [2.62%]; 4.07% in the partition | design targets |
@@ -307,48 +308,38 @@ project's checks and the crosstalk measurement on the same build.
 | Static IR drop | 1.5% a level | partition 0.330%, top 0.474% [0.397, 0.470] | sign-off |
 | Partition utilization | stated as routed | 55.3% as routed (cells, taps and macros over the core), 54% planned | design targets |
 | Standard-cell power (sign-off power, macros and partitions left out) | at most 10% over release 1.3's | partition 10.04 mW against 10.42 [9.469]; top 16.54 mW against 15.40 (open) [14.002] | sign-off power |
-| Power | stated | partition 88.166 mW, top 380.324 mW [87.592, 375.493] | sign-off power |
+| Power | stated | partition 88.166 mW, top 380.325 mW [87.592, 375.493] | sign-off power |
 | Equivalence, final netlists | every compare point proven | both levels proven | `make lec-final` |
-| Whole-die DRC | no class of error beyond a stock block's | `prf_part` PASS, 33,530 markers in 9 stock rules; `milo_prf` stopped after 61 of 162 tiles, no verdict (open) | `make drc-whole-part`, `drc-whole-top` |
-| Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | partition: 29 checks passed with `frozen`, `record` failed against release 1.3's rows; top and proofs not run (open) | `make eco-rehearsal` |
-| Hand-off views | within 2 ps of the sign-off-extracted level, every port, SS, TT and FF | 0.8 ps at most (top), 1.1 (partition) [1.3, 0.9] | `make handoff` |
-| Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | partition 2.486%, 13.52 um, 27 of 27 groups complete; top 1.795%, 41 of 43 groups complete, 21.15 um at worst, 21 cells beyond 20 um (open) [2.744%, 13.25; 2.234%, 18.43] | `make spares-part`, `spares-top` |
-| Partition port arrivals against the min budgets | at least 5 ps | 17.1 ps least, at `rst_n` [5.6] | `make port-arrivals` |
-| Cells | about 94,000 (estimate) | 88,358 placed over both levels (35,750 top and 4 x 13,152) | design targets |
+| Whole-die DRC | no class of error beyond a stock block's | PASS at both levels: `prf_part` 33,530 markers in 9 stock rules, `milo_prf` 398,173 in 13 | `make drc-whole` |
+| Rehearsal ECOs | SIGNOFF PASS with `frozen`, netlists proven | SIGNOFF PASS at both levels (29 and 30 checks); top netlist proven, partition proof inconclusive (open) | `make eco-rehearsal` |
+| Hand-off views | within 2 ps of the sign-off-extracted level, every port, SS, TT and FF | 0.7 ps at most (top), 1.1 (partition) [1.3, 0.9] | `make handoff` |
+| Spare cells | 1.5% to 3% of standard-cell area; every logic cell within 15 um (partition) and 20 um (top) of a complete group | partition 2.575%, 13.52 um, 28 of 28 groups complete; top 1.795%, 41 of 43 groups complete, 21.15 um at worst, 21 cells beyond 20 um (open) [2.744%, 13.25; 2.234%, 18.43] | `make spares-part`, `spares-top` |
+| Partition port arrivals against the min budgets, register files derated 10% | at least 5 ps | 17.0 ps least, at `rst_n` [5.6] | `make port-arrivals` |
+| Cells | about 94,000 (estimate) | 88,357 placed over both levels (35,749 top and 4 x 13,152) | design targets |
 
 ## What is closed and what is open
 
-The figures above come from the build of commit 3482cf8 (layouts of
-37dafb4, whose flow files equal 3482cf8's). Later commits change records
-and documents, and commit 49f7b14 adds the top's input buffers below,
-which changes the top's layout from its routed rounds on.
+The figures above come from the build of runs/r38_flat_timing_limit_and_derate:
+layouts with the flow of commit 49f7b14, whose flow files equal those of
+every later commit, and runs of commit ba649ef. Later commits change
+records and documents.
 
 Closed: the specification with release 2.0's identification word, the RTL
 with the word and its revision bits, the reference model, the testbench
 (twelve runs, 100% of lines and branches, the mutant bars met on both
 levels), both levels from synthesis to GDS on release 1.3's outlines with
-crosstalk counted in every repair and the noise cures on, the crosstalk
-target over both levels in func and shift, flat timing over both levels,
-the partition's whole run and release run, its whole-die DRC, the
-equivalence of both final netlists, the design targets of cell budgets,
-IR and utilization, the partition's power bound, the partition's port
-arrivals, the skew split, the revision bits in both netlists, the hand-off
-views with their checks, CI, and `signoff lock`.
+crosstalk counted in every repair and the noise cures on, both levels'
+whole runs and release runs, the crosstalk target over both levels in
+func and shift, flat timing over both levels against its +5 ps target
+with the register files derated as sign-off derates them, the whole-die
+DRC of both levels, the equivalence of both final netlists, both
+rehearsal ECOs' sign-off runs and the top's rehearsal proof, the design
+targets of cell budgets, IR and utilization, the partition's power bound,
+the partition's port arrivals, the skew split, the revision bits in both
+netlists, the hand-off views with their checks, CI, and `signoff lock`.
 
 Open, each in signoff/pending with its figure:
 
-- The top's whole run fails sign-off's electrical check on one port:
-  `rn_out_ready` meets a gate and a register with no buffer. The fix is a
-  buffer at every top input that meets logic, in the top's routed repair
-  rounds, as the partition's rounds already put. It is in the flow from
-  commit 49f7b14, after the release build: on a copy of the release
-  layout built with it, its first routed round buffered that one port, and
-  sign-off's parasitics and electrical checks passed (`--only
-  parasitics,electrical`), and crosstalk stayed met (setup +10.13 ps and
-  hold +3.15 ps with it); no whole run was made on it. The release
-  layouts predate it, so the top is not signed off in release 2.0, and a
-  make at a later commit rebuilds the top with the buffer. Release runs
-  (`--release`) of the top were not made.
 - The top's standard-cell power, 16.54 mW against the bound of 15.40 mW:
   the noise cures sharpen nearly every net of the spine. With the cures
   off in the global-route repair alone, setup with crosstalk missed by
@@ -363,20 +354,19 @@ Open, each in signoff/pending with its figure:
   that fails. The cause was not looked into.
 - The spine's mean register arrival, 15.2 to 18.7 ps behind the
   partitions at SS and 9.4 to 12.7 ps at FF (runs/r36_spine_clock_release_2_0).
-- The top's whole-die DRC, both rehearsal ECOs and their proofs: make
-  skips them once the top's whole run fails. By hand on the release build,
-  the partition's rehearsal passed 29 checks, `frozen`, `equiv` and `rtl`
-  among them, and failed `record` against release 1.3's rows, whose two
-  moved figures were then written again; the top's whole-die DRC was
-  stopped at the end of the session after 61 of 162 tiles, and the top's rehearsal and the
-  rehearsal proofs were not started (runs/r37_release_2_0).
+- The proof of the partition's rehearsal netlist (`make lec-eco-part`)
+  ends inconclusive: the rehearsal moves a register onto a spare flop, and
+  with the registers free the proof pairs no register with it. The same
+  proof started from a reset (`rst_n` low for two cycles) ended
+  equivalent by hand; the target was left as it is. `make signoff` fails
+  on this item and on `make checks`.
 - Two rows marked "tool:", because the sign-off command draws its DRC
   windows with weight on the windows that hold cells: 36 of 104 windows in
-  the partition's run and 119 of 595 in the top's, again on release 2.0's
+  the partition's run and 119 of 595 in the top's, again on this build's
   runs. The project's whole-die check stands in.
 
 Weak points: skew is 99.9 ps at SS against 100 ps, and flat hold at FF
-+7.78 ps without crosstalk and +3.92 ps with it. The router's crosstalk
++6.99 ps without crosstalk (1.99 ps over its target) and +3.15 ps with it. The router's crosstalk
 model counts each net's wire, not its extracted couplings, so its figures
 are a bound (doc/integration.rst, section Crosstalk). The top's mutant
 check leaves two survivors, a clock gate's scan enable inverted, which
