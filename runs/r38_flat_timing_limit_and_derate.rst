@@ -151,5 +151,6 @@ Results of the build:
 ``make lec-eco-part``. The release runs were started by hand after it,
 each with its own ``--out``. ``signoff run`` drew 36 of the partition's
 104 DRC windows and 119 of the top's 595 (the "tool:" rows of
-signoff/pending). Not run on this build: CI is run on the commit that
-carries this record, and the Murphi models (``make model``) were not run.
+signoff/pending). ``bash .ci/run`` with an empty HOME passed on a fresh
+clone of commit 580fd3c in 813 s. The Murphi models (``make model``) were
+not run.
