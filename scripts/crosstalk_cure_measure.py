@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
 import crosstalk  # noqa: E402
+import macro_derates  # noqa: E402
 
 
 def say(text):
@@ -27,6 +28,8 @@ def main():
     parser.add_argument("--partition-spef", action="append", required=True, help="CORNER=FILE")
     parser.add_argument("--partition-pins", action="append", required=True)
     parser.add_argument("--session", action="append", required=True, help="MODE=SDC@CORNER")
+    parser.add_argument("--partition-sdc", action="append", required=True,
+                        help="MODE=SDC of the partition, whose macro derates each session of the mode adds to the top's")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=Liberty file, cells first")
     parser.add_argument("--timer", required=True, help="timer command with {script}")
     parser.add_argument("--settings", required=True)
@@ -53,16 +56,32 @@ def main():
             listing.write(f"cured {name}\n")
     say(f"{len(names)} nets from {arguments.nets}")
 
-    # Run the sessions
+    # Each session adds the partition's macro derates of its mode that its
+    # top SDC lacks, as the crosstalk measurement does
+    partition_modes = crosstalk.pairs(arguments.partition_sdc, "--partition-sdc")
+    if any(len(files) != 1 for files in partition_modes.values()):
+        sys.exit("crosstalk_cure_measure: give each mode one partition SDC")
     jobs = []
     for entry in arguments.session:
         mode, _, rest = entry.partition("=")
         sdc, _, corner = rest.partition("@")
         if corner not in corners:
             sys.exit(f"crosstalk_cure_measure: no libraries of the corner {corner}")
-        jobs.append((mode, sdc, corner, corners[corner]))
+        if mode not in partition_modes:
+            sys.exit(f"crosstalk_cure_measure: no partition SDC of the mode {mode}")
+        try:
+            derates = macro_derates.partition_derates(partition_modes[mode][0], sdc)
+        except ValueError as error:
+            say(f"FAIL: {error}")
+            sys.exit(1)
+        for derate in derates:
+            say(f"{mode}_{corner}: {derate['cell']} derated {derate['early']:.2f} early and {derate['late']:.2f} late "
+                f"from {partition_modes[mode][0]}")
+        jobs.append((Namespace(**vars(settings), derates={mode: derates}), mode, sdc, corner, corners[corner]))
+
+    # Run the sessions
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = dict(pool.map(lambda job: crosstalk.session(settings, *job, out), jobs))
+        results = dict(pool.map(lambda job: crosstalk.session(*job, out), jobs))
 
     # Read each session, and fail on any that did not finish
     failures = []
@@ -75,6 +94,9 @@ def main():
         if result["code"] != 0 or not found["done"]:
             failures.append(f"{name}: the timer exited with {result['code']} before the end, log {result['log']}")
             continue
+        failures.extend(result["derate_failures"])
+        if result["derates"]:
+            say(f"{name}: {result['derates']}")
         for group, net in found["missing"]:
             failures.append(f"{name}: net {net} is not in the netlists")
         states = {(state, side): (float(worst), int(count)) for state, side, worst, _, count in found["state"]}

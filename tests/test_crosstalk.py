@@ -138,3 +138,49 @@ def test_fails_without_couplings(tmp_path):
     assert code == 1, output
     assert "flat_small_top.spef holds no coupling capacitance" in output
     assert "FAIL: crosstalk cannot be measured" in output
+
+
+# The crosstalk sessions with a chosen list of nets as the measured group
+def run_chosen(tmp_path, top_spef, part_spef, partition_sdc, folder=ROOT / "scripts"):
+    (tmp_path / "chosen.txt").write_text("a\nmiddle\n")
+    names = ("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib",
+             "asap7sc7p5t_SIMPLE_RVT_{corner}_nldm_211120.lib.gz")
+    libs = [f"{corner}={LIBS / name.format(corner=corner)}" for corner in ("SS", "FF") for name in names]
+    command = [sys.executable, folder / "crosstalk_cure_measure.py", "--nets", tmp_path / "chosen.txt",
+               "--top", "flat_small_top", "--partition", "flat_small_part",
+               "--netlist", CASES / "flat_small_part.v", "--netlist", CASES / "flat_small_top.v",
+               "--top-spef", top_spef, "--partition-spef", part_spef, "--partition-pins", "d",
+               "--session", f"func={CASES / 'flat_small.sdc'}@SS", "--session", f"func={CASES / 'flat_small.sdc'}@FF",
+               "--partition-sdc", f"func={partition_sdc}",
+               *[word for lib in libs for word in ("--lib", lib)],
+               "--timer", timer(), "--settings", ROOT / "tools" / "crosstalk.tcl", "--out", tmp_path / "chosen"]
+    done = subprocess.run([str(word) for word in command], cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                          text=True, timeout=600)
+    return done.returncode, done.stdout
+
+
+def test_chosen_nets_are_measured_with_the_partition_macro_derate(tmp_path):
+    code, output = run_chosen(tmp_path, *coupled(tmp_path), CASES / "flat_small_part.sdc")
+    assert code == 0, output
+    assert "crosstalk_cure_measure: func_SS: DFFHQNx1_ASAP7_75t_R x2 derated 0.9/1.1" in output
+    assert "crosstalk_cure_measure: func_FF: DFFHQNx1_ASAP7_75t_R x2 derated 0.9/1.1" in output
+    assert "crosstalk_cure_measure: MEASURED: 2 nets in 2 sessions" in output
+
+
+def test_chosen_nets_refuse_a_partition_sdc_without_a_macro_derate(tmp_path):
+    code, output = run_chosen(tmp_path, *coupled(tmp_path), CASES / "flat_small.sdc")
+    assert code == 1, output
+    assert "flat_small.sdc derates no macro" in output
+
+
+def test_chosen_nets_fail_on_a_session_without_the_macro_derate(tmp_path):
+    text = (ROOT / "scripts" / "crosstalk.tcl").read_text()
+    assert "apply_macro_derates crosstalk\n" in text
+    folder = tmp_path / "scripts"
+    folder.mkdir()
+    (folder / "crosstalk.tcl").write_text(text.replace("apply_macro_derates crosstalk\n", ""))
+    for name in ("crosstalk_cure_measure.py", "crosstalk.py", "macro_derates.py", "macro_derates.tcl"):
+        (folder / name).write_text((ROOT / "scripts" / name).read_text())
+    code, output = run_chosen(tmp_path, *coupled(tmp_path), CASES / "flat_small_part.sdc", folder)
+    assert code == 1, output
+    assert "failure: func_SS: no derate of DFFHQNx1_ASAP7_75t_R was applied" in output
