@@ -194,8 +194,13 @@ Files
 ``build/xtalk_cure`` holds the net list (``nets.txt``), the spaced layout,
 the router's reports, both sign-off folders, both crosstalk runs, the
 per-net sessions and ``cured_nets_compare.csv`` (each spaced net's wire,
-coupling and crosstalk before and after). The per-net sessions, with
-``LIBS`` as the crosstalk target lists them:
+coupling and crosstalk before and after). The per-net sessions were run
+with the script of commit 8655fe1, whose sessions read only the top's SDC,
+so the register files had the 5% OCV derate and not their 10%; they were
+not run again. From commit 173caba on, the script takes the partition's
+SDC of each mode and derates the register files as sign-off does. This is
+the command at that commit, with ``LIBS`` as the crosstalk target lists
+them:
 
 .. code-block:: sh
 
@@ -204,5 +209,6 @@ coupling and crosstalk before and after). The per-net sessions, with
        --top-spef SS=build/xtalk_cure/signoff_cured/parasitics/SS.spef --top-spef FF=build/xtalk_cure/signoff_cured/parasitics/FF.spef \
        --partition-spef SS=build/signoff/prf_part/parasitics/SS.spef --partition-spef FF=build/signoff/prf_part/parasitics/FF.spef \
        --partition-pins 'wb*' --session func=constraints/milo_prf.func.sdc@SS --session func=constraints/milo_prf.func.sdc@FF \
+       --partition-sdc func=constraints/prf_part.func.sdc \
        --lib SS=... --lib FF=... --timer "$(make -s crosstalk-timer-command)" --settings tools/crosstalk.tcl \
        --paths 1 --jobs 2 --out build/xtalk_cure/nets_cured

@@ -47,6 +47,16 @@ Failing cases, each run by ``make test-scripts``:
 - a log whose delay did not change fails, and a partition SDC without a
   macro derate, or with one in another form, is refused.
 
+One script was left out: ``scripts/crosstalk_cure_measure.py`` (record
+"Double spacing on the top's nets with the most crosstalk") builds the
+crosstalk session's arguments itself and gave them no derates. From commit
+8017c44 it stopped before its first session with ``AttributeError:
+'Namespace' object has no attribute 'derates'``, on any inputs. It is not
+part of the build or CI, so no run showed it. Commit 173caba gives it
+``--partition-sdc`` and the same derate checks, with three cases on the
+small two-level case in ``make test-scripts``, which failed before that
+commit. No other script builds a flat session's arguments itself.
+
 The build
 ---------
 
