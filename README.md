@@ -72,7 +72,8 @@ brackets):
   checks passed); the top's rehearsal netlist is proved equal to the RTL,
   the partition's proof ends inconclusive (open).
 - CI (`bash .ci/run`, with an empty HOME) passed on a fresh clone of
-  commit 580fd3c in 813 s.
+  commit 580fd3c in 813 s, and of commit 211f21d (which changes only the
+  chosen-nets crosstalk script, its tests and run records) in 814 s.
 
 **Release 1.3** (the make targets named here are those of its commit, 8c19c63). The debug port answers a read-only identification word at
 byte address `0x110` (part number `0x4D50`, major revision 1, minor
