@@ -55,7 +55,9 @@ crosstalk session's arguments itself and gave them no derates. From commit
 part of the build or CI, so no run showed it. Commit 173caba gives it
 ``--partition-sdc`` and the same derate checks, with three cases on the
 small two-level case in ``make test-scripts``, which failed before that
-commit. No other script builds a flat session's arguments itself.
+commit. No other script builds a flat session's arguments itself. A
+weakness was left in the script: it ignores a session line that it cannot
+parse, where ``crosstalk.py`` fails on one.
 
 The build
 ---------
